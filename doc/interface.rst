@@ -249,7 +249,7 @@ reset    minimum      what it does alone
 ======== ============ ======================================================
 rst_n    8 ``clk``    clears every core register: contexts, ring pointers,
          cycles       tag valid bits, launch-order FIFO, pipelines, counters
-         (7.2 ns)     and ``CONTROL``. The register port stays in service:
+         (7.1 ns)     and ``CONTROL``. The register port stays in service:
                       accesses during a core reset, and an access that was
                       waiting for the core when the reset came, end with
                       ERROR. ``ln_ready`` and every ``wrN_ready`` are low

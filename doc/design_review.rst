@@ -1,0 +1,162 @@
+Sotkamo-GSR design review
+=========================
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Each finding was worked through as a concrete case, and the plan
+was then fixed. After the fixes the revised plan had a second review, whose
+cases are S1 to S4. The runs named below are the testbench runs listed in
+*Sotkamo-GSR test plan*, and none of them has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Slice 0 starts the last read of P0 in cycle *c*. That fact passes
+       slice 0's output register, the sequencer and the ``rl_`` register of
+       slice 1, which reads P1's first record in *c* + 3. Two idle cycles
+       per producer of 64 give 970 vertices and 939 triangles per 1,000
+       cycles.
+     - high
+     - The next producer's slice is requested as soon as the current release
+       starts. ``ro_`` has valid and ready, so that slice fills and holds its
+       first record. The merge switches in the cycle after a record marked
+       last, and every slice has the same number of spine stages.
+     - ``workload`` (fails on any idle output cycle in its window, goals
+       ``bench_vtx_per_kcycle`` and ``bench_tri_per_kcycle``), ``short``,
+       flat timing run
+   * - R2
+     - The oldest producer writes slice 0 on port 0 while ports 1 to 3 carry
+       younger producers of slice 0 and the round-robin pointer is at port 1.
+       It waits 3 x 2 = 6 cycles and its last triangle takes about 16.
+     - high
+     - The oldest producer's port wins at its slice's arbiter, round robin
+       among the others. The tracker takes the oldest producer's record from
+       the write register. The chain is 11 cycles with one to spare.
+     - ``contention`` (``FIGURE oldest_latency_cycles``, goal
+       ``bench_oldest_latency_cycles`` at most 12), and the latency assertion
+       in every run
+   * - R3
+     - After a part-used segment the release reads one bank pair in two
+       cycles running, and a record for that pair arrives in both. Two
+       records wait for a one-record buffer on a port without ready, and one
+       is lost.
+     - high
+     - A write that has waited one cycle takes its pair, and the release read
+       slips a cycle. A write never waits longer.
+     - ``partused``
+   * - R4
+     - Cut and end were flags on the previous vertex. A wave that cuts or
+       ends after its last vertex has left cannot flag it, so the next strip
+       joins the old one, or the producer never ends and all later output
+       stops.
+     - high
+     - Cut and end are one-beat markers sent when the wave executes them. A
+       cut is stored as "cut before" on the next slot, and the end takes no
+       slot and fixes the final count.
+     - ``markers``, the message model's cut and end messages
+   * - R5
+     - Counting from the first output includes the first producer's release
+       at the write rate, so the run reports 984 vertices and 954 triangles
+       per 1,000 cycles from a design that meets the target.
+     - medium
+     - The window opens once the first producer launched is fully released,
+       with ``out_ready`` high, and the run prints its start cycle.
+     - ``workload``
+   * - R6
+     - A wave declares 3, emits 4 and ends. The end is dropped with the
+       overflowing emission, the release waits at write index 3 for ever, and
+       every later producer queues behind it.
+     - high
+     - Overflowing emissions are dropped and counted, and an end marker is
+       taken from a live context at any write index.
+     - ``markers`` (three records out, ``DROP_COUNT`` 1, the next producer
+       released)
+   * - R7
+     - After reset no context is live, so the coarse slice clock gate is
+       closed. The first ``al_`` never reaches its context, and a synchronous
+       reset from a state with no live context gets no clock edge.
+     - high
+     - The coarse enable is the reset, a live context, a valid on ``wb_``,
+       ``al_`` or ``rl_``, or a release pipeline not yet empty. Every fine
+       enable includes the reset, and the minimum reset length counts the
+       gate's latch cycle.
+     - ``reset_core`` (ports ready in the first cycle after reset and a
+       launch right after it, minimum resets from random starts and with no
+       live context), four-state simulation, gate-level runs from random
+       starts
+   * - R8
+     - ``rst_n`` asserts while a register write waits on the handshake. The
+       port holds ``ahb_hreadyout`` low through the reset and applies the
+       write after it, or writes twice. A synchroniser on ``hresetn`` drops an
+       access at the first edge after it ends.
+     - high
+     - A core-in-reset flag on the fabric side, set by the core's reset and
+       not cleared by ``hresetn``, ends new and waiting accesses with ERROR.
+       The four-phase handshake keeps the acknowledge low in reset, and
+       ``hresetn`` is used as AHB-Lite gives it.
+     - ``reset_core`` (``rst_n`` in each cycle of a read and a write),
+       ``reset_fabric`` (access at the first edge after ``hresetn``,
+       ``hresetn`` released before ``rst_n``), ``ahb``
+   * - R9
+     - The cell limits of 48,000 and 28,000 are twice the estimates of 24,000
+       and 14,000, so the size check admits a design three times the
+       estimate.
+     - medium
+     - No change. Synthesis settings alone move a count by about half, so the
+       limit is a ceiling. The sizing record, with the cells at each
+       ``PRODUCERS`` value, holds the count to the estimate.
+     - sizing synthesis runs
+   * - S1
+     - The end marker arrives after the producer's final record has left the
+       slice, or the producer makes no emission at all. No record can carry
+       ``last``, so the merge never moves on.
+     - high
+     - The end then gives one more record with ``last`` and no triangle or
+       vertex.
+     - ``markers`` (end after the final record, producer with no emission),
+       the message model
+   * - S2
+     - A younger producer's position beat wins a slice and its attribute
+       beat comes some cycles later. The grant is held across the gap and the
+       oldest producer waits behind it, past the 12-cycle bound.
+     - high
+     - Each port has a two-entry buffer. A younger producer's position beat
+       asks for its slice only when its attribute beat is in the buffer too,
+       and the oldest producer asks with its position beat alone.
+     - ``short`` (a younger producer spacing its beats by 20 cycles in the
+       oldest producer's slice), ``random`` (gaps between beats), the latency
+       assertion in every run
+   * - S3
+     - Producers of one or two emissions follow each other. With one release
+       request ahead, each finishes before the next slice has filled its
+       pipeline, and the output idles between them.
+     - medium
+     - Release requests go up to four producers ahead and are queued in each
+       slice, and the merge follows launch order.
+     - ``short``
+   * - S4
+     - ``hresetn`` asserts near the ``hclk`` edge that raises a register
+       request. Some flops of the access see the reset and some do not, so
+       the core takes the request with cleared or mixed write data and writes
+       a wrong value.
+     - high
+     - Address, control and write data are held in flops without reset, and
+       the request rises one ``hclk`` cycle later only if ``hresetn`` is
+       still high.
+     - ``reset_fabric`` (``hresetn`` in each cycle of a write and of a read,
+       ``CONTROL`` read back after), the sign-off crossings check
+
+The review also worked through the tag lookup and insert order, segment
+freeing in launch order, ring wrap, stale tags after a context is reused,
+eviction, strip cuts at the first and second vertex, the pin count on the
+slice edge, the outer bank column's wires crossing the inner column on M5 and
+M6, the port budgets against the flight times and the 1.5% and 1.5% IR-drop
+split, and found no fault in them. It corrected two figures, which the
+specification now carries: the tag compare and select take about 220 ps, and
+the spine needs about 50 um.

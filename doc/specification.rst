@@ -1,0 +1,682 @@
+Sotkamo-GSR specification
+=========================
+
+Sotkamo-GSR is the geometry-shader output ring and vertex-reuse cache of a GPU
+geometry engine. Geometry-shader waves in the shader arrays emit vertices and
+strip cuts. The block keeps them in an on-chip ring, rebuilds the triangles of
+each strip and hands them to primitive setup in the order in which the waves
+were launched. The chip has eight geometry engines, and each one carries a
+Sotkamo-GSR.
+
+The design is built in ASAP7 at 1.125 GHz (889 ps) as two levels. The top
+``gsr_top`` holds the write crossbar, the launch allocator, the in-order
+sequencer, the output merge and the register port. The ring slice
+``gsr_slice`` is hardened once and placed four times (``u_slice0`` to
+``u_slice3``), two of them mirrored, with one layout and one constraint set
+for all four places. At full rate the block sends one triangle descriptor and
+one new 256-bit vertex every cycle. The ports, registers and the outcome of
+colliding requests are given in the document *Sotkamo-GSR interface*, and
+this specification does not repeat its tables.
+
+Producers and emissions
+-----------------------
+
+A producer is one wave. The wave launcher asks for a producer context on the
+launch port and states the most emissions that the wave can make, from 1 to
+64. The top picks a slice and a free context in it and answers with the
+global producer id ``{slice, context}``. The id is pushed into the
+launch-order FIFO, and that FIFO is the order of release.
+
+At launch the slice reserves as many consecutive ring slots as the wave
+declared. We call this run of slots the producer's segment. Emission number
+*i* always goes to slot ``base + i`` (modulo 512), so a producer's emissions
+lie in order in the ring whatever else the write ports carry. The ring
+allocator advances its head at launch and its tail only when a producer has
+been released. Launches and releases are both in launch order, so segments
+are freed in the order in which they were taken.
+
+An emission is two 128-bit beats on one write port. The first beat carries
+the position (FP32 x, y, z, w), the producer id and the vertex key, and the
+second carries one attribute vector. A strip cut and the end of a wave are
+one-beat markers of their own, sent when the wave executes them, so a wave
+never has to hold a vertex back to learn whether a cut or the end follows.
+A producer uses one port, and a port may interleave producers between
+emissions and markers.
+
+For example, a wave declared with 6 emissions that emits V0, V1, V2, a cut,
+V3, V4 and V5 and then ends sends six emissions and two markers. Its records
+go to slots ``base`` to ``base + 5``, slot ``base + 3`` carries the "cut
+before" flag, and the output carries the triangles (V0, V1, V2) and
+(V3, V4, V5).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 30 42
+
+   * - level
+     - unit
+     - modules
+     - job
+   * - top
+     - port input stage
+     - ``gsr_port_in``
+     - two-entry buffer per write port, launch port register
+   * - top
+     - write crossbar
+     - ``gsr_crossbar``, ``gsr_crossbar_arbiter``
+     - one beat per slice per cycle, grant held for both beats of an
+       emission, oldest producer's port first, round robin among the others
+   * - top
+     - launch allocator
+     - ``gsr_launch``, ``gsr_launch_fifo``
+     - free slots and free contexts of each slice, slice choice,
+       launch-order FIFO (4 x ``PRODUCERS`` entries)
+   * - top
+     - in-order sequencer
+     - ``gsr_sequencer``
+     - release requests in launch order, up to four producers ahead
+   * - top
+     - output merge
+     - ``gsr_merge``
+     - takes the records of the releasing slice in launch order, output
+       register with a skid buffer
+   * - top
+     - register block
+     - ``gsr_reg_fabric``, ``gsr_reg_core``, ``gsr_event_counter``
+     - AHB-Lite slave on ``hclk``, registers and counters on ``clk``,
+       four-phase handshake
+   * - top
+     - core reset
+     - ``gsr_reset``
+     - synchroniser and distribution of ``rst_n``
+   * - slice
+     - write input stage
+     - ``gsr_slice_write``
+     - beat register, position buffer, write register
+   * - slice
+     - reuse tag store
+     - ``gsr_slice_tag``
+     - four ways of 64 sets in 64x28 macros, valid and owner bits in flops
+   * - slice
+     - ring allocator
+     - ``gsr_slice_alloc``
+     - ring head and tail, context table (base, size, write index, flags)
+   * - slice
+     - ring banks
+     - ``gsr_slice_ring``
+     - four 256x128 macros and two flags per slot
+   * - slice
+     - release engine
+     - ``gsr_slice_release``
+     - request queue, one record a cycle from the segment of the context
+       under release
+   * - slice
+     - strip-cut tracker
+     - ``gsr_slice_tracker``
+     - last two vertex slots and winding parity of the producer under
+       release
+   * - slice
+     - output queue
+     - ``gsr_slice_output``
+     - drives ``ro_`` and holds its head until taken
+
+SRAMs, clock gates and synchronisers are instantiated only through the
+wrappers ``gsr_ram_ring``, ``gsr_ram_tag``, ``gsr_clock_gate`` and
+``gsr_sync``.
+
+Write path in a slice
+---------------------
+
+The crossbar sends a slice at most one beat a cycle on ``wb_``, with both
+beats of an emission in order and no other beat of that slice between them.
+``wb_`` has no ready, so the slice takes every beat.
+
+Tag lookup
+~~~~~~~~~~
+
+The tag lookup takes exactly one cycle. The four ways are read at the edge
+that registers a position beat in the slice, at the set given by
+``key[5:0]``. In the following cycle the four 19-bit tags are compared with
+``key[24:6]``, the valid and owner bits of the four entries (held in flops)
+are checked, and the hit way selects its 9-bit slot into a register. A hit
+means that the same live producer emitted the same key earlier and that its
+vertex is still in the producer's segment. The context table is read in the
+same cycle for the producer's base and write index, which give the new slot.
+
+Insert
+~~~~~~
+
+On a miss the key and the new slot are written into the victim way at the
+next edge. That is the edge that registers the attribute beat, and no lookup
+can start there because the crossbar holds the slice for both beats, so the
+next emission's lookup always sees the insert. The victim is the first way
+whose entry is not valid, or else the way of the slice's round-robin pointer.
+An insert that replaces a valid entry is counted as an eviction.
+
+Reference records and flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a hit the new slot holds a reference record, which names the earlier slot,
+and the attribute beat is dropped. On a miss the two beats are written as
+the record. Two bits per slot are kept in flops beside the banks: the slot
+holds a reference, and a cut comes before it. A cut marker sets a pending bit
+in the context, which is stored as "cut before" on the producer's next slot.
+The end marker takes no slot and fixes the producer's final count at its
+current write index.
+
+An emission past the declared count is dropped and counted. An end marker is
+taken from a live context whatever its write index, so a wave that
+overflowed its declaration still ends and releases.
+
+Bank pairs and the write wait
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slot ``s`` lives in bank pair ``s[0]`` at row ``s[8:1]``. Its position half
+is in bank ``2*s[0]`` and its attribute half in bank ``2*s[0]+1``. The macros
+are single-port, so a release read and a record write can meet on one pair.
+The release read normally has priority, and consecutive slots alternate
+pairs, so a write seldom waits. Skipped slots at the end of a part-used
+segment can make the release read one pair twice running. A write that has
+waited one cycle in the write register therefore takes the pair, and the
+release read slips a cycle. A write never waits longer, and an output cycle
+is lost only after a part-used segment.
+
+As an example, producer A has base 0, declared 4 and emitted 3, and B follows
+at base 4. The release reads slot 2 (pair 0) in cycle *t* and slot 4 (pair 0)
+in cycle *t* + 1. A record of producer C for slot 70 (pair 0) that is ready
+in cycle *t* waits one cycle, is written in cycle *t* + 1, and the read of
+slot 4 moves to cycle *t* + 2.
+
+Release path
+------------
+
+Requests ahead of the output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer takes producers from the launch-order FIFO and sends each one's
+slice a release request on ``rl_`` while fewer than ``RELEASE_AHEAD`` (4)
+producers are requested and not yet fully released. Every request is also
+passed to the merge, which keeps the requests in launch order. Each slice
+queues its requests in order and releases one context at a time. Because a
+slice's first record waits on ``ro_`` with valid high until the merge takes
+it, the slices that are next in launch order have filled their pipelines
+before the current producer finishes.
+
+Reading the segment
+~~~~~~~~~~~~~~~~~~~
+
+The release engine walks the context from its base and reads one record a
+cycle, up to the context's write index, so the oldest producer can be
+released while it is still being written. A record comes from a bank read
+once it has been written, or as a copy of the write register when it is
+there in that cycle. The second case is the bypass for the producer under
+write, and it keeps the oldest producer's latency within its bound. The bank
+outputs are not held, so the engine starts a record only against a free
+place in the slice's output queue. Three places keep the stream at one record
+a cycle, because a credit returns one cycle after a record leaves.
+
+Strip-cut tracker
+~~~~~~~~~~~~~~~~~
+
+The tracker runs on the release stream and keeps the last two vertex slots
+and the winding parity of the producer under release. Each producer's
+emissions sit in order in its own segment and a slice releases one producer
+at a time, so one live copy of the strip state serves the slice, and the
+write side keeps only the write index of each context. For each record the
+tracker takes the vertex's slot, which is the record's own slot or the slot
+that a reference record names. It restarts the strip at the first record of a
+release and on a "cut before" flag. From the third vertex after a restart it
+forms the triangle ``(v[n-2], v[n-1], v[n])`` and swaps the first two
+vertices of every second triangle to keep the winding.
+
+A strip V0 to V4 with no cut gives (V0, V1, V2), (V2, V1, V3) and
+(V2, V3, V4). Each released emission gives at most one triangle and at most
+one new vertex, the latter when its slot is not a reference, and both leave
+in the same record.
+
+The last record
+~~~~~~~~~~~~~~~
+
+The record of the producer's final emission carries ``last`` when the end
+marker has arrived before that record leaves the slice. Otherwise, and for a
+producer that ends with no emission, the slice sends one more record with
+``last`` set and no triangle or vertex. The release engine takes the next
+queued request in the same cycle, so the output does not idle between
+producers. The merge moves to the next producer's slice at the edge that
+takes a record marked last, and every slice has the same number of spine
+stages to the merge.
+
+Freeing and tag clearing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the record marked last leaves on ``ro_``, the slice frees the context and
+the whole segment, unused reserved slots included, and advances its tail. In
+the same cycle it clears every tag entry whose owner is that context. The
+owner bits are flops, so this takes one cycle, and a later producer in the
+same context can never hit a stale entry. Primitive setup keeps its own copy
+of each vertex by ``{slice, slot}``, and a slot is written again only after
+its producer has been fully released.
+
+Launch allocator
+----------------
+
+The top keeps, for each slice, the count of free ring slots and a bitmap of
+free contexts. A slice is a candidate when it has a free context and at least
+64 free slots, whatever count the wave declares. The choice therefore never
+waits on ``ln_count``, and ``ln_ready`` and ``ln_producer`` come from
+registers. The slice is picked round robin among the candidates, starting
+after the slice of the last launch, and within it the lowest free context is
+taken.
+
+A launch is applied in the cycle after its transfer. The context is marked
+busy, the declared count is taken from the slice's free slots, ``al_`` goes
+to the slice and the producer is pushed into the launch-order FIFO. The
+choice for the next launch is made from that new state, so ``ln_ready`` is
+low in the cycle after every transfer and at most one launch is accepted
+every two cycles. The output needs one launch of 64 emissions every 64
+cycles, so this rate is ample. When a slice's record marked last
+is taken, the top adds the segment's size back to the slice's free slots and
+marks the context free, and the context can be given again from the second
+cycle after that record leaves.
+
+With producers of 64 emissions a slice holds at most eight, since the eighth
+launch leaves 0 of the 512 slots free. The 16 contexts are used by shorter
+waves.
+
+Clocks, resets and modes
+------------------------
+
+====== ========== ========== =========== ==========================================
+clock  port       ``func``   ``shift``   note
+====== ========== ========== =========== ==========================================
+clk    ``clk``    0.889 ns   10 ns       core, setup uncertainty 27 ps, hold 8 ps
+hclk   ``hclk``   2.5 ns     10 ns       AHB-Lite fabric, asynchronous to ``clk``
+====== ========== ========== =========== ==========================================
+
+The modes are ``func`` and ``shift`` (scan shift at 100 MHz with ``scan_en``
+high). Setup is timed at SS (0.63 V, 100 C), hold at FF (0.77 V, 0 C) and
+power at TT (0.7 V, 25 C), with 5% on-chip variation on cells and nets and
+10% on the SRAMs.
+
+ASAP7 scan flops have no asynchronous reset, so all logic is reset
+synchronously and the clocks must run during a reset.
+
+=========== =================== ===============================================
+reset       minimum length      scope
+=========== =================== ===============================================
+``rst_n``   8 ``clk`` cycles    core domain, the slices and the core side of
+            (7.1 ns)            the register block
+``hresetn`` 2 ``hclk`` cycles   fabric side of the register block
+            (5 ns)
+=========== =================== ===============================================
+
+``rst_n`` may be asserted at any time. It passes a two-stage synchroniser and
+one distribution register, so the core leaves reset three ``clk`` cycles after
+the pin rises. The port ready registers read the reset one cycle ahead of the
+logic behind them, so a port is ready in the first cycle after the core
+leaves reset and never while it is in reset. The 8 cycles (7.1 ns) are
+longer than the three cycles of synchroniser and distribution plus the latch
+cycle of the clock gates, and longer than two ``hclk`` cycles (5 ns), so the
+fabric side always sees a core reset.
+
+``hresetn`` is used as AHB-Lite gives it, asserted at any time and released
+on an ``hclk`` edge. The first access after it ends is served. The fabric side
+keeps a core-in-reset flag, set from the core's reset and cleared through a
+two-stage synchroniser, and ``hresetn`` does not clear it. While the flag is
+set, a new access gets the two-cycle ERROR response, and an access waiting on
+the handshake ends with ERROR and drops its request. The handshake has four
+phases and the core holds its acknowledge low while in reset. After its own
+reset the core waits to see the request low before it takes one, so a
+request left high from before the reset is never applied.
+
+What each reset does alone, and how a port behaves around it, is given in
+the section Resets of *Sotkamo-GSR interface*.
+
+Clock gating
+------------
+
+Clock gating is in two levels, and every gate is a ``gsr_clock_gate``
+(ICGx1) whose test pin is ``scan_en``.
+
+A coarse gate at each slice's clock entry stops the whole slice when it has
+no live context and no work in flight. Its enable is the reset, a live
+context, a valid on ``wb_``, ``al_`` or ``rl_``, or a release pipeline that is
+not yet empty. After reset every context is free and the gate would stay
+closed. The reset term gives the slice the edges that clear its flops from a
+start with no live context, and the ``al_`` term lets the first launch after
+reset reach its context. ``test_mode`` holds the coarse gate open.
+
+Fine gates cover register groups that load together, such as the flag rows,
+the context entries and the data pipeline registers. Every fine gate's
+enable includes the reset. The idle-power limit pulls gating toward the
+clock root, and the insertion delay that this adds at every slice port is
+part of the slice port budgets.
+
+Scan
+----
+
+The design is full scan. Every flop of a level is on that level's scan chain,
+which runs from ``scan_in`` to ``scan_out``. The top's chain takes its own
+flops and the four slices' chains. ``scan_en`` selects the shift path and
+opens every clock gate through its test pin. ``test_mode`` is high in every
+scan mode, and it takes the core reset straight from ``rst_n`` and holds every
+coarse gate open. The SRAM macros are not on the chains. In ``func`` both
+test inputs are held low.
+
+Memories and size
+-----------------
+
+=================== =============== ========= ===== ======================
+macro               size (um)       per slice total use
+=================== =============== ========= ===== ======================
+``fakeram_256x128`` 16.72 x 84.00   4         16    ring banks
+``fakeram7_64x28``  14.63 x 6.00    4         16    tag ways
+=================== =============== ========= ===== ======================
+
+Both macros have typical-only timing (218 ps clock to output, 50 ps setup),
+so they carry a 10% derate and every timing figure that rests on them is an
+estimate. The kit has no simulation model of ``fakeram7_64x28``, so the
+project keeps its own model of both macros for simulation.
+
+The sizing parameter is ``PRODUCERS`` in ``gsr_pkg``, the number of contexts
+per slice. It is planned at 16, and any value from 8 to 32 is accepted. The
+slice takes no parameter override at the top, so the package sets the size
+for both levels. The planned size is 24,000 cells a slice and 14,000 at the
+top, about 110,000 placed cells in all (4 x 24,000 + 14,000). The count is
+taken at the first synthesis, and ``PRODUCERS`` is then set to the value
+whose count comes nearest. The parts that grow with ``PRODUCERS`` are the
+context table, the owner bits of the tags (256 entries of ``CTX_W`` bits) and
+the launch-order FIFO at the top. The 256 tag valid bits and the 1,024 slot
+flags (two for each of 512 slots) do not depend on it.
+
+.. warning::
+
+   The counts below are not yet measured. They are filled in from the sizing
+   run at the first synthesis, with the name of that run.
+
+============= =================== =================== ==================
+``PRODUCERS`` slice cells         top cells           run
+============= =================== =================== ==================
+8             not yet measured    not yet measured    not yet run
+16 (planned)  not yet measured    not yet measured    not yet run
+32            not yet measured    not yet measured    not yet run
+============= =================== =================== ==================
+
+The cell limits are 48,000 for the slice and 28,000 for the top. They are
+ceilings at twice the estimate and do not hold the count to it. The sizing
+record does.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a rectangle of about 1:1.6 at 53% starting utilisation, with all
+pins on the long edge that faces the spine. The four ring banks stand in two
+columns of two against the outer edge, flush with the core edges, with their
+pin edges facing the spine. The tag ways are stacked beside the write input
+pins. Write, allocation and release-request pins are in the north half of the
+pin edge, release-stream pins in the south half, and ``clk`` near the middle.
+The slice routes on M1 to M6.
+
+The size follows from the cell and macro areas. The cell area comes from
+synthesis. Until then we plan with 0.15 um² a cell on average, which lies
+between a NAND2xp5 (0.058 um²) and a scan flop SDFHx1 (0.365 um²).
+
+============================== ==================================== ===========
+quantity                       arithmetic                           result
+============================== ==================================== ===========
+ring banks                     4 x 16.72 x 84.00 um                 5,618 um²
+tag ways                       4 x 14.63 x 6.00 um                  351 um²
+standard cells (planned)       24,000 x 0.15 um²                    3,600 um²
+core area at 53%               (3,600 + 5,618 + 351) / 0.53         18,055 um²
+height at 1:1.6                sqrt(1.6 x 18,055)                   170.0 um
+width                          18,055 / 170.0                       106.2 um
+on the row and site grid       630 x 0.27 um by 1,967 x 0.054 um    170.10 x
+                                                                    106.22 um
+bank column height             2 x 84.00 um                         168.0 um
+============================== ==================================== ===========
+
+The bank columns fit the height with 2.1 um to spare. Below about 3,400 um²
+of cells, the columns set the height instead. It stays at 623 rows
+(168.21 um) and the width alone shrinks to keep 53%, so the aspect rises a
+little above 1.6.
+
+Across the width, the two bank columns take 2 x 16.72 = 33.44 um and the
+channel between them 2.0 um, which leaves about 70.8 um beside the pin edge
+for the logic and the tag ways. That region is 70.8 x 170.1 = 12,040 um² and
+holds 3,951 um² of cells and tag ways, so the cells there start near 33%
+density. The banks fill their own columns, and the 53% holds over the whole
+core (9,569 um² in 18,068 um²).
+
+The channel between the bank columns serves the outer column's pins. A bank
+has 267 signal pins on M4 along its pin edge, mostly at a pitch of
+0.288 um. The
+bank blocks M1 to M4, so the outer column's wires rise to M5 in the channel
+and cross the inner column on M6. The 267 wires of one bank take
+267 x 0.064 = 17.1 um of M6 tracks, about 20% of those over the 84 um of the
+inner bank. In the channel each pin needs only a via stack and a short M5
+jog, so 2.0 um (41 M5 tracks) is enough.
+
+The slice has 484 signal pins.
+
+=============================================== ===========================
+group                                           pins
+=============================================== ===========================
+``wb_`` (1 + 2 + 4 + 25 + 128)                  160
+``al_`` (1 + 4 + 7)                             12
+``rl_`` (1 + 4)                                 5
+``ro_`` (1 + 1 + 1 + 1 + 3 x 9 + 1 + 9 + 256)   297
+``st_``                                         4
+clock, reset and test                           6
+total                                           484
+=============================================== ===========================
+
+On the vertical pin edge they go on M4 and M6. At every second track, a pin
+takes 0.096 um of M4 or 0.128 um of M6, which is 18.2 pins per um, so the
+484 pins need 26.6 um of the 170.1 um edge.
+
+Top
+~~~
+
+The top is a rectangle with a north-south spine and two slices on each side.
+``u_slice0`` is north-west, ``u_slice1`` north-east, ``u_slice2`` south-west
+and ``u_slice3`` south-east. The east slices are placed R0 and the west
+slices MY, so every slice has its pins on the edge that faces the spine. In
+the spine, the port input stage, the crossbar, the launch allocator and the
+register block are at the north end, the sequencer is in the middle, and the
+output merge and output registers are at the south end. The north pair is
+nearer the write ports and the south pair nearer the output, so the slice's
+port budgets are set for the worse of the two at each port. The top routes
+on M1 to M7, and M8 and M9 carry its power grid.
+
+The spine width is set by the north-edge pins and by the wires that run
+along it.
+
+=========================================== ================================
+north-edge pins                             count
+=========================================== ================================
+``wr0_`` to ``wr3_``, 4 x (1 + 1 + 2 + 6    652
++ 25 + 128)
+``ln_`` (1 + 1 + 7 + 6)                     15
+``ahb_`` (1 + 8 + 2 + 1 + 3 + 32 + 1 + 32   82
++ 1 + 1)
+clocks, resets and test                     8
+total                                       757
+=========================================== ================================
+
+The north edge takes pins on M5 and M7. At every second track a pin takes
+0.096 um of M5 or 0.128 um of M7, 18.2 pins per um, so the 757 pins need
+41.5 um. The 311 output pins on the south edge need 17.1 um by the same
+arithmetic.
+
+Across the middle of the spine run the write side of the two south slices
+(at most 2 x 177 wires of ``wb_``, ``al_`` and ``rl_``), the release streams
+of the two north slices (2 x 297 wires of ``ro_``) and the events of the two
+south slices (2 x 4), 956 wires in all. A 50 um spine has 1,041 M5 and 781 M7
+tracks, so these wires take 52% of them. We therefore make the spine 50 um
+wide, which holds the 41.5 um of north pins and keeps the long wires at about
+half the vertical tracks. The spine's 14,000 cells (2,100 um² at 0.15 um²)
+fill only about 12% of its area, so the cells do not set its width.
+
+The channel between the north and the south slice of each side carries no
+signal, because every slice pin faces the spine, and the power straps on M8
+and M9 pass over the slices. Its width is therefore not set by routing. We
+make it 20 rows (5.40 um), which holds the top's tap and filler cells between
+the two abstracts and is within the limit of 12 um.
+
+============================== ===================================== ===========
+quantity                       arithmetic                            result
+============================== ===================================== ===========
+die width                      2 x 106.22 + 50                       262.4 um
+die height                     2 x 170.10 + 5.40                     345.6 um
+die area                       262.4 x 345.6                         90,700 um²
+============================== ===================================== ===========
+
+These sizes rest on the planned cell area and are replaced by the figures of
+the first synthesis.
+
+Budgets
+-------
+
+Tag lookup path
+~~~~~~~~~~~~~~~
+
+The tag lookup is fixed at one cycle and is the slice's known critical path.
+The figures are estimates, because the macro's timing is typical-only.
+
+================================================================ ===========
+step                                                             ps
+================================================================ ===========
+macro clock to output (218 ps with the 10% derate)               240
+wire from the ways to the comparators                            40
+four 19-bit compares, valid and owner check, hit-way select      220
+insert write enable, macro setup and setup uncertainty (27 ps)   150
+total                                                            650
+margin to the 889 ps period                                      239
+================================================================ ===========
+
+Latency
+~~~~~~~
+
+From the last beat of a triangle at a write port to its descriptor at the
+output port, the oldest producer takes at most 12 cycles while ``out_ready``
+is high. The chain has one register stage per cycle.
+
+======= =====================================================================
+cycle   stage
+======= =====================================================================
+1       port input buffer
+2       wait for a grant, at most one cycle, since the oldest producer's port
+        wins and a held grant ends with the beat after it
+3       crossbar register, driving ``wb_``
+4       slice input register, which also reads the tag ways
+5       tag lookup
+6       record write from the write register
+7       tracker, fed from the write register
+8       slice output register, driving ``ro_``
+9       merge register
+10      output register, driving ``out_``
+11      spine pipeline stage, if timing needs one
+12      spare
+======= =====================================================================
+
+Throughput
+~~~~~~~~~~
+
+Sustained output is one released emission per cycle, each with its
+descriptor and its new vertex. A slice takes one beat a cycle, half an
+emission, so the four slices can store two emissions a cycle, twice the
+output rate, and producers are stored ahead of the output. In the
+``workload`` run every producer makes 64 emissions with unique vertices in
+one strip, which gives 64 - 2 = 62 triangles.
+
+========================== ============================ ==================
+figure                     arithmetic                   target
+========================== ============================ ==================
+vertices per 1,000 cycles  1,000 x 1                    1,000
+triangles per 1,000 cycles 1,000 x 62 / 64 = 968.75     968
+========================== ============================ ==================
+
+The first producer is released while it is still being written, at one
+emission every two cycles. The window therefore opens once the first
+producer launched has been fully released, and it runs for 4,096 cycles.
+Counted from the first output instead, the first producer's write-paced
+release would bring the figures down to 4,032 vertices and 3,906 triangles in
+4,096 cycles, which is 984 and 954 per 1,000 cycles.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The 3% limit is shared between the levels, since their drops add. At the
+0.7 V supply of the power corner, 1.5% is 10.5 mV.
+
+========== ========== ========================================================
+level      share      macro power at full rate
+========== ========== ========================================================
+slice      1.5%       4 x 3.0 mW + 4 x 0.6 mW = 14.4 mW
+top        1.5%       4 x 14.4 mW = 57.6 mW through the top grid
+========== ========== ========================================================
+
+Other targets
+~~~~~~~~~~~~~
+
+=========================================== ===================================
+target                                      limit
+=========================================== ===================================
+setup and hold                              met flat across both levels with
+                                            extracted parasitics, in all four
+                                            placed contexts
+SLVT cells                                  at most 32% at each level
+standard-cell idle power                    at most 15% of the ``workload``
+                                            power, clocks running, no producers
+port budgets                                0.444 ns write and launch ports,
+                                            0.356 ns output port, 1.25 ns
+                                            register port on ``hclk``
+=========================================== ===================================
+
+The slice's own port budgets are derived with the physical design budgets,
+in their section Slice port budgets. The partition constraint set is
+rebudgeted once, from the first flat run, and each port's budget and flat
+slack are recorded before and after.
+
+Decisions from the second review
+--------------------------------
+
+The second review of the plan, kept in *Sotkamo-GSR design review*, found
+four cases that the plan left open. They are settled as follows.
+
+1. **End after the final vertex has left.** An end marker that finds no
+   unsent emission of its producer gives one record with ``last`` and no
+   triangle or vertex. A producer that ends with no emission gets the same
+   record. Without it, no record could carry ``last``, the merge would never
+   move on and all later output would stop.
+
+2. **Gap between the beats of a younger emission.** A position beat of a
+   producer that is not the oldest asks for its slice only when its
+   attribute beat is in the port's two-entry buffer too. The oldest producer
+   asks with its position beat alone. A younger emission therefore never holds
+   a slice with a gap between its beats, which would block the oldest
+   producer and break the 12-cycle bound.
+
+3. **Short waves.** Release requests are sent up to four producers ahead and
+   queued in each slice, and the merge follows launch order. With one request
+   ahead, a producer of one or two emissions finishes before the next slice
+   has filled its pipeline, and the output idles between waves.
+
+4. **Asynchronous assertion of** ``hresetn``. The register port holds the
+   address, control and write data of an access in flops without reset, and
+   raises the request one ``hclk`` cycle later, only if ``hresetn`` is still
+   high. A reset that arrives near the edge that would raise the request
+   either stops the request or finds the data already settled, so the core
+   never writes a value that was cleared or half cleared.
+
+Protocol model results
+----------------------
+
+This section holds the results of the protocol model runs (``make model``).
+They have not been entered yet, and nothing here claims a result.

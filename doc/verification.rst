@@ -1,0 +1,243 @@
+Sotkamo-GSR test plan
+=====================
+
+Sotkamo-GSR is verified at the top level, ``gsr_top``, by one self-checking
+testbench. It is written from *Sotkamo-GSR specification* and *Sotkamo-GSR
+interface* alone, independently of the RTL, and it covers the slices through
+the top. Protocol models, the sign-off checks and a few
+scripts of our own cover what simulation of the RTL cannot show. Nothing in
+this plan has been run yet, and every status below says so.
+
+Testbench
+---------
+
+The bench describes each producer as a program of emissions with their keys,
+strip cuts, an end marker and waits, launches it on ``ln_`` and sends its
+beats on the write port that the run chooses. Its scoreboard predicts every
+output record from the programs and from the order in which the ports took
+the beats: launch order, strip triangles with their winding, reuse references,
+new vertices with their data, and the record marked last. It reads every
+register when the block is quiet and compares the counters with its own
+counts of hits, stores, drops, evictions, vertices and triangles.
+
+These checks hold in every run:
+
+* each record is the one predicted, in launch order
+* every emission of the oldest producer reaches the output within 12 cycles
+  of its last beat while ``out_ready`` is high
+* ``out_`` holds its payload until taken, and ``ln_ready`` and ``wrN_ready``
+  are low while the core is in reset and high in the first cycle after it
+* ``ln_ready`` is low in the cycle after each launch, and otherwise high
+  exactly when a slice has a free context and 64 free slots and
+  ``LAUNCH_ENABLE`` is 1
+* a watchdog ends the run when it exceeds its cycle limit
+
+A run passes when its last line is ``BENCH PASS``. The bench has at most
+twelve runs, which together stay under 40 seconds because gate-level
+simulation and mutants repeat them many times.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 30 14
+
+   * - run
+     - stimulus
+     - checks and figures
+     - status
+   * - ``workload``
+     - All four write ports busy with producers of 64 emissions, each one
+       strip of unique vertices, ``out_ready`` high, then an idle window with
+       clocks running and no producers.
+     - No idle output cycle in the 4,096-cycle window that opens when the
+       first producer launched is fully released. ``FIGURE vtx_per_kcycle``
+       (at least 1,000) and ``FIGURE tri_per_kcycle`` (at least 968). The
+       window and the idle window give the activity for power.
+     - not yet run
+   * - ``contention``
+     - All four ports write to the oldest producer's slice, with producers of
+       40 to 64 emissions interleaved on the ports.
+     - ``FIGURE oldest_latency_cycles``, at most 12.
+     - not yet run
+   * - ``reuse``
+     - Repeated keys within a producer, the same key twice in a row, keys
+       crowding one set, and concurrent producers sharing keys and sets.
+     - Hits become references and send no vertex, the second of two equal
+       keys hits, other producers' entries never hit, eviction of valid
+       entries, ``HIT_COUNT``, ``STORE_COUNT`` and ``EVICT_COUNT``.
+     - not yet run
+   * - ``markers``
+     - Cuts as the first and second beat, double cuts, cuts after any
+       emission, producers with no emission, markers on the oldest producer
+       under release, an end 50 cycles after the final vertex has left, and
+       producers declaring 3 and emitting 4 to 6.
+     - Strip restarts, the extra record with ``last`` and no triangle or
+       vertex, dropped overflow with ``DROP_COUNT``, and the next producer
+       released after each case.
+     - not yet run
+   * - ``ring``
+     - Segments that wrap past slot 511, every context of every slice taken,
+       and every ring filled with 64-slot segments.
+     - Segments freed in launch order, launches held while no slice is a
+       candidate and resumed after a release, 64 producers live with all
+       contexts taken and 32 with all rings full.
+     - not yet run
+   * - ``partused``
+     - Back-to-back releases of part-used segments in one slice while another
+       producer writes that slice every cycle.
+     - No record lost when a write waits a cycle and the release read slips.
+     - not yet run
+   * - ``short``
+     - Producers of one and three emissions stored ahead with ``out_ready``
+       low and then taken, followed by a younger producer that spaces its
+       beats by 20 cycles in the oldest producer's slice.
+     - No idle output cycle between stored short producers, and the oldest
+       producer's bound held against the younger one's gaps.
+       ``FIGURE short_wave_records_per_kcycle``.
+     - not yet run
+   * - ``ahb``
+     - Every offset read and written, non-word sizes, IDLE and BUSY
+       transfers, back-to-back transfers, another slave's wait states,
+       ``LAUNCH_ENABLE`` and ``COUNTER_CLEAR``, reads during traffic.
+     - Reset values, read-only and unmapped offsets, the two-cycle ERROR
+       response, launches stopped while ``LAUNCH_ENABLE`` is 0, counters
+       cleared and counting again.
+     - not yet run
+   * - ``reset_core``
+     - ``rst_n`` in mid-traffic with register reads in flight, at its minimum
+       length from random states and from no live context, and in each cycle
+       of a register read and of a write.
+     - Ports not ready in reset and ready in the first cycle after it, a
+       launch right after reset, accesses during the reset end with ERROR,
+       ``CONTROL`` back at its reset value, traffic correct afterwards.
+     - not yet run
+   * - ``reset_fabric``
+     - ``hresetn`` in mid-traffic, in each ``hclk`` cycle of a write and of a
+       read, released before ``rst_n``, and both resets together at their
+       minimum lengths from random states in each cycle of a transfer.
+     - An access at the first edge after ``hresetn`` is served, an abandoned
+       write never leaves a wrong value in ``CONTROL``, ``hresetn`` keeps the
+       core registers, and the core runs on undisturbed.
+     - not yet run
+   * - ``random``
+     - Random producers, keys, cuts, overflow, port choice, beat gaps,
+       ``out_ready`` and register reads, with an even and an odd seed.
+     - The scoreboard and the checks of every run.
+     - not yet run
+
+The goals of the top level read three figures: ``bench_vtx_per_kcycle`` at
+least 1,000 and ``bench_tri_per_kcycle`` at least 968 from ``workload``, and
+``bench_oldest_latency_cycles`` at most 12 from ``contention``.
+
+Each row of *Sotkamo-GSR design review* names the run that covers it. A run
+that fails stays in the bench and is listed as a miss with its figure until
+it passes.
+
+Models
+------
+
+The bench's scoreboard is the reference model of the block's function. From
+the producer programs and the order in which the ports took the beats, it
+gives the record stream that the output must carry, by the rules of
+*Sotkamo-GSR interface* alone and without looking inside the design.
+
+The protocols between the top and the slices are model-checked in Murphi
+with ``rumur``, at the smallest size at which requests collide. The message
+model covers launch, write, release and free, with a message that a state
+does not expect counted as an error. The pipeline model follows the slice's
+write and release pipeline cycle by cycle, with its tables and only the
+stalls and bypasses that the specification states. Both check ownership,
+data, order and deadlock. ``make model`` runs them outside CI, and each
+counterexample becomes a case in the bench run that covers its unit. Their
+results go into the section Protocol model results of *Sotkamo-GSR
+specification*.
+
+============================ =======================================
+model                        status
+============================ =======================================
+message model                not yet run
+pipeline model               not yet run
+============================ =======================================
+
+Sign-off checks on function
+---------------------------
+
+The ``signoff`` command judges these from the bench. Misses are listed in
+the pending list with their figures.
+
+================== ================================================== ============
+check              bar                                                status
+================== ================================================== ============
+bench              every run passes on the RTL                        not yet run
+coverage           90% of lines and branches over all runs            not yet run
+mutants            26 of 30 mutants over all modules and 14 of 20 in  not yet run
+                   control logic caught
+gate-level         every run passes on the synthesised and the final  not yet run
+simulation         netlist, from three random starts and from all
+                   ones
+equivalence        final netlist equal to the synthesised one and to  not yet run
+                   the RTL
+crossings          every crossing between ``clk`` and ``hclk`` and    not yet run
+                   every asynchronous input has a listed scheme
+================== ================================================== ============
+
+A surviving mutant gets a better test, and the design is never changed to
+remove one. Coverage exclusions each carry a reason.
+
+Our own checks
+--------------
+
+These scripts cover what the ``signoff`` command does not measure. Each is
+shown to fail once on a bad input before its result is trusted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - check
+     - what it does
+     - status
+   * - scan shift simulation
+     - Shifts a pattern through every chain of the scan-inserted netlist in
+       ``shift`` mode and compares what comes out after the chain's length.
+     - not yet run
+   * - four-state simulation
+     - A short Icarus run from an unknown state through reset, which fails
+       when any control output (valid, ready, last, ``ahb_hreadyout``,
+       ``ahb_hresp``) is unknown after reset.
+     - not yet run
+   * - flat timing
+     - Setup and hold of the whole block with the slices' extracted
+       parasitics in all four placements, at the slow and fast corners, and
+       each port's budget and flat slack before and after the rebudget.
+     - not yet run
+   * - SLVT share
+     - Counts SLVT cells at each level against the limit of 32%.
+     - not yet run
+   * - utilisation, aspect and channels
+     - Holds the placed design and the flow's settings to the floorplan and
+       scan targets: 53% starting utilisation, the slice's 1:1.6, channels of
+       at most 12 um, pin sides, keep-outs, macro orientation, chains and
+       routing layers.
+     - not yet run
+   * - idle power
+     - Standard-cell power of the idle window, clocks running and no
+       producers, against at most 15% of the ``workload`` window's power.
+     - not yet run
+   * - clock slew
+     - Reads the slew at every pin of the clock tree (buffers, gates, muxes
+       and clock pins) at each corner and mode on the final layout, and fails
+       where one is over the SDC's clock-path limit.
+     - not yet run
+
+Continuous integration
+----------------------
+
+Every landing runs ``signoff run --only lock,design,bench``, with mutants once
+the bench passes and coverage from RTL freeze on. It also runs the flow of
+the slice through global placement, ``signoff run --early`` on each level,
+and the floorplan and scan check above. ``make signoff`` rebuilds both levels
+to GDS from a clean checkout and runs the command and our own checks. It
+takes hours and runs outside CI.

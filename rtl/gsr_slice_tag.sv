@@ -1,0 +1,162 @@
+// Vertex-reuse tag store of a slice: four ways of 64 sets in SRAM, with the
+// valid and owner bits of every entry in flops. The ways are read at the edge
+// that registers a position beat, and the lookup cycle compares the four tags
+// and, on a miss, writes the key into the victim way at the next edge, when
+// the attribute beat is registered and no lookup can start. Owner bits in
+// flops let a released context clear all its entries in one cycle.
+module gsr_slice_tag
+  import gsr_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  // read with the position beat
+  input  logic               read_valid,
+  input  logic [SET_W-1:0]   read_set,
+
+  // lookup and insert
+  input  logic               lookup_valid,
+  input  logic               lookup_accept,
+  input  logic [CTX_W-1:0]   lookup_context,
+  input  logic [KEY_W-1:0]   lookup_key,
+  input  logic [SLOT_W-1:0]  insert_slot,
+  output logic               hit,
+  output logic [SLOT_W-1:0]  hit_slot,
+  output logic               evict,
+
+  // clear on free
+  input  logic               free_valid,
+  input  logic [CTX_W-1:0]   free_context
+);
+
+  localparam int SETS = 1 << SET_W;
+  localparam int WAY_W = $clog2(WAYS);
+
+  logic [SET_W-1:0]            lookup_set;
+  logic [TAG_W-1:0]            lookup_tag;
+  logic [WAYS-1:0]             entry_valid [SETS];
+  logic [WAYS-1:0][CTX_W-1:0]  entry_owner [SETS];
+  logic [WAYS-1:0]             way_valid;
+  logic [WAYS-1:0][CTX_W-1:0]  way_owner;
+  logic [WAYS-1:0]             way_hit;
+  logic [WAYS-1:0][SLOT_W-1:0] way_slot;
+  logic [WAYS-1:0]             victim;
+  logic [WAYS-1:0]             way_write;
+  logic [WAY_W-1:0]            pointer;
+  logic                        insert;
+  logic                        read_enable;
+  logic [SET_W-1:0]            address;
+
+  assign lookup_set = lookup_key[SET_W-1:0];
+  assign lookup_tag = lookup_key[KEY_W-1:SET_W];
+  assign way_valid = entry_valid[lookup_set];
+  assign way_owner = entry_owner[lookup_set];
+
+  // hit select
+  always_comb begin
+    hit_slot = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      hit_slot = hit_slot | way_slot[way];
+    end
+  end
+
+  assign hit = lookup_valid & (|way_hit);
+
+  // victim: lowest invalid way, else the round-robin way
+  always_comb begin
+    victim = WAYS'(1) << pointer;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (!way_valid[way]) begin
+        victim = WAYS'(1) << way;
+      end
+    end
+  end
+
+  assign insert = lookup_valid & lookup_accept & !(|way_hit);
+  assign way_write = {WAYS{insert}} & victim;
+  assign evict = insert & (&way_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else if (evict) begin
+      pointer <= pointer + 1'b1;
+    end
+  end
+
+  // tag ways
+  // The lookup register selects the address, so the select is early. A
+  // position beat never follows another one without its attribute beat, so
+  // the pins never ask for a read in a lookup cycle.
+  assign address = lookup_valid ? lookup_set : read_set;
+  assign read_enable = read_valid & !lookup_valid;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_way
+    logic [ENTRY_W-1:0] entry;
+
+    gsr_ram_tag u_ram (
+      .clk        (clk),
+      .enable     (read_enable | way_write[way]),
+      .write      (way_write[way]),
+      .address    (address),
+      .write_data ({lookup_tag, insert_slot}),
+      .read_data  (entry)
+    );
+
+    // compare
+    assign way_hit[way] = way_valid[way] & (way_owner[way] == lookup_context) & (entry[ENTRY_W-1:SLOT_W] == lookup_tag);
+    assign way_slot[way] = {SLOT_W{way_hit[way]}} & entry[SLOT_W-1:0];
+  end
+
+  // valid and owner bits
+  for (genvar set = 0; set < SETS; set++) begin : g_set
+    logic                       set_clk;
+    logic                       set_lookup;
+    logic [WAYS-1:0]            valid_q;
+    logic [WAYS-1:0][CTX_W-1:0] owner_q;
+
+    assign set_lookup = lookup_valid & lookup_accept & (lookup_set == SET_W'(set));
+
+    gsr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n | free_valid | set_lookup),
+      .test_enable (scan_en),
+      .gated_clk   (set_clk)
+    );
+
+    // An insert wins over a clear of the same entry, since the new owner is
+    // another context.
+    always_ff @(posedge set_clk) begin
+      for (int way = 0; way < WAYS; way++) begin
+        if (!rst_n) begin
+          valid_q[way] <= 1'b0;
+        end else if (set_lookup & way_write[way]) begin
+          valid_q[way] <= 1'b1;
+        end else if (free_valid & (owner_q[way] == free_context)) begin
+          valid_q[way] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge set_clk) begin
+      for (int way = 0; way < WAYS; way++) begin
+        if (set_lookup & way_write[way]) begin
+          owner_q[way] <= lookup_context;
+        end
+      end
+    end
+
+    assign entry_valid[set] = valid_q;
+    assign entry_owner[set] = owner_q;
+  end
+
+  // checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(lookup_valid & read_valid));
+      assert (!lookup_valid | ((way_hit & (way_hit - 1'b1)) == '0));
+    end
+  end
+
+endmodule
