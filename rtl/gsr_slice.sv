@@ -92,6 +92,10 @@ module gsr_slice
   logic               stage_extra;
   logic               stage_first;
   logic               stage_last;
+  logic               stage_closing;
+  logic               queue_open;
+  logic               mark_stage;
+  logic               mark_queue;
   logic               stage_reference;
   logic               stage_cut;
   logic [SLOT_W-1:0]  stage_slot;
@@ -267,6 +271,9 @@ module gsr_slice
     .read_cut         (read_cut),
     .space            (space),
     .issue            (issue),
+    .queue_open       (queue_open),
+    .mark_stage       (mark_stage),
+    .mark_queue       (mark_queue),
     .stage_valid      (stage_valid),
     .stage_bypass     (stage_bypass),
     .stage_extra      (stage_extra),
@@ -280,6 +287,8 @@ module gsr_slice
     .busy             (release_busy)
   );
 
+  assign stage_closing = stage_last | mark_stage;
+
   // strip-cut tracker
   gsr_slice_tracker u_tracker (
     .clk              (slice_clk),
@@ -289,7 +298,7 @@ module gsr_slice
     .stage_bypass     (stage_bypass),
     .stage_extra      (stage_extra),
     .stage_first      (stage_first),
-    .stage_last       (stage_last),
+    .stage_last       (stage_closing),
     .stage_reference  (stage_reference),
     .stage_cut        (stage_cut),
     .stage_slot       (stage_slot),
@@ -325,6 +334,9 @@ module gsr_slice
     .push_vertex_slot (push_vertex_slot),
     .push_vertex_data (push_vertex_data),
     .push_context     (push_context),
+    .mark             (mark_queue),
+    .mark_context     (engine_context),
+    .open             (queue_open),
     .ro_valid         (ro_valid),
     .ro_ready         (ro_ready),
     .ro_last          (ro_last),

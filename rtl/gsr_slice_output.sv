@@ -25,6 +25,11 @@ module gsr_slice_output
   input  logic [REC_W-1:0]  push_vertex_data,
   input  logic [CTX_W-1:0]  push_context,
 
+  // late end marker
+  input  logic              mark,
+  input  logic [CTX_W-1:0]  mark_context,
+  output logic              open,
+
   // release stream
   output logic              ro_valid,
   input  logic              ro_ready,
@@ -46,7 +51,7 @@ module gsr_slice_output
 
   localparam int DEPTH = 3;
   localparam int CREDIT_W = $clog2(DEPTH + 1);
-  localparam int PLACE_W = CTX_W + 3 + 4 * SLOT_W + REC_W;
+  localparam int PLACE_W = CTX_W + 2 + 4 * SLOT_W + REC_W;
 
   logic [PLACE_W-1:0]  entry [DEPTH];
   logic [PLACE_W-1:0]  above [DEPTH];
@@ -59,8 +64,12 @@ module gsr_slice_output
   logic                pop;
   logic [CREDIT_W-1:0] credit;
   logic [CTX_W-1:0]    head_context;
+  logic [DEPTH-1:0]    last;
+  logic [1:0]          tail;
+  logic [CTX_W-1:0]    tail_context;
+  logic                tail_stays;
 
-  assign incoming = {push_context, push_last, push_triangle, push_new_vertex, push_vertex0, push_vertex1, push_vertex2, push_vertex_slot, push_vertex_data};
+  assign incoming = {push_context, push_triangle, push_new_vertex, push_vertex0, push_vertex1, push_vertex2, push_vertex_slot, push_vertex_data};
   assign pop = valid[0] & ro_ready;
   assign occupied = {1'b0, valid};
 
@@ -114,8 +123,33 @@ module gsr_slice_output
     assign entry[place] = entry_q;
   end
 
-  assign {head_context, ro_last, ro_tri_valid, ro_vtx_valid, ro_tri_slot0, ro_tri_slot1, ro_tri_slot2, ro_vtx_slot, ro_vtx_data} = entry[0];
+  assign {head_context, ro_tri_valid, ro_vtx_valid, ro_tri_slot0, ro_tri_slot1, ro_tri_slot2, ro_vtx_slot, ro_vtx_data} = entry[0];
   assign ro_valid = valid[0];
+  assign ro_last = last[0];
+
+  // last flags
+  // An end marker that arrives after the final record was issued, while that
+  // record still waits here, marks it last rather than adding a record.
+  assign tail = valid[2] ? 2'd2 : (valid[1] ? 2'd1 : 2'd0);
+  assign tail_context = entry[tail][PLACE_W-1 -: CTX_W];
+  assign tail_stays = valid[0] & !(pop & !valid[1]);
+  assign open = !push & tail_stays & !last[tail] & (tail_context == mark_context);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last <= '0;
+    end else begin
+      for (int place = 0; place < DEPTH; place++) begin
+        if (load_push[place]) begin
+          last[place] <= push_last;
+        end else if (load_shift[place]) begin
+          last[place] <= last[place + 1] | (mark & (tail == 2'(place + 1)));
+        end else begin
+          last[place] <= last[place] | (mark & (tail == 2'(place)));
+        end
+      end
+    end
+  end
 
   // credits
   always_ff @(posedge clk) begin
@@ -147,6 +181,7 @@ module gsr_slice_output
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(push & remain[DEPTH - 1]));
+      assert (!(mark & !open));
       assert (!(issue & !space));
       assert (!(pop & !issue & (credit == CREDIT_W'(DEPTH))));
     end

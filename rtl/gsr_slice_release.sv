@@ -46,6 +46,11 @@ module gsr_slice_release
   input  logic               space,
   output logic               issue,
 
+  // late end marker
+  input  logic               queue_open,
+  output logic               mark_stage,
+  output logic               mark_queue,
+
   // read stage
   output logic               stage_valid,
   output logic               stage_bypass,
@@ -80,6 +85,7 @@ module gsr_slice_release
   logic               go;
   logic               bypass;
   logic               extra;
+  logic               finish;
   logic               final_record;
   logic               done;
   logic               stage_clk;
@@ -130,10 +136,18 @@ module gsr_slice_release
   assign go = engine_valid & space;
   assign bypass = go & in_record;
   assign read_valid = go & available & !in_record & !in_pending & !blocked;
-  assign extra = go & engine_ended & !available;
   assign issue = bypass | read_valid | extra;
   assign final_record = engine_ended & ((engine_index + 1'b1) == engine_count);
-  assign done = extra | ((bypass | read_valid) & final_record);
+
+  // end after the final record
+  // The newest record of the context is marked last where it still waits in
+  // the read stage or the output queue; only a context with no record left
+  // in the slice gets the extra empty record.
+  assign finish = engine_valid & engine_ended & !available;
+  assign mark_stage = finish & stage_valid & !stage_last;
+  assign mark_queue = finish & !mark_stage & queue_open;
+  assign extra = finish & !mark_stage & !queue_open & space;
+  assign done = extra | mark_stage | mark_queue | ((bypass | read_valid) & final_record);
   assign start = (!engine_valid | done) & (queue_count != '0);
   assign read_slot = engine_slot;
 
