@@ -69,7 +69,8 @@ port                dir   description
 ``ln_count``. A slice is a candidate when it has a free context and at least
 64 free slots, whatever the declared count. The slice is picked round robin
 among the candidates, starting after the slice of the last launch; within a
-slice the lowest free context is taken. ``ln_ready`` is low in the cycle
+slice the lowest free context is taken. After a core reset the first launch
+goes to slice 0. ``ln_ready`` is low in the cycle
 after every transfer, so at most one launch is accepted every two cycles. It
 is also low while ``CONTROL.LAUNCH_ENABLE`` is 0 and while the core is in
 reset. ``ln_count`` of 0 or above 64 is a protocol error and its result is
@@ -180,7 +181,8 @@ This is an AHB-Lite slave. A transfer starts when ``ahb_hsel``,
 ``ahb_hreadyout`` low while the request crosses into the core domain and the
 core answers, which takes several ``hclk`` cycles. A transfer with
 ``ahb_hsize`` other than 2, and every transfer while the core is in reset,
-ends with the two-cycle ERROR response and has no effect. Registers are read
+ends with the two-cycle ERROR response and has no effect. An OKAY transfer
+takes about six wait states, depending on the phase of the two clocks. Registers are read
 and written as whole 32-bit words; ``ahb_haddr[1:0]`` is ignored.
 
 Registers
@@ -266,8 +268,11 @@ hresetn  2 ``hclk``   clears the register port's state. An access in flight
 register later, so the core leaves reset 3 ``clk`` cycles after ``rst_n``
 rises and a launch or a beat is accepted from then on. The register port
 keeps a core-in-reset flag, set from the core's own reset and cleared through
-a two-stage synchroniser; ``hresetn`` does not clear it. The minimum length of
-``rst_n`` covers two ``hclk`` cycles, so the flag always sees a core reset.
+a two-stage synchroniser; ``hresetn`` does not clear it. The flag follows the
+core's reset state by up to three ``hclk`` edges in both directions, so an
+access that starts within about 3 ``clk`` plus 3 ``hclk`` cycles after
+``rst_n`` rises can still end with ERROR. The minimum length of ``rst_n``
+covers two ``hclk`` cycles, so the flag always sees a core reset.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~

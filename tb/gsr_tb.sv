@@ -2011,6 +2011,21 @@ module gsr_tb;
 
   // ------------------------------------------------------------------
   // main
+  // initial reset release
+  // hresetn is released by a process of its own rather than a fork in the
+  // main sequence: Verilator loses a fork's join state there when its output
+  // splitting cuts the long initial block apart.
+  initial begin : initial_hresetn
+    string name;
+    bit minimum;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    minimum = name == "reset_core" || name == "reset_fabric";
+    repeat (minimum ? 2 : 4) @(posedge hclk);
+    #0.05;
+    hresetn = 1'b1;
+  end
+
   initial begin
     bit minimum_resets;
     void'($value$plusargs("test=%s", test_name));
@@ -2034,19 +2049,10 @@ module gsr_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     reset_fall_ns.push_back(0.0);
-    fork
-      begin
-        repeat (minimum_resets ? 8 : 16) @(negedge clk);
-        #(period_ns * 0.2);
-        rst_n = 1'b1;
-        reset_rise_ns.push_back($realtime);
-      end
-      begin
-        repeat (minimum_resets ? 2 : 4) @(posedge hclk);
-        #0.05;
-        hresetn = 1'b1;
-      end
-    join
+    repeat (minimum_resets ? 8 : 16) @(negedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    reset_rise_ns.push_back($realtime);
     reset_count = 1;
     wait_core_ready();
     repeat (10) @(posedge hclk);
