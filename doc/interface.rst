@@ -222,7 +222,10 @@ same set, keys of two producers                  both miss and each inserts;
                                                  the victim is the first way
                                                  whose entry is not valid, else
                                                  the way of the slice's
-                                                 round-robin pointer
+                                                 round-robin pointer, which is
+                                                 0 after reset and advances by
+                                                 one after each insert that
+                                                 replaces a valid entry
 release read and record write on one bank pair   the release read goes first;
                                                  a write that has waited one
                                                  cycle goes first and the

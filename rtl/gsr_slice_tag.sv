@@ -1,9 +1,11 @@
 // Vertex-reuse tag store of a slice: four ways of 64 sets in SRAM, with the
-// valid and owner bits of every entry in flops. The ways are read at the edge
-// that registers a position beat, and the lookup cycle compares the four tags
-// and, on a miss, writes the key into the victim way at the next edge, when
-// the attribute beat is registered and no lookup can start. Owner bits in
-// flops let a released context clear all its entries in one cycle.
+// valid and owner bits of every entry in flops. The ways and the set's valid
+// and owner bits are both read at the edge that registers a position beat, and
+// the lookup cycle compares the four tags and, on a miss, writes the key into
+// the victim way at the next edge, when the attribute beat is registered and
+// no lookup can start. The flops take the insert one cycle later, and reads
+// of the set see it through a bypass. Owner bits in flops let a released
+// context clear all its entries in one cycle.
 module gsr_slice_tag
   import gsr_pkg::*;
 (
@@ -34,6 +36,15 @@ module gsr_slice_tag
   localparam int WAY_W = $clog2(WAYS);
 
   logic [SET_W-1:0]            lookup_set;
+  logic [WAYS-1:0]             read_valid_bits;
+  logic [WAYS-1:0][CTX_W-1:0]  read_owner_bits;
+  logic [WAYS-1:0]             read_cleared;
+  logic                        read_clk;
+  logic                        insert_q;
+  logic [SET_W-1:0]            insert_set_q;
+  logic [WAYS-1:0]             insert_way_q;
+  logic [CTX_W-1:0]            insert_context_q;
+  logic                        insert_clk;
   logic [TAG_W-1:0]            lookup_tag;
   logic [WAYS-1:0]             entry_valid [SETS];
   logic [WAYS-1:0][CTX_W-1:0]  entry_owner [SETS];
@@ -50,8 +61,34 @@ module gsr_slice_tag
 
   assign lookup_set = lookup_key[SET_W-1:0];
   assign lookup_tag = lookup_key[KEY_W-1:SET_W];
-  assign way_valid = entry_valid[lookup_set];
-  assign way_owner = entry_owner[lookup_set];
+
+  // valid and owner bits, read with the ways
+  // The pending insert and this cycle's clear are merged into the read, so
+  // the registered bits equal what the flops hold at the lookup.
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      read_cleared[way] = free_valid & (entry_owner[read_set][way] == free_context);
+      if (insert_q & insert_way_q[way] & (insert_set_q == read_set)) begin
+        read_valid_bits[way] = 1'b1;
+        read_owner_bits[way] = insert_context_q;
+      end else begin
+        read_valid_bits[way] = entry_valid[read_set][way] & !read_cleared[way];
+        read_owner_bits[way] = entry_owner[read_set][way];
+      end
+    end
+  end
+
+  gsr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (!rst_n | read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    way_valid <= read_valid_bits;
+    way_owner <= read_owner_bits;
+  end
 
   // hit select
   always_comb begin
@@ -85,6 +122,28 @@ module gsr_slice_tag
     end
   end
 
+  // insert to the flops, one cycle after the lookup
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_q <= 1'b0;
+    end else begin
+      insert_q <= insert;
+    end
+  end
+
+  gsr_clock_gate u_insert_gate (
+    .clk         (clk),
+    .enable      (!rst_n | insert),
+    .test_enable (scan_en),
+    .gated_clk   (insert_clk)
+  );
+
+  always_ff @(posedge insert_clk) begin
+    insert_set_q <= lookup_set;
+    insert_way_q <= victim;
+    insert_context_q <= lookup_context;
+  end
+
   // tag ways
   // The lookup register selects the address, so the select is early. A
   // position beat never follows another one without its attribute beat, so
@@ -116,7 +175,7 @@ module gsr_slice_tag
     logic [WAYS-1:0]            valid_q;
     logic [WAYS-1:0][CTX_W-1:0] owner_q;
 
-    assign set_lookup = lookup_valid & lookup_accept & (lookup_set == SET_W'(set));
+    assign set_lookup = insert_q & (insert_set_q == SET_W'(set));
 
     gsr_clock_gate u_gate (
       .clk         (clk),
@@ -131,7 +190,7 @@ module gsr_slice_tag
       for (int way = 0; way < WAYS; way++) begin
         if (!rst_n) begin
           valid_q[way] <= 1'b0;
-        end else if (set_lookup & way_write[way]) begin
+        end else if (set_lookup & insert_way_q[way]) begin
           valid_q[way] <= 1'b1;
         end else if (free_valid & (owner_q[way] == free_context)) begin
           valid_q[way] <= 1'b0;
@@ -141,8 +200,8 @@ module gsr_slice_tag
 
     always_ff @(posedge set_clk) begin
       for (int way = 0; way < WAYS; way++) begin
-        if (set_lookup & way_write[way]) begin
-          owner_q[way] <= lookup_context;
+        if (set_lookup & insert_way_q[way]) begin
+          owner_q[way] <= insert_context_q;
         end
       end
     end
