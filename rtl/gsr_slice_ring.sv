@@ -85,9 +85,13 @@ module gsr_slice_ring
       .gated_clk   (group_clk)
     );
 
+    // The flags are written in every cycle that the record waits, whether or
+    // not it has the pair, so their enable does not wait for the release
+    // read's decision. No read can reach the slot before its record is in the
+    // bank.
     always_ff @(posedge group_clk) begin
       for (int slot = 0; slot < GROUP; slot++) begin
-        if (write_grant & (write_slot == SLOT_W'(group * GROUP + slot))) begin
+        if (write_valid & (write_slot == SLOT_W'(group * GROUP + slot))) begin
           reference_q[slot] <= write_reference;
           cut_q[slot] <= write_cut;
         end
