@@ -205,8 +205,6 @@ module gsr_slice
     .al_valid          (al_valid),
     .al_context        (al_context),
     .al_count          (al_count),
-    .read_position     (position_beat),
-    .read_context      (wb_context),
     .write_context     (lookup_context),
     .write_position    (lookup_valid),
     .write_cut         (cut_valid),

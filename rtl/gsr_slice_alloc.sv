@@ -1,10 +1,11 @@
 // Ring allocator and producer context table of a slice. An allocation is
-// registered first and written into its entry at the next edge. A position
-// beat reads its context's entry while it is on the wb_ pins, with the
-// allocation, marker and free of that cycle merged in, and the slot, write
-// index and overflow are registered with the beat for the lookup cycle. Each
-// allocation takes the next block of slots at the ring head. The top keeps
-// the free count, so the head is never checked against space.
+// registered first and written into its entry at the next edge, which is the
+// edge that registers a beat sent one cycle after the allocation, so that
+// beat's lookup already reads the new entry. Each entry also keeps its next
+// slot and whether it still accepts an emission, so the lookup cycle only
+// selects them. Each allocation takes the next block of slots at the ring
+// head. The top keeps the free count, so the head is never checked against
+// space.
 module gsr_slice_alloc
   import gsr_pkg::*;
 (
@@ -16,10 +17,6 @@ module gsr_slice_alloc
   input  logic               al_valid,
   input  logic [CTX_W-1:0]   al_context,
   input  logic [COUNT_W-1:0] al_count,
-
-  // entry read for a position beat on the pins
-  input  logic               read_position,
-  input  logic [CTX_W-1:0]   read_context,
 
   // write lookup, from the input register
   input  logic [CTX_W-1:0]   write_context,
@@ -55,21 +52,13 @@ module gsr_slice_alloc
   logic [PRODUCERS-1:0] ended;
   logic [PRODUCERS-1:0] cut_pending;
   logic [SLOT_W-1:0]    base [PRODUCERS];
-  logic [COUNT_W-1:0]   size [PRODUCERS];
   logic [COUNT_W-1:0]   count [PRODUCERS];
+  logic [SLOT_W-1:0]    next_slot [PRODUCERS];
+  logic [PRODUCERS-1:0] open;
 
   logic write_accept;
   logic cut_take;
   logic end_take;
-
-  logic               read_fresh;
-  logic               read_live;
-  logic               read_ended;
-  logic               read_cut;
-  logic [SLOT_W-1:0]  read_base;
-  logic [COUNT_W-1:0] read_size;
-  logic [COUNT_W-1:0] read_count;
-  logic               read_clk;
 
   // allocation register
   always_ff @(posedge clk) begin
@@ -94,32 +83,11 @@ module gsr_slice_alloc
     end
   end
 
-  // entry read ahead of the lookup
-  // The entry changes at this cycle's edge only by an allocation in the
-  // allocation register, a marker of the same context in the input register
-  // or a free, so those are merged here. A position in the input register
-  // never coincides with one on the pins.
-  assign read_fresh = alloc_valid & (alloc_context == read_context);
-  assign read_live = read_fresh | (live[read_context] & !(free_valid & (free_context == read_context)));
-  assign read_ended = !read_fresh & (ended[read_context] | (end_take & (write_context == read_context)));
-  assign read_cut = !read_fresh & (cut_pending[read_context] | (cut_take & (write_context == read_context)));
-  assign read_base = read_fresh ? head : base[read_context];
-  assign read_size = read_fresh ? alloc_count : size[read_context];
-  assign read_count = read_fresh ? '0 : count[read_context];
-
-  gsr_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (!rst_n | read_position),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    write_overflow <= !read_live | read_ended | (read_count >= read_size);
-    write_slot <= read_base + SLOT_W'(read_count);
-    write_index <= read_count;
-    write_cut_pending <= read_cut;
-  end
+  // write lookup
+  assign write_overflow = !open[write_context];
+  assign write_slot = next_slot[write_context];
+  assign write_index = count[write_context];
+  assign write_cut_pending = cut_pending[write_context];
 
   // An emission after the end marker is dropped like one past the declared
   // count, so the release engine never sees a record beyond the final count.
@@ -147,6 +115,8 @@ module gsr_slice_alloc
     logic [SLOT_W-1:0]  base_q;
     logic [COUNT_W-1:0] size_q;
     logic [COUNT_W-1:0] count_q;
+    logic [SLOT_W-1:0]  next_slot_q;
+    logic               open_q;
 
     assign select_alloc = alloc_valid & (alloc_context == CTX_W'(entry));
     assign select_write = (write_accept | cut_take | end_take) & (write_context == CTX_W'(entry));
@@ -176,6 +146,7 @@ module gsr_slice_alloc
         base_q <= head;
         size_q <= alloc_count;
         count_q <= '0;
+        next_slot_q <= head;
       end else if (select_write) begin
         if (end_take) begin
           ended_q <= 1'b1;
@@ -186,7 +157,21 @@ module gsr_slice_alloc
         if (write_accept) begin
           cut_q <= 1'b0;
           count_q <= count_q + 1'b1;
+          next_slot_q <= next_slot_q + 1'b1;
         end
+      end
+    end
+
+    // accepts an emission: live, not ended, below the declared count
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        open_q <= 1'b0;
+      end else if (select_alloc) begin
+        open_q <= alloc_count != '0;
+      end else if (select_free | (select_write & end_take)) begin
+        open_q <= 1'b0;
+      end else if (select_write & write_accept) begin
+        open_q <= (count_q + 1'b1) < size_q;
       end
     end
 
@@ -194,8 +179,9 @@ module gsr_slice_alloc
     assign ended[entry] = ended_q;
     assign cut_pending[entry] = cut_q;
     assign base[entry] = base_q;
-    assign size[entry] = size_q;
     assign count[entry] = count_q;
+    assign next_slot[entry] = next_slot_q;
+    assign open[entry] = open_q;
   end
 
   // checks

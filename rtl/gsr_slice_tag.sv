@@ -1,11 +1,10 @@
 // Vertex-reuse tag store of a slice: four ways of 64 sets in SRAM, with the
-// valid and owner bits of every entry in flops. The ways and the set's valid
-// and owner bits are both read at the edge that registers a position beat, and
-// the lookup cycle compares the four tags and, on a miss, writes the key into
-// the victim way at the next edge, when the attribute beat is registered and
-// no lookup can start. The flops take the insert one cycle later, and reads
-// of the set see it through a bypass. Owner bits in flops let a released
-// context clear all its entries in one cycle.
+// valid and owner bits of every entry in flops. The ways are read at the edge
+// that registers a position beat, and the lookup cycle compares the four tags
+// and, on a miss, writes the key into the victim way at the next edge, when
+// the attribute beat is registered and no lookup can start. The flops take
+// the insert one cycle later still, which is before the next lookup. Owner
+// bits in flops let a released context clear all its entries in one cycle.
 module gsr_slice_tag
   import gsr_pkg::*;
 (
@@ -36,10 +35,8 @@ module gsr_slice_tag
   localparam int WAY_W = $clog2(WAYS);
 
   logic [SET_W-1:0]            lookup_set;
-  logic [WAYS-1:0]             read_valid_bits;
-  logic [WAYS-1:0][CTX_W-1:0]  read_owner_bits;
-  logic [WAYS-1:0]             read_cleared;
-  logic                        read_clk;
+  logic [WAYS-1:0]             entry_match [SETS];
+  logic [WAYS-1:0]             way_match;
   logic                        insert_q;
   logic [SET_W-1:0]            insert_set_q;
   logic [WAYS-1:0]             insert_way_q;
@@ -47,9 +44,7 @@ module gsr_slice_tag
   logic                        insert_clk;
   logic [TAG_W-1:0]            lookup_tag;
   logic [WAYS-1:0]             entry_valid [SETS];
-  logic [WAYS-1:0][CTX_W-1:0]  entry_owner [SETS];
   logic [WAYS-1:0]             way_valid;
-  logic [WAYS-1:0][CTX_W-1:0]  way_owner;
   logic [WAYS-1:0]             way_hit;
   logic [WAYS-1:0][SLOT_W-1:0] way_slot;
   logic [WAYS-1:0]             victim;
@@ -62,33 +57,11 @@ module gsr_slice_tag
   assign lookup_set = lookup_key[SET_W-1:0];
   assign lookup_tag = lookup_key[KEY_W-1:SET_W];
 
-  // valid and owner bits, read with the ways
-  // The pending insert and this cycle's clear are merged into the read, so
-  // the registered bits equal what the flops hold at the lookup.
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      read_cleared[way] = free_valid & (entry_owner[read_set][way] == free_context);
-      if (insert_q & insert_way_q[way] & (insert_set_q == read_set)) begin
-        read_valid_bits[way] = 1'b1;
-        read_owner_bits[way] = insert_context_q;
-      end else begin
-        read_valid_bits[way] = entry_valid[read_set][way] & !read_cleared[way];
-        read_owner_bits[way] = entry_owner[read_set][way];
-      end
-    end
-  end
-
-  gsr_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (!rst_n | read_enable),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    way_valid <= read_valid_bits;
-    way_owner <= read_owner_bits;
-  end
+  // per-set match, selected by the lookup set
+  // Each entry compares its owner with the lookup context before the select,
+  // so only four match bits and four valid bits pass the 64:1 select.
+  assign way_valid = entry_valid[lookup_set];
+  assign way_match = entry_match[lookup_set];
 
   // hit select
   always_comb begin
@@ -164,7 +137,7 @@ module gsr_slice_tag
     );
 
     // compare
-    assign way_hit[way] = way_valid[way] & (way_owner[way] == lookup_context) & (entry[ENTRY_W-1:SLOT_W] == lookup_tag);
+    assign way_hit[way] = way_match[way] & (entry[ENTRY_W-1:SLOT_W] == lookup_tag);
     assign way_slot[way] = {SLOT_W{way_hit[way]}} & entry[SLOT_W-1:0];
   end
 
@@ -207,7 +180,9 @@ module gsr_slice_tag
     end
 
     assign entry_valid[set] = valid_q;
-    assign entry_owner[set] = owner_q;
+    for (genvar way = 0; way < WAYS; way++) begin : g_match
+      assign entry_match[set][way] = valid_q[way] & (owner_q[way] == lookup_context);
+    end
   end
 
   // checks
