@@ -76,8 +76,9 @@ module gsr_slice
   logic [CTX_W-1:0]   start_context;
   logic [SLOT_W-1:0]  start_base;
   logic [CTX_W-1:0]   engine_context;
-  logic [COUNT_W-1:0] engine_count;
-  logic               engine_ended;
+  logic [CTX_W-1:0]   table_context;
+  logic [COUNT_W-1:0] table_count;
+  logic               table_ended;
 
   logic               read_valid;
   logic [SLOT_W-1:0]  read_slot;
@@ -215,9 +216,9 @@ module gsr_slice
     .write_cut_pending (lookup_cut),
     .start_context     (start_context),
     .start_base        (start_base),
-    .engine_context    (engine_context),
-    .engine_count      (engine_count),
-    .engine_ended      (engine_ended),
+    .table_context     (table_context),
+    .table_count       (table_count),
+    .table_ended       (table_ended),
     .free_valid        (free_valid),
     .free_context      (free_context),
     .any_live          (any_live),
@@ -252,8 +253,9 @@ module gsr_slice
     .start_context    (start_context),
     .start_base       (start_base),
     .engine_context   (engine_context),
-    .engine_count     (engine_count),
-    .engine_ended     (engine_ended),
+    .table_context    (table_context),
+    .table_count      (table_count),
+    .table_ended      (table_ended),
     .pending_valid    (pending_valid),
     .pending_context  (pending_context),
     .pending_index    (pending_index),

@@ -20,8 +20,9 @@ module gsr_slice_release
   output logic [CTX_W-1:0]   start_context,
   input  logic [SLOT_W-1:0]  start_base,
   output logic [CTX_W-1:0]   engine_context,
-  input  logic [COUNT_W-1:0] engine_count,
-  input  logic               engine_ended,
+  output logic [CTX_W-1:0]   table_context,
+  input  logic [COUNT_W-1:0] table_count,
+  input  logic               table_ended,
 
   // write side
   input  logic               pending_valid,
@@ -76,6 +77,8 @@ module gsr_slice_release
   logic               start;
 
   logic               engine_valid;
+  logic [COUNT_W-1:0] engine_count;
+  logic               engine_ended;
   logic [COUNT_W-1:0] engine_index;
   logic [SLOT_W-1:0]  engine_slot;
   logic               available;
@@ -124,6 +127,19 @@ module gsr_slice_release
   end
 
   assign start_context = queue_context[queue_read];
+
+  // context state, one cycle behind the table
+  // The write index and end flag of the context under release are
+  // registered, which takes the table's select off the issue decision. They
+  // lag the table by a cycle: a record counted in the table is still on its
+  // way to the write register then, and an end marker comes at least two
+  // cycles after the last emission's count, so nothing is lost.
+  assign table_context = start ? start_context : engine_context;
+
+  always_ff @(posedge clk) begin
+    engine_count <= table_count;
+    engine_ended <= table_ended;
+  end
 
   // issue decision
   // The position buffer and the write register hold the newest emissions of
