@@ -76,7 +76,8 @@ module gsr_slice
   logic [CTX_W-1:0]   start_context;
   logic [SLOT_W-1:0]  start_base;
   logic [CTX_W-1:0]   engine_context;
-  logic [CTX_W-1:0]   table_context;
+  logic [COUNT_W-1:0] start_count;
+  logic               start_ended;
   logic [COUNT_W-1:0] table_count;
   logic               table_ended;
 
@@ -216,9 +217,11 @@ module gsr_slice
     .write_cut_pending (lookup_cut),
     .start_context     (start_context),
     .start_base        (start_base),
-    .table_context     (table_context),
-    .table_count       (table_count),
-    .table_ended       (table_ended),
+    .start_count       (start_count),
+    .start_ended       (start_ended),
+    .engine_context    (engine_context),
+    .engine_count      (table_count),
+    .engine_ended      (table_ended),
     .free_valid        (free_valid),
     .free_context      (free_context),
     .any_live          (any_live),
@@ -252,8 +255,9 @@ module gsr_slice
     .rl_context       (rl_context),
     .start_context    (start_context),
     .start_base       (start_base),
+    .start_count      (start_count),
+    .start_ended      (start_ended),
     .engine_context   (engine_context),
-    .table_context    (table_context),
     .table_count      (table_count),
     .table_ended      (table_ended),
     .pending_valid    (pending_valid),

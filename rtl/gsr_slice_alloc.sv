@@ -31,9 +31,11 @@ module gsr_slice_alloc
   // release engine
   input  logic [CTX_W-1:0]   start_context,
   output logic [SLOT_W-1:0]  start_base,
-  input  logic [CTX_W-1:0]   table_context,
-  output logic [COUNT_W-1:0] table_count,
-  output logic               table_ended,
+  output logic [COUNT_W-1:0] start_count,
+  output logic               start_ended,
+  input  logic [CTX_W-1:0]   engine_context,
+  output logic [COUNT_W-1:0] engine_count,
+  output logic               engine_ended,
 
   // free after the last record
   input  logic               free_valid,
@@ -97,8 +99,10 @@ module gsr_slice_alloc
 
   // release lookup
   assign start_base = base[start_context];
-  assign table_count = count[table_context];
-  assign table_ended = ended[table_context];
+  assign start_count = count[start_context];
+  assign start_ended = ended[start_context];
+  assign engine_count = count[engine_context];
+  assign engine_ended = ended[engine_context];
 
   assign any_live = |live;
   assign busy = alloc_valid;

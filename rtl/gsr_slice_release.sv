@@ -19,8 +19,9 @@ module gsr_slice_release
   // context table
   output logic [CTX_W-1:0]   start_context,
   input  logic [SLOT_W-1:0]  start_base,
+  input  logic [COUNT_W-1:0] start_count,
+  input  logic               start_ended,
   output logic [CTX_W-1:0]   engine_context,
-  output logic [CTX_W-1:0]   table_context,
   input  logic [COUNT_W-1:0] table_count,
   input  logic               table_ended,
 
@@ -130,15 +131,14 @@ module gsr_slice_release
 
   // context state, one cycle behind the table
   // The write index and end flag of the context under release are
-  // registered, which takes the table's select off the issue decision. They
-  // lag the table by a cycle: a record counted in the table is still on its
-  // way to the write register then, and an end marker comes at least two
-  // cycles after the last emission's count, so nothing is lost.
-  assign table_context = start ? start_context : engine_context;
-
+  // registered, which takes the table's select off the issue decision; at a
+  // start they come from the next context's entry. They lag the table by a
+  // cycle: a record counted in the table is still on its way to the write
+  // register then, and an end marker comes at least two cycles after the
+  // last emission's count, so nothing is lost.
   always_ff @(posedge clk) begin
-    engine_count <= table_count;
-    engine_ended <= table_ended;
+    engine_count <= start ? start_count : table_count;
+    engine_ended <= start ? start_ended : table_ended;
   end
 
   // issue decision

@@ -5,6 +5,9 @@
 // the attribute beat is registered and no lookup can start. The flops take
 // the insert one cycle later still, which is before the next lookup. Owner
 // bits in flops let a released context clear all its entries in one cycle.
+// With the ways, the valid and owner bits of the eight sets that share the
+// beat's upper set bits are registered, so the lookup cycle selects one of
+// eight rather than one of 64.
 module gsr_slice_tag
   import gsr_pkg::*;
 (
@@ -33,9 +36,10 @@ module gsr_slice_tag
 
   localparam int SETS = 1 << SET_W;
   localparam int WAY_W = $clog2(WAYS);
+  localparam int NEAR_W = 3;
+  localparam int NEAR = 1 << NEAR_W;
 
   logic [SET_W-1:0]            lookup_set;
-  logic [WAYS-1:0]             entry_match [SETS];
   logic [WAYS-1:0]             way_match;
   logic                        insert_q;
   logic [SET_W-1:0]            insert_set_q;
@@ -44,6 +48,13 @@ module gsr_slice_tag
   logic                        insert_clk;
   logic [TAG_W-1:0]            lookup_tag;
   logic [WAYS-1:0]             entry_valid [SETS];
+  logic [WAYS-1:0][CTX_W-1:0]  entry_owner [SETS];
+  logic [WAYS-1:0]             near_valid_next [NEAR];
+  logic [WAYS-1:0][CTX_W-1:0]  near_owner_next [NEAR];
+  logic [WAYS-1:0]             near_valid [NEAR];
+  logic [WAYS-1:0][CTX_W-1:0]  near_owner [NEAR];
+  logic [WAYS-1:0]             near_match [NEAR];
+  logic                        near_clk;
   logic [WAYS-1:0]             way_valid;
   logic [WAYS-1:0]             way_hit;
   logic [WAYS-1:0][SLOT_W-1:0] way_slot;
@@ -57,11 +68,46 @@ module gsr_slice_tag
   assign lookup_set = lookup_key[SET_W-1:0];
   assign lookup_tag = lookup_key[KEY_W-1:SET_W];
 
-  // per-set match, selected by the lookup set
-  // Each entry compares its owner with the lookup context before the select,
-  // so only four match bits and four valid bits pass the 64:1 select.
-  assign way_valid = entry_valid[lookup_set];
-  assign way_match = entry_match[lookup_set];
+  // valid and owner bits of the eight near sets, read with the ways
+  // The pending insert and this cycle's clear are merged in, so the
+  // registered bits equal what the flops hold in the lookup cycle.
+  always_comb begin
+    for (int near = 0; near < NEAR; near++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        if (insert_q & insert_way_q[way] & (insert_set_q == {read_set[SET_W-1:NEAR_W], NEAR_W'(near)})) begin
+          near_valid_next[near][way] = 1'b1;
+          near_owner_next[near][way] = insert_context_q;
+        end else begin
+          near_owner_next[near][way] = entry_owner[{read_set[SET_W-1:NEAR_W], NEAR_W'(near)}][way];
+          near_valid_next[near][way] = entry_valid[{read_set[SET_W-1:NEAR_W], NEAR_W'(near)}][way] & !(free_valid & (near_owner_next[near][way] == free_context));
+        end
+      end
+    end
+  end
+
+  gsr_clock_gate u_near_gate (
+    .clk         (clk),
+    .enable      (!rst_n | read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (near_clk)
+  );
+
+  always_ff @(posedge near_clk) begin
+    near_valid <= near_valid_next;
+    near_owner <= near_owner_next;
+  end
+
+  // match, then select by the low set bits
+  always_comb begin
+    for (int near = 0; near < NEAR; near++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        near_match[near][way] = near_valid[near][way] & (near_owner[near][way] == lookup_context);
+      end
+    end
+  end
+
+  assign way_valid = near_valid[lookup_set[NEAR_W-1:0]];
+  assign way_match = near_match[lookup_set[NEAR_W-1:0]];
 
   // hit select
   always_comb begin
@@ -180,9 +226,7 @@ module gsr_slice_tag
     end
 
     assign entry_valid[set] = valid_q;
-    for (genvar way = 0; way < WAYS; way++) begin : g_match
-      assign entry_match[set][way] = valid_q[way] & (owner_q[way] == lookup_context);
-    end
+    assign entry_owner[set] = owner_q;
   end
 
   // checks
