@@ -339,4 +339,7 @@ queued in order, at most ``RELEASE_AHEAD`` (4) at once; the top never sends
 more. The slice releases one context at a time, in the order of its
 requests. When the context's last record leaves on ``ro_`` (``ro_valid``,
 ``ro_ready`` and ``ro_last``), the context is free and its tag entries are
-cleared. The ``ro_`` outputs come from registers and hold until taken.
+cleared. The ``ro_`` outputs come from registers and hold until taken, with
+one exception: ``ro_last`` of a waiting record rises when its producer's end
+marker arrives after the record was read from the ring, so the merge must take
+``ro_last`` in the cycle of the transfer. No other field changes.
