@@ -32,63 +32,73 @@ module gsr_port_in
   input  logic pop
 );
 
-  logic [1:0][1:0] entry_kind;
-  logic [1:0][PID_W-1:0] entry_producer;
-  logic [1:0][KEY_W-1:0] entry_key;
-  logic [1:0][BEAT_W-1:0] entry_data;
-  logic [1:0] entry_load;
+  logic [1:0] head_kind_q;
+  logic [PID_W-1:0] head_producer;
+  logic [KEY_W-1:0] head_key_q;
+  logic [BEAT_W-1:0] head_data_q;
+  logic [1:0] next_kind;
+  logic [PID_W-1:0] next_producer;
+  logic [KEY_W-1:0] next_key;
+  logic [BEAT_W-1:0] next_data;
 
-  logic write_pointer;
-  logic read_pointer;
   logic [1:0] fill;
   logic [1:0] fill_next;
   logic take;
-  logic [PID_W-1:0] head_producer;
+  logic head_load;
+  logic next_load;
+  logic head_clk;
+  logic next_clk;
 
   assign take = wr_valid && wr_ready;
 
-  // buffer entries
-  assign entry_load[0] = (take && !write_pointer) || !rst_n;
-  assign entry_load[1] = (take && write_pointer) || !rst_n;
+  // head and next entry
+  // The head is always the first entry, so the requests and the crossbar's
+  // data select start from registers; the second beat moves up at a pop.
+  assign head_load = (pop && (fill[1] || take)) || (fill == 2'd0 && take) || !rst_n;
+  assign next_load = (take && ((fill == 2'd1 && !pop) || (fill[1] && pop))) || !rst_n;
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic entry_clk;
-    logic [1:0] kind;
-    logic [PID_W-1:0] producer;
-    logic [KEY_W-1:0] key;
-    logic [BEAT_W-1:0] data;
+  gsr_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
 
-    gsr_clock_gate u_gate (
-      .clk(clk),
-      .enable(entry_load[i]),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk)
-    );
+  gsr_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(next_load),
+    .test_enable(scan_en),
+    .gated_clk(next_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      kind <= wr_kind;
-      producer <= wr_producer;
-      key <= wr_key;
-      data <= wr_data;
+  always_ff @(posedge head_clk) begin
+    if (fill[1]) begin
+      head_kind_q <= next_kind;
+      head_producer <= next_producer;
+      head_key_q <= next_key;
+      head_data_q <= next_data;
+    end else begin
+      head_kind_q <= wr_kind;
+      head_producer <= wr_producer;
+      head_key_q <= wr_key;
+      head_data_q <= wr_data;
     end
-
-    assign entry_kind[i] = kind;
-    assign entry_producer[i] = producer;
-    assign entry_key[i] = key;
-    assign entry_data[i] = data;
   end
 
-  // pointers and fill
+  always_ff @(posedge next_clk) begin
+    next_kind <= wr_kind;
+    next_producer <= wr_producer;
+    next_key <= wr_key;
+    next_data <= wr_data;
+  end
+
+  // fill
   assign fill_next = fill + {1'b0, take} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
       fill <= 2'd0;
     end else begin
-      write_pointer <= write_pointer ^ take;
-      read_pointer <= read_pointer ^ pop;
       fill <= fill_next;
     end
   end
@@ -99,15 +109,14 @@ module gsr_port_in
   end
 
   // head of the buffer
-  assign head_kind = entry_kind[read_pointer];
-  assign head_producer = entry_producer[read_pointer];
-  assign head_key = entry_key[read_pointer];
-  assign head_data = entry_data[read_pointer];
+  assign head_kind = head_kind_q;
+  assign head_key = head_key_q;
+  assign head_data = head_data_q;
   assign head_context = head_producer[CTX_W-1:0];
   assign request_slice = head_producer[PID_W-1:CTX_W];
 
   // slice request
   assign request_oldest = oldest_valid && (head_producer == oldest_producer);
-  assign request = (fill != 2'd0) && (head_kind != KIND_POSITION || fill[1] || request_oldest);
+  assign request = (fill != 2'd0) && (head_kind_q != KIND_POSITION || fill[1] || request_oldest);
 
 endmodule
