@@ -115,8 +115,28 @@ module gsr_port_in
   assign head_context = head_producer[CTX_W-1:0];
   assign request_slice = head_producer[PID_W-1:CTX_W];
 
+  // oldest producer's beat at the head
+  // Registered, with the compare made for each beat that can become the head,
+  // so the arbiter starts from a register. After the merge moves on it
+  // still names the producer just released for a cycle, which has no beat
+  // left, so the new oldest producer loses at most one cycle of priority.
+  logic oldest_head;
+  logic oldest_next;
+  logic oldest_input;
+
+  assign oldest_head = oldest_valid && (head_producer == oldest_producer);
+  assign oldest_next = oldest_valid && (next_producer == oldest_producer);
+  assign oldest_input = oldest_valid && (wr_producer == oldest_producer);
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      request_oldest <= fill[1] ? oldest_next : oldest_input;
+    end else begin
+      request_oldest <= oldest_head;
+    end
+  end
+
   // slice request
-  assign request_oldest = oldest_valid && (head_producer == oldest_producer);
   assign request = (fill != 2'd0) && (head_kind_q != KIND_POSITION || fill[1] || request_oldest);
 
 endmodule
