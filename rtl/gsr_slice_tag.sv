@@ -47,7 +47,7 @@ module gsr_slice_tag
   logic [CTX_W-1:0]            insert_context_q;
   logic                        insert_clk;
   logic [TAG_W-1:0]            lookup_tag;
-  logic [WAYS-1:0]             entry_valid [SETS];
+  logic [WAYS-1:0]             entry_kept [SETS];
   logic [WAYS-1:0][CTX_W-1:0]  entry_owner [SETS];
   logic [WAYS-1:0]             near_valid_next [NEAR];
   logic [WAYS-1:0][CTX_W-1:0]  near_owner_next [NEAR];
@@ -79,7 +79,7 @@ module gsr_slice_tag
           near_owner_next[near][way] = insert_context_q;
         end else begin
           near_owner_next[near][way] = entry_owner[{read_set[SET_W-1:NEAR_W], NEAR_W'(near)}][way];
-          near_valid_next[near][way] = entry_valid[{read_set[SET_W-1:NEAR_W], NEAR_W'(near)}][way] & !(free_valid & (near_owner_next[near][way] == free_context));
+          near_valid_next[near][way] = entry_kept[{read_set[SET_W-1:NEAR_W], NEAR_W'(near)}][way];
         end
       end
     end
@@ -225,8 +225,12 @@ module gsr_slice_tag
       end
     end
 
-    assign entry_valid[set] = valid_q;
     assign entry_owner[set] = owner_q;
+
+    // valid after this cycle's clear, ahead of the near-set select
+    for (genvar way = 0; way < WAYS; way++) begin : g_kept
+      assign entry_kept[set][way] = valid_q[way] & !(free_valid & (owner_q[way] == free_context));
+    end
   end
 
   // checks
