@@ -16,6 +16,67 @@ sdc = ["flow/gsr_slice/func.sdc"]
 name = "shift"
 sdc = ["flow/gsr_slice/shift.sdc"]
 
+# Port budgets of the one partition constraint set, derived in the document
+# "Slice port budgets" (section Budgets); the top's flat timing checks them.
+[[timing.port]]
+name = "wb_*"
+modes = ["func"]
+input_ns = [0.02, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "al_*"
+modes = ["func"]
+input_ns = [0.02, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rl_*"
+modes = ["func"]
+input_ns = [0.02, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ro_*"
+modes = ["func"]
+input_ns = [0.02, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "st_*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.02, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]

@@ -16,6 +16,39 @@ sdc = ["flow/gsr_top/func.sdc"]
 name = "shift"
 sdc = ["flow/gsr_top/shift.sdc"]
 
+# Ports beyond the locked groups: the register-port reset on hclk, the test
+# ports and clocks in functional mode, and every port in shift mode.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "out*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
@@ -26,9 +59,9 @@ model = ["sim/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "gsr_slice"
-lef = "build/gsr_slice/views/gsr_slice.lef"
+lef = "build/gsr_slice/gsr_slice.lef"
 gds = "build/gsr_slice/final.gds"
-lib = { slow = "build/gsr_slice/views/gsr_slice_slow.lib", typical = "build/gsr_slice/views/gsr_slice_typical.lib", fast = "build/gsr_slice/views/gsr_slice_fast.lib" }
+lib = { slow = "build/gsr_slice/gsr_slice_slow.lib", fast = "build/gsr_slice/gsr_slice_fast.lib" }
 
 [power]
 workload = "test=workload"
