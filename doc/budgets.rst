@@ -11,11 +11,11 @@ estimates until the first flat run, after which they are set once more from its 
 Geometry
 --------
 
-The figures come from the floorplan of the slice and the top. The slice is 104.1 um wide and
-169.3 um tall, with its pins on the edge that faces the spine: the write, allocation and release
+The figures come from the floorplan of the slice and the top. The slice is about 105 um wide and
+170 um tall, with its pins on the edge that faces the spine: the write, allocation and release
 request pins and the events in the north half, the release stream in the south half and ``clk``
 at the middle. The top places the four slices around a 50 um spine with a 10.8 um channel between
-the north and the south pair, so it is about 258 um wide and 349 um tall. In the spine, the port
+the north and the south pair, so it is about 261 um wide and 351 um tall. In the spine, the port
 input stage, the crossbar, the launch allocator and the register block are at the north end, the
 sequencer is in the middle and the output merge is at the south end. Mirroring the west pair
 about the spine keeps every pin at its height, so a port's worst flight is the same on both
@@ -31,7 +31,7 @@ sign-off allows at port registers.
 Budgets
 -------
 
-The period is 889 ps with 27 ps of setup uncertainty, so 862 ps are shared across the edge. All
+The period is 889 ps with 27 ps of setup uncertainty, so 862 ps are split across the edge. All
 ports are registered on the top's side except where noted.
 
 =================== ================================ ========= ======== ======== ============

@@ -1,0 +1,187 @@
+# Sotkamo-GSR build: synthesis with ORFS, then the project's own OpenROAD stages
+
+SHELL := /bin/bash
+GSR_ROOT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := $(GSR_ROOT)/build
+THREADS ?= 8
+OPENROAD ?= openroad
+
+export GSR_ROOT FLOW_HOME PLATFORM_DIR THREADS
+
+# The platform's config.mk overwrites DONT_USE_CELLS, so the list goes on make's command line. DFFHQx4
+# has no scan twin and the scan swap needs DFFHQN.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# The flow leaves scan_en and test_mode free, so that shift paths are repaired too.
+export GSR_TEST_FREE := 1
+
+.PHONY: all model ci ci-flow
+all: slice-place top-place
+
+model:
+	sh model/run.sh
+
+# synthesis
+# orfs LEVEL RTL_DIR WORK: ORFS synthesis of one level into its own work folder
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(GSR_ROOT)/flow/$(1)/config.mk WORK_HOME=$(3) GSR_RTL=$(2) \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+
+SLICE_RTL := $(wildcard rtl/gsr_pkg.sv rtl/gsr_clock_gate.sv rtl/gsr_ram_*.sv rtl/gsr_slice*.sv)
+TOP_RTL := $(wildcard rtl/*.sv)
+
+build/gsr_slice/1_synth.v: $(SLICE_RTL) flow/gsr_slice/config.mk flow/common/asap7.mk
+	mkdir -p build/gsr_slice
+	$(call orfs,gsr_slice,$(GSR_ROOT)/rtl,$(BUILD)/gsr_slice/orfs) synth
+	cp build/gsr_slice/orfs/results/asap7/gsr_slice/base/1_2_yosys.v $@
+	cp build/gsr_slice/orfs/reports/asap7/gsr_slice/base/synth_stat.txt build/gsr_slice/1_synth_stat.txt
+
+# The top's netlist is taken from Yosys directly: ORFS's own database step needs a LEF for the slices,
+# which exist only once the slice is placed.
+build/gsr_top/1_synth.v: $(TOP_RTL) flow/gsr_top/config.mk flow/common/asap7.mk
+	mkdir -p build/gsr_top
+	$(call orfs,gsr_top,$(GSR_ROOT)/rtl,$(BUILD)/gsr_top/orfs) $(BUILD)/gsr_top/orfs/results/asap7/gsr_top/base/1_2_yosys.v
+	cp build/gsr_top/orfs/results/asap7/gsr_top/base/1_2_yosys.v $@
+	cp build/gsr_top/orfs/reports/asap7/gsr_top/base/synth_stat.txt build/gsr_top/1_synth_stat.txt
+
+# OpenROAD stages
+# Each stage reads the previous stage's database from build/LEVEL and writes its own, so any stage can
+# be rerun alone (make slice-place, or touch the stage's script).
+stage = cd build/$(1) && GSR_LEVEL=$(1) $(OPENROAD) -no_init -threads $(THREADS) -exit $(GSR_ROOT)/flow/$(2) \
+	2>&1 | tee $(3).log; test $${PIPESTATUS[0]} -eq 0
+
+# slice
+build/gsr_slice/2_floorplan.odb: build/gsr_slice/1_synth.v flow/gsr_slice/floorplan.tcl flow/common/open.tcl
+	$(call stage,gsr_slice,gsr_slice/floorplan.tcl,2_floorplan)
+
+build/gsr_slice/3_pdn.odb: build/gsr_slice/2_floorplan.odb flow/gsr_slice/pdn.tcl
+	$(call stage,gsr_slice,gsr_slice/pdn.tcl,3_pdn)
+
+build/gsr_slice/4_scan.odb: build/gsr_slice/3_pdn.odb flow/common/scan.tcl scripts/scan.tcl
+	$(call stage,gsr_slice,common/scan.tcl,4_scan)
+
+build/gsr_slice/5_global.odb: build/gsr_slice/4_scan.odb flow/common/global_place.tcl scripts/scan.tcl \
+  flow/gsr_slice/func.sdc flow/gsr_slice/settings.tcl
+	$(call stage,gsr_slice,common/global_place.tcl,5_global)
+
+build/gsr_slice/6_placed.odb: build/gsr_slice/5_global.odb flow/common/detail_place.tcl flow/gsr_slice/func.sdc
+	$(call stage,gsr_slice,common/detail_place.tcl,6_placed)
+
+# slice views for the top, one session a corner
+build/gsr_slice/gsr_slice.lef build/gsr_slice/gsr_slice_slow.lib: build/gsr_slice/6_placed.odb flow/gsr_slice/abstract.tcl
+	cd build/gsr_slice && GSR_LEVEL=gsr_slice GSR_CORNERS=slow $(OPENROAD) -no_init -threads $(THREADS) \
+	  -exit $(GSR_ROOT)/flow/gsr_slice/abstract.tcl > 7_abstract_slow.log 2>&1
+build/gsr_slice/gsr_slice_fast.lib: build/gsr_slice/6_placed.odb flow/gsr_slice/abstract.tcl
+	cd build/gsr_slice && GSR_LEVEL=gsr_slice GSR_CORNERS=fast $(OPENROAD) -no_init -threads $(THREADS) \
+	  -exit $(GSR_ROOT)/flow/gsr_slice/abstract.tcl > 7_abstract_fast.log 2>&1
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-global slice-place slice-abstract
+slice-synth: build/gsr_slice/1_synth.v
+slice-floorplan: build/gsr_slice/2_floorplan.odb
+slice-pdn: build/gsr_slice/3_pdn.odb
+slice-scan: build/gsr_slice/4_scan.odb
+slice-global: build/gsr_slice/5_global.odb
+slice-place: build/gsr_slice/6_placed.odb
+slice-abstract: build/gsr_slice/gsr_slice.lef build/gsr_slice/gsr_slice_slow.lib build/gsr_slice/gsr_slice_fast.lib
+
+# top
+SLICE_VIEWS := build/gsr_slice/gsr_slice.lef build/gsr_slice/gsr_slice_slow.lib build/gsr_slice/gsr_slice_fast.lib
+
+build/gsr_top/2_floorplan.odb: build/gsr_top/1_synth.v $(SLICE_VIEWS) flow/gsr_top/floorplan.tcl flow/common/open.tcl
+	$(call stage,gsr_top,gsr_top/floorplan.tcl,2_floorplan)
+
+build/gsr_top/3_pdn.odb: build/gsr_top/2_floorplan.odb flow/gsr_top/pdn.tcl
+	$(call stage,gsr_top,gsr_top/pdn.tcl,3_pdn)
+
+build/gsr_top/4_scan.odb: build/gsr_top/3_pdn.odb flow/common/scan.tcl scripts/scan.tcl
+	$(call stage,gsr_top,common/scan.tcl,4_scan)
+
+build/gsr_top/5_global.odb: build/gsr_top/4_scan.odb flow/common/global_place.tcl scripts/scan.tcl \
+  flow/gsr_top/func.sdc flow/gsr_top/settings.tcl flow/gsr_top/latency.tcl
+	$(call stage,gsr_top,common/global_place.tcl,5_global)
+
+build/gsr_top/6_placed.odb: build/gsr_top/5_global.odb flow/common/detail_place.tcl flow/gsr_top/func.sdc \
+  flow/gsr_top/latency.tcl
+	$(call stage,gsr_top,common/detail_place.tcl,6_placed)
+
+.PHONY: top-synth top-floorplan top-pdn top-scan top-global top-place
+top-synth: build/gsr_top/1_synth.v
+top-floorplan: build/gsr_top/2_floorplan.odb
+top-pdn: build/gsr_top/3_pdn.odb
+top-scan: build/gsr_top/4_scan.odb
+top-global: build/gsr_top/5_global.odb
+top-place: build/gsr_top/6_placed.odb
+
+# checks
+# check-floorplan holds a placed level to the floorplan and scan targets. check-floorplan-faults runs
+# it on a copy with three planted faults and passes only if each is reported.
+LEVEL ?= gsr_slice
+CHECK_DB ?= build/$(LEVEL)/6_placed.odb
+check_env = GSR_ROOT=$(GSR_ROOT) PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: check-floorplan check-floorplan-faults
+check-floorplan:
+	cd build/$(LEVEL) && $(check_env) GSR_LEVEL=$(LEVEL) GSR_CHECK_DB=$(GSR_ROOT)/$(CHECK_DB) \
+	  $(OPENROAD) -no_init -exit $(GSR_ROOT)/scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|SKIP|[0-9]+ failed)' \
+	  | tee check_floorplan.txt; test $${PIPESTATUS[0]} -eq 0
+
+check-floorplan-faults:
+	cd build/gsr_slice && $(check_env) GSR_CHECK_DB=$(GSR_ROOT)/$(CHECK_DB) GSR_FAULT_DB=faults.odb \
+	  $(OPENROAD) -no_init -exit $(GSR_ROOT)/tests/cases/floorplan_faults.tcl > faults.log 2>&1
+	cd build/gsr_slice && $(check_env) GSR_LEVEL=gsr_slice GSR_CHECK_DB=faults.odb \
+	  $(OPENROAD) -no_init -exit $(GSR_ROOT)/scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|SKIP|[0-9]+ failed)' \
+	  > check_faults.txt; test $${PIPESTATUS[0]} -ne 0
+	grep '^FAIL macros/orientation' build/gsr_slice/check_faults.txt
+	grep '^FAIL pins/sides' build/gsr_slice/check_faults.txt
+	grep '^FAIL scan/chain' build/gsr_slice/check_faults.txt
+
+# CI: the slice through global placement; its constraints in both modes as sign-off reads them (no
+# unconstrained endpoint, no name that matches nothing), macros, supplies, and the floorplan and scan
+# targets
+# ci_constraints MODE SDC LOG: the constraint, macro and supply check of the placed slice in one mode
+ci_constraints = (cd build/gsr_slice && env -u GSR_TEST_FREE $(check_env) GSR_LEVEL=gsr_slice GSR_MODE=$(1) GSR_SDC=$(2) \
+	  $(OPENROAD) -no_init -exit $(GSR_ROOT)/flow/common/ci_checks.tcl > $(3) 2>&1) && \
+	! grep -E "\[WARNING STA-[0-9]+\] ([a-z ]+ '[^']*' not found|no valid objects)" build/gsr_slice/$(3)
+
+ci-flow: build/gsr_slice/5_global.odb
+	$(call ci_constraints,func,$(GSR_ROOT)/flow/gsr_slice/func.sdc,ci_func.log) || \
+	  { grep -E 'FAIL|Warning|not found' build/gsr_slice/ci_func.log | head -40; exit 1; }
+	$(call ci_constraints,shift,$(GSR_ROOT)/flow/gsr_slice/shift.sdc,ci_shift.log) || \
+	  { grep -E 'FAIL|Warning|not found' build/gsr_slice/ci_shift.log | head -40; exit 1; }
+	$(MAKE) --no-print-directory check-constraints-fault
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=build/gsr_slice/5_global.odb
+	$(MAKE) --no-print-directory check-floorplan-faults CHECK_DB=build/gsr_slice/5_global.odb
+
+# The same check on a copy of the functional constraints with a mistyped port passes only if it fails
+# and names the port.
+.PHONY: check-constraints-fault
+check-constraints-fault: build/gsr_slice/5_global.odb
+	! { $(call ci_constraints,func,$(GSR_ROOT)/tests/cases/func_mistyped.sdc,ci_fault.log); }
+	grep "port 'st_evicted' not found" build/gsr_slice/ci_fault.log
+
+ci: ci-flow
+
+# sizing
+# Slice cell counts at several PRODUCERS settings, each synthesized from a copy of the RTL with the
+# package changed; rtl/ is never touched.
+SIZING ?= 8 12 16 20 24 32
+SIZING_JOBS ?= 2
+.PHONY: sizing sizing-one
+sizing:
+	mkdir -p build/sizing
+	printf '%s\n' $(SIZING) | xargs -P $(SIZING_JOBS) -I{} $(MAKE) --no-print-directory sizing-one PRODUCERS={}
+	for p in $(SIZING); do \
+	  printf '%s %s\n' $$p "$$(awk '/cells$$/ {n=$$1} END {print n}' build/sizing/P$$p/synth_stat.txt)"; \
+	done | tee build/sizing/cells.txt
+
+sizing-one:
+	rm -rf build/sizing/P$(PRODUCERS)
+	mkdir -p build/sizing/P$(PRODUCERS)/rtl
+	cp rtl/*.sv build/sizing/P$(PRODUCERS)/rtl/
+	sed -i 's/localparam int PRODUCERS = [0-9]*;/localparam int PRODUCERS = $(PRODUCERS);/' build/sizing/P$(PRODUCERS)/rtl/gsr_pkg.sv
+	grep -q 'PRODUCERS = $(PRODUCERS);' build/sizing/P$(PRODUCERS)/rtl/gsr_pkg.sv
+	$(call orfs,gsr_slice,$(BUILD)/sizing/P$(PRODUCERS)/rtl,$(BUILD)/sizing/P$(PRODUCERS)/orfs) NUM_CORES=4 synth \
+	  > build/sizing/P$(PRODUCERS)/synth.log 2>&1
+	cp build/sizing/P$(PRODUCERS)/orfs/reports/asap7/gsr_slice/base/synth_stat.txt build/sizing/P$(PRODUCERS)/

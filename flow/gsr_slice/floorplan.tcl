@@ -1,0 +1,135 @@
+# gsr_slice floorplan: core from the synthesized area, ring banks on the outer edge, pins on the spine edge
+source $::env(GSR_ROOT)/flow/common/open.tcl
+
+read_verilog $build/1_synth.v
+link_design gsr_slice
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.270
+set site_width 0.054
+
+# core size
+# The core holds the synthesized cells and macros at 53%. Its height is at least two ring banks,
+# which stand flush with the core's top and bottom edges in each column.
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set utilisation 0.53
+set aspect 1.6
+set core_area [expr {$area / $utilisation}]
+
+set ring_master [[ord::get_db] findMaster fakeram_256x128]
+set ring_width [expr {[$ring_master getWidth] / double($dbu)}]
+set ring_height [expr {[$ring_master getHeight] / double($dbu)}]
+set height [expr {max(sqrt($core_area * $aspect), 2 * $ring_height)}]
+set height [expr {ceil($height / $row_height) * $row_height}]
+set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+puts [format "GSR: cell and macro area %.1f um2, core %.3f x %.3f um (1:%.2f)" $area $width $height [expr {$height / $width}]]
+
+# The die stands 2 rows above and below the core, so that the outer supply rails keep their vias.
+set edge [expr {2 * $row_height}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width [expr {$height + 2 * $edge}]] \
+  -core_area [list 0 $edge $width [expr {$height + $edge}]]
+source $platform/openRoad/make_tracks.tcl
+
+# ring banks
+# Two columns of two against the east edge, pins (west edge, M4) facing the spine. The position banks
+# form the north row and the attribute banks the south row, so each half of the record bus stays in
+# its half of the slice. The channel between the columns carries the outer column's pins.
+set channel 8.0
+set columns [list [expr {$width - 2 * $ring_width - $channel}] [expr {$width - $ring_width}]]
+set rows [dict create u_position [expr {$edge + $height - $ring_height}] u_attribute $edge]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  regexp {g_pair\\?\[(\d+)\\?\]\.(u_\w+)} [$inst getName] -> pair half
+  place_macro -macro_name [$inst getName] -location [list [lindex $columns $pair] [dict get $rows $half]] -orientation R0 -exact
+}
+
+# pins
+# Every pin is on the west edge on M4, in the order of the data flow: events and writes from the north
+# end of the spine at the top, allocation and release requests towards the middle, the clock at the
+# middle, the release stream in the south half.
+set pin_pitch 0.048
+
+# place_pin takes the pin's centre, so a 0.24 um pin starts at the die edge with its centre at 0.12.
+set pin_x 0.120
+set north_groups {st_* wb_key wb_valid wb_kind wb_context wb_data al_* rl_* rst_n scan_en test_mode scan_in}
+set south_groups {ro_ready ro_valid ro_last ro_tri_* ro_vtx_valid ro_vtx_slot ro_vtx_data scan_out}
+
+# Ports of a group in bit order, the lowest bit nearest the middle
+proc group_ports {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+set north {}
+foreach group $north_groups {
+  set north [concat $north [lreverse [group_ports $group]]]
+}
+set south {}
+foreach group $south_groups {
+  set south [concat $south [group_ports $group]]
+}
+
+set middle [expr {$edge + $height / 2}]
+set margin 1.0
+set tracks_north [expr {int(($edge + $height - $middle - 2 * $margin) / $pin_pitch)}]
+set tracks_south [expr {int(($middle - $edge - 2 * $margin) / $pin_pitch)}]
+set step_north [expr {max(1, $tracks_north / [llength $north])}]
+set step_south [expr {max(1, $tracks_south / [llength $south])}]
+set first_track [expr {int(ceil($middle / $pin_pitch))}]
+place_pin -pin_name clk -layer M4 -location [list $pin_x [expr {$first_track * $pin_pitch + 0.012}]] -pin_size {0.240 0.024}
+set track [expr {int(($edge + $height - $margin) / $pin_pitch)}]
+foreach name $north {
+  place_pin -pin_name $name -layer M4 -location [list $pin_x [expr {$track * $pin_pitch + 0.012}]] -pin_size {0.240 0.024}
+  incr track -$step_north
+}
+set track [expr {$first_track - $step_south}]
+foreach name $south {
+  place_pin -pin_name $name -layer M4 -location [list $pin_x [expr {$track * $pin_pitch + 0.012}]] -pin_size {0.240 0.024}
+  incr track -$step_south
+}
+
+# tag ways
+# Stacked beside the vertex key pins, a channel's width in from the edge so that the key registers and
+# the compare logic sit between the pins and the ways.
+set tag_master [[ord::get_db] findMaster fakeram7_64x28]
+set tag_height [expr {[$tag_master getHeight] / double($dbu)}]
+set key_y {}
+foreach port [get_ports wb_key*] {
+  set pin [[$block findBTerm [get_full_name $port]] getBPins]
+  lappend key_y [expr {[[lindex [$pin getBoxes] 0] yMin] / double($dbu)}]
+}
+set tag_gap [expr {2 * $row_height}]
+set stack [expr {4 * $tag_height + 3 * $tag_gap}]
+set tag_top [expr {min($edge + $height - $margin, ([tcl::mathfunc::max {*}$key_y] + [tcl::mathfunc::min {*}$key_y] + $stack) / 2)}]
+set tag_x 12.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x28"} continue
+  regexp {g_way\\?\[(\d+)\\?\]} [$inst getName] -> way
+  set y [expr {floor(($tag_top - ($way + 1) * $tag_height - $way * $tag_gap) / $row_height) * $row_height}]
+  place_macro -macro_name [$inst getName] -location [list $tag_x $y] -orientation R0 -exact
+}
+
+# keep-outs and taps
+# Rows stop 2 um short of every macro. The bank channel has no rows: it carries the outer column's
+# wires, and with logic in it the outer banks' read and write buffers crowd there beyond legalising.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+set channel_left [expr {round(([lindex $columns 0] + $ring_width) * $dbu)}]
+set channel_right [expr {round([lindex $columns 1] * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $channel_left && [$box xMax] <= $channel_right} {
+    odb::dbRow_destroy $row
+  }
+}
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2.0 -halo_width_y 2.0
+
+write_db $build/2_floorplan.odb

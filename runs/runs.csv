@@ -1,0 +1,22 @@
+run,date,level,stage reached,WNS ps,TNS ns,hold ps,overflow,DRC count,area um2,cells,note
+S1,2026-12-23,gsr_slice,synth,-211.6,-335.5,n/a,n/a,n/a,9106,25545,first synthesis at PRODUCERS 16; unplaced and without wires; area includes 5918 um2 of macros
+S2,2026-12-23,gsr_slice,pdn (failed),n/a,n/a,n/a,n/a,n/a,n/a,25545,PSM-0069 on VSS: outer rail vias removed with the die equal to the core (slice_floorplan)
+S3,2026-12-23,gsr_slice,global placement (detailed failed),n/a,n/a,n/a,n/a,n/a,n/a,25545,DPL-0036: 7 buffers in the bank channel not legalised (slice_floorplan)
+S4,2026-12-23,gsr_slice,detailed placement,-549.3,-1518.4,-9.5,n/a,n/a,n/a,n/a,scan enable paths lead; no setup repair yet (slice_placement_timing)
+S5,2026-12-23,gsr_slice,detailed placement,-352.5,-717.7,-9.6,n/a,n/a,n/a,n/a,scan enable at the shift period; repair_timing added
+S6,2026-12-23,gsr_slice,detailed placement,-320.2,-668.0,-9.7,n/a,n/a,n/a,n/a,newer RTL
+S7,2026-12-23,gsr_slice,detailed placement,-287.1,-583.7,1.5,n/a,n/a,n/a,n/a,newer RTL
+S8,2026-12-23,gsr_slice,detailed placement,-275.6,-265.8,-0.8,n/a,n/a,n/a,n/a,newer RTL
+S9,2026-12-23,gsr_slice,detailed placement,-162.0,-19.6,0.1,n/a,n/a,3745.5,25880,newer RTL; 290 setup endpoints
+S10,2026-12-24,gsr_slice,detailed placement,-240.1,-11.0,-1.4,n/a,n/a,3742.5,25841,newer RTL; 111 setup endpoints
+S11,2026-12-24,gsr_slice,detailed placement,-169.1,-12.9,1.3,n/a,n/a,3904.8,26189,newer RTL; 109 setup endpoints; 55.9% placed
+T1,2026-12-23,gsr_top,detailed placement,-2505.9,-1510.0,-2417.5,n/a,n/a,n/a,n/a,slice view without a clock tree: 2.5 to 4.5 ns insertion (top_placement)
+T2,2026-12-23,gsr_top,detailed placement,-608.4,-174.8,-518.2,n/a,n/a,n/a,n/a,slice view after a trial tree; latency on the top's registers only
+T3,2026-12-23,gsr_top,detailed placement,-578.4,-303.7,-529.5,n/a,n/a,2848.4,17837,newer RTL
+T4,2026-12-24,gsr_top,detailed placement,-563.1,-130.7,-505.9,n/a,n/a,2825.4,17566,port budgets on the same latency; slice clock pins at zero
+T5,2026-12-24,gsr_top,detailed placement,-182.4,-86.5,-53.7,n/a,n/a,2785.3,17199,ideal latency on the clock; 731 setup endpoints
+T6,2026-12-24,gsr_top,detailed placement,-198.1,-108.0,-32.4,n/a,n/a,2815.4,17269,newer RTL; 728 setup endpoints
+S12,2026-12-24,gsr_slice,detailed placement,-120.7,-3.1,1.8,n/a,n/a,3883.2,25995,newer RTL; 49 setup endpoints; core 105.3 x 168.75 um; 25895 cells at synthesis
+T7,2026-12-24,gsr_top,detailed placement,-195.0,-100.0,-77.9,n/a,n/a,2768.1,17057,views of S12; 723 setup endpoints; core 260.6 x 350.5 um
+S13,2026-12-24,gsr_slice,detailed placement,-76.0,-3.5,-3.6,n/a,n/a,4005.6,27597,RTL of sizing sweep B; 152 setup endpoints; 27642 cells at synthesis; core 105.84 x 169.83 um; 55.8% placed
+T8,2026-12-24,gsr_top,detailed placement,-176.1,-72.1,-90.1,n/a,n/a,2764.0,16972,views of S13; 767 setup endpoints; core 261.7 x 352.6 um

@@ -1,0 +1,91 @@
+Top placement timing
+====================
+
+Level ``gsr_top``, stage ``6_placed`` (runs T1 to T7), slow corner, placement parasitics, the same
+derates and uncertainty as the slice, against 889 ps. The slices are hard macros given by their
+LEF abstract and a Liberty model of the placed slice (``flow/gsr_slice/abstract.tcl``), one session
+a corner. Every figure here rests on those models and on the SRAMs' typical-only views, so all
+are estimates. Hold is not judged before the clock tree.
+
+The slice's clock insertion
+---------------------------
+
+In T1 every path into a slice missed by about 2.5 ns::
+
+    u_slice3/wb_key[0] (gsr_slice)       -2394.21  111.68 -2505.89 (VIOLATED)
+
+The model carried the insertion delay of the slice's clock without a tree (``min_clock_tree_path``
+2,490 ps, ``max_clock_tree_path`` 4,522 ps), which is that of gates driving hundreds of pins. The
+view is now written after a trial clock tree, built in that session and not saved, which gives
+about 355 to 545 ps. The top's clock is still ideal, so ``flow/gsr_top/latency.tcl`` gives it the
+mean of the slice's insertion delay as ideal latency (485 ps in T7), as a tree balanced to the
+slices would. Applying that latency to the top's register pins alone (T2, T3) left the port budgets
+at zero latency and the slices' registers early; applying it to the clock (T5 on) keeps the port
+budgets and the slices' registers on the same latency, since OpenSTA takes a model's own tree delay
+off its clock pin.
+
+===== ============ ============ ================= ===========================================
+run   WNS (ps)     TNS (ns)     setup endpoints   change
+===== ============ ============ ================= ===========================================
+T1    -2,506       -1,510       not counted       view without a clock tree
+T2    -608         -175         not counted       trial tree, latency on the top's registers
+T4    -563         -131         769               port budgets on the same latency
+T5    -182         -87          731               latency on the clock
+T7    -195         -100         723               views of slice run S12
+T8    -176         -72          767               views of slice run S13
+===== ============ ============ ================= ===========================================
+
+T8, the last run, is 19.8% of the period short, against the target of about 5%. Its worst path is
+in the launch allocator::
+
+    Startpoint: u_launch/push_producer[5]$_DFFE_PP_
+    Endpoint: u_launch/ln_producer[3]$_DFF_P_
+    clock network delay (ideal)                                   491.0
+    u_launch/_1484_ .. _2338_   candidate slices, round-robin carry (MAJx2)   1046.1
+    u_launch/_2416_ .. _2867_   pick and lowest free context                  1486.6
+    data required 1310.5, slack -176.1
+
+The next producer id is formed in one cycle from the slices' free state: 20 cells, 912 ps of
+logic. Behind it come the crossbar paths of T7 below (265 ``data_q`` and 62 ``key_q`` endpoints in
+T8, worst -121 ps) and the arbiters' ``hold_port`` and ``last_port``.
+
+Worst paths in T7
+-----------------
+
+1. Write port buffer state through the crossbar arbiters and back into the ports, 8 endpoints of
+   ``g_port[*].u_port_in/fill`` and 4 of ``wr_ready``, worst -195.0 ps::
+
+       Startpoint: g_port[0].u_port_in/read_pointer$_SDFF_PN0_
+       Endpoint: g_port[1].u_port_in/fill[1]$_SDFF_PN0_
+       clock network delay (ideal)                                485.0
+       g_port[0].u_port_in/_0731_ .. _1259_    request of port 0      883.7
+       u_crossbar/g_slice[1].u_arbiter/_142_ .. _191_   grant     1213.7
+       u_crossbar/_3033_, g_port[1].u_port_in/_1232_ .. _1266_    1500.9
+       data required 1305.9, slack -195.0
+
+   A port's request, formed from its input buffer's pointers, passes a slice's arbiter, and the
+   grant pops the other port's buffer in the same cycle: 24 cells, 1,016 ps of logic.
+
+2. The same grant into the crossbar's data registers, 305 endpoints of
+   ``u_crossbar/g_slice[*].data_q``, 49 of ``key_q`` and 10 of ``context_q``, worst -190.7 ps::
+
+       Startpoint: g_port[0].u_port_in/read_pointer$_SDFF_PN0_
+       Endpoint: u_crossbar/g_slice[2].data_q[101]$_DFF_P_
+       g_port[0].u_port_in/_1259_               request            883.7
+       u_crossbar/g_slice[2].u_arbiter/_191_    grant             1227.4
+       five buffers and clones                  grant fanout      1393.1
+       u_crossbar/_2180_, _2181_                data select       1481.3
+       data required 1292.1, slack -190.7
+
+   The grant selects 128 data bits, 25 key bits and the context for each slice.
+
+3. The slices' reset, worst -171.5 ps at ``u_slice0/rst_n`` (required 725.3, arrival 896.8): the
+   distribution register ``u_reset/slice_rst_n[0]`` drives its slice across the spine, and the
+   slice's model asks for the reset early because it fans out to thousands of flops.
+   ``u_slice3/wb_valid`` follows at -45.1 ps.
+
+4. Paths out of the slices are near: ``u_merge/select`` at -20.6 ps and ``u_merge/ro_ready`` at
+   -12.9 ps.
+
+Outputs meet their budgets: the worst, ``ln_ready`` and ``out_tri_vertex1[9]``, have 159 and 160 ps to spare after
+their 444 and 356 ps budgets.
