@@ -161,7 +161,22 @@ check-constraints-fault: build/gsr_slice/5_global.odb
 	! { $(call ci_constraints,func,$(GSR_ROOT)/tests/cases/func_mistyped.sdc,ci_fault.log); }
 	grep "port 'st_evicted' not found" build/gsr_slice/ci_fault.log
 
-ci: ci-flow
+ci: ci-flow ci-function ci-model-test ci-early
+
+# CI, function: lock, design, bench and coverage at the top, where every module's RTL is tested, and
+# mutants at both levels; signoff exits non-zero on a failure that signoff/pending does not list
+.PHONY: ci-function ci-model-test ci-early
+ci-function:
+	signoff run signoff/gsr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/gsr_top_function
+	signoff run signoff/gsr_slice.toml --only lock,design,bench,mutants --out build/ci/gsr_slice_function
+
+ci-model-test:
+	python3 -m pytest -q model/test_gsr_model.py
+
+# CI, constraints before routing: the slice on its global placement, the top on its netlist
+ci-early: build/gsr_slice/5_global.odb build/gsr_top/1_synth.v
+	signoff run signoff/gsr_slice.toml --early build/gsr_slice/5_global.odb --out build/ci/gsr_slice_early
+	signoff run signoff/gsr_top.toml --early build/gsr_top/1_synth.v --out build/ci/gsr_top_early
 
 # sizing
 # Slice cell counts at several PRODUCERS settings, each synthesized from a copy of the RTL with the
@@ -185,3 +200,17 @@ sizing-one:
 	$(call orfs,gsr_slice,$(BUILD)/sizing/P$(PRODUCERS)/rtl,$(BUILD)/sizing/P$(PRODUCERS)/orfs) NUM_CORES=4 synth \
 	  > build/sizing/P$(PRODUCERS)/synth.log 2>&1
 	cp build/sizing/P$(PRODUCERS)/orfs/reports/asap7/gsr_slice/base/synth_stat.txt build/sizing/P$(PRODUCERS)/
+
+# placement pictures for runs/pictures (committed with this generator)
+SLICE_UNITS := u_tag,u_ring,u_release,u_output,u_write,u_alloc,u_tracker
+TOP_UNITS := u_crossbar,g_port,u_launch,u_sequencer,u_merge,u_reg,u_reset
+LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+.PHONY: pictures
+pictures:
+	mkdir -p runs/pictures
+	GSR_ODB=build/gsr_slice/6_placed.odb GSR_DEF=build/gsr_slice/6_placed.def $(OPENROAD) -no_init -exit scripts/write_def.tcl > build/gsr_slice/def.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd def_file=build/gsr_slice/6_placed.def -rd lef_files=$(LEFS) \
+	  -rd png=runs/pictures/slice_placed.png -rd units=$(SLICE_UNITS)
+	GSR_ODB=build/gsr_top/6_placed.odb GSR_DEF=build/gsr_top/6_placed.def $(OPENROAD) -no_init -exit scripts/write_def.tcl > build/gsr_top/def.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd def_file=build/gsr_top/6_placed.def \
+	  -rd lef_files=$(LEFS),build/gsr_slice/gsr_slice.lef -rd png=runs/pictures/top_placed.png -rd units=$(TOP_UNITS)

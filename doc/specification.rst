@@ -143,8 +143,15 @@ that registers a position beat in the slice, at the set given by
 ``key[24:6]``, the valid and owner bits of the four entries (held in flops)
 are checked, and the hit way selects its 9-bit slot into a register. A hit
 means that the same live producer emitted the same key earlier and that its
-vertex is still in the producer's segment. The context table is read in the
-same cycle for the producer's base and write index, which give the new slot.
+vertex is still in the producer's segment.
+
+Two things keep this cycle short, and both came from placed timing. With the
+ways, the valid and owner bits of the eight sets that share ``key[5:3]`` are
+registered, with the pending insert and that cycle's release clear merged in,
+so the lookup selects one of eight sets by ``key[2:0]`` instead of one of 64.
+Each context entry keeps its next slot and a bit that says whether it still
+accepts an emission (live, not ended, below its declared count), so the
+lookup only selects them and needs no adder or compare.
 
 Insert
 ~~~~~~
@@ -152,7 +159,10 @@ Insert
 On a miss the key and the new slot are written into the victim way at the
 next edge. That is the edge that registers the attribute beat, and no lookup
 can start there because the crossbar holds the slice for both beats, so the
-next emission's lookup always sees the insert. The victim is the first way
+next emission's lookup always sees the insert. The valid and owner flops take
+the insert one edge later still, which is before the next lookup, because
+driving the write enables of all 256 entries from the hit decision did not fit
+the cycle. The victim is the first way
 whose entry is not valid, or else the way of the slice's round-robin pointer.
 An insert that replaces a valid entry is counted as an eviction.
 
@@ -241,9 +251,13 @@ The last record
 ~~~~~~~~~~~~~~~
 
 The record of the producer's final emission carries ``last`` when the end
-marker has arrived before that record leaves the slice. Otherwise, and for a
-producer that ends with no emission, the slice sends one more record with
-``last`` set and no triangle or vertex. The release engine takes the next
+marker has arrived before that record leaves the slice. The release engine
+marks it when it reads the record if the end is known by then; when the end
+comes later, the record is marked where it waits, in the read stage or in the
+output queue, and ``ro_last`` may rise while the record is offered. Only when
+no record of the producer is left in the slice, and for a producer that ends
+with no emission, does the slice send one more record with ``last`` set and
+no triangle or vertex. The release engine takes the next
 queued request in the same cycle, so the output does not idle between
 producers. The merge moves to the next producer's slice at the edge that
 takes a record marked last, and every slice has the same number of spine
@@ -252,9 +266,11 @@ stages to the merge.
 Freeing and tag clearing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-When the record marked last leaves on ``ro_``, the slice frees the context and
-the whole segment, unused reserved slots included, and advances its tail. In
-the same cycle it clears every tag entry whose owner is that context. The
+When the record marked last leaves on ``ro_``, the slice frees the context,
+and in the next cycle it clears every tag entry whose owner is that context.
+At the same transfer the top's launch allocator returns the whole segment,
+unused reserved slots included, to the slice's free count, which the top
+keeps because it decides where a producer goes. The
 owner bits are flops, so this takes one cycle, and a later producer in the
 same context can never hit a stale entry. Primitive setup keeps its own copy
 of each vertex by ``{slice, slot}``, and a slot is written again only after
@@ -678,5 +694,32 @@ four cases that the plan left open. They are settled as follows.
 Protocol model results
 ----------------------
 
-This section holds the results of the protocol model runs (``make model``).
-They have not been entered yet, and nothing here claims a result.
+The two rumur models (the document *Protocol models and reference model*
+gives their sizes and cuts) were run with ``make model``: the release
+protocol model explored 2,634,814 states in 52 s, and the write-pipeline model
+1,929,800 and 2,106,006 states at its two sizes, with no error, every
+liveness property met and every cover hit. Each was seen to fail on a
+deliberate break (the merge switching at the declared count, no extra last
+record after a late end, no bypass from the write register, a clear winning
+over an insert).
+
+The models fixed these rules, which the RTL follows:
+
+- ``al_`` reaches the slice before any beat or release request of the same
+  producer, so no path from the write ports or the launch-order FIFO may be
+  shorter than the launch port's path to ``al_``.
+- A producer is complete only when its end marker arrives, even when it has
+  written its whole declared count.
+- The sequencer counts a request against ``RELEASE_AHEAD`` until the merge
+  takes its last record, so a slice's request queue cannot overflow.
+- When an insert and a release clear meet on one entry, the insert wins.
+- An emission past the declared count is looked up but never inserted, and
+  both its beats are taken.
+
+Each counterexample found while the models were written became a testbench
+case: the first beat in the cycle after its launch, an end after the final
+record has left, the oldest producer released while it is written, and a
+younger producer's eviction of the oldest producer's entry while its last
+record leaves. The one-cycle write wait after a part-used segment (review
+finding R3) needs a third producer, which the models' sizes leave out; the
+testbench run ``partused`` covers it.

@@ -20,3 +20,5 @@ S12,2026-12-24,gsr_slice,detailed placement,-120.7,-3.1,1.8,n/a,n/a,3883.2,25995
 T7,2026-12-24,gsr_top,detailed placement,-195.0,-100.0,-77.9,n/a,n/a,2768.1,17057,views of S12; 723 setup endpoints; core 260.6 x 350.5 um
 S13,2026-12-24,gsr_slice,detailed placement,-76.0,-3.5,-3.6,n/a,n/a,4005.6,27597,RTL of sizing sweep B; 152 setup endpoints; 27642 cells at synthesis; core 105.84 x 169.83 um; 55.8% placed
 T8,2026-12-24,gsr_top,detailed placement,-176.1,-72.1,-90.1,n/a,n/a,2764.0,16972,views of S13; 767 setup endpoints; core 261.7 x 352.6 um
+S14,2026-12-24,gsr_slice,detailed placement,-27.7,-0.04,2.1,n/a,n/a,3966.7,27229,RTL at commit 315e4af (near-set select; registered release counts; clear before select); 8 setup endpoints; 27192 cells at synthesis
+T9,2026-12-24,gsr_top,detailed placement,-185.0,-3.6,-64.9,n/a,n/a,2759.9,17021,views of S14 (same RTL as S14); registered head and oldest match in the port buffers; 137 setup endpoints
