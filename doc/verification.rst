@@ -5,8 +5,9 @@ Sotkamo-GSR is verified at the top level, ``gsr_top``, by one self-checking
 testbench. It is written from *Sotkamo-GSR specification* and *Sotkamo-GSR
 interface* alone, independently of the RTL, and it covers the slices through
 the top. Protocol models, the sign-off checks and a few
-scripts of our own cover what simulation of the RTL cannot show. Nothing in
-this plan has been run yet, and every status below says so.
+scripts of our own cover what simulation of the RTL cannot show. The status
+of each item below is the state at the last landing; the bench, coverage and
+mutant figures come from ``signoff run --only`` on that commit.
 
 Testbench
 ---------
@@ -55,19 +56,19 @@ Runs
        first producer launched is fully released. ``FIGURE vtx_per_kcycle``
        (at least 1,000) and ``FIGURE tri_per_kcycle`` (at least 968). The
        window and the idle window give the activity for power.
-     - not yet run
+     - passes
    * - ``contention``
      - All four ports write to the oldest producer's slice, with producers of
        40 to 64 emissions interleaved on the ports.
      - ``FIGURE oldest_latency_cycles``, at most 12.
-     - not yet run
+     - passes
    * - ``reuse``
      - Repeated keys within a producer, the same key twice in a row, keys
        crowding one set, and concurrent producers sharing keys and sets.
      - Hits become references and send no vertex, the second of two equal
        keys hits, other producers' entries never hit, eviction of valid
        entries, ``HIT_COUNT``, ``STORE_COUNT`` and ``EVICT_COUNT``.
-     - not yet run
+     - passes
    * - ``markers``
      - Cuts as the first and second beat, double cuts, cuts after any
        emission, producers with no emission, markers on the oldest producer
@@ -76,19 +77,19 @@ Runs
      - Strip restarts, the extra record with ``last`` and no triangle or
        vertex, dropped overflow with ``DROP_COUNT``, and the next producer
        released after each case.
-     - not yet run
+     - passes
    * - ``ring``
      - Segments that wrap past slot 511, every context of every slice taken,
        and every ring filled with 64-slot segments.
      - Segments freed in launch order, launches held while no slice is a
        candidate and resumed after a release, 64 producers live with all
        contexts taken and 32 with all rings full.
-     - not yet run
+     - passes
    * - ``partused``
      - Back-to-back releases of part-used segments in one slice while another
        producer writes that slice every cycle.
      - No record lost when a write waits a cycle and the release read slips.
-     - not yet run
+     - passes
    * - ``short``
      - Producers of one and three emissions stored ahead with ``out_ready``
        low and then taken, followed by a younger producer that spaces its
@@ -96,7 +97,7 @@ Runs
      - No idle output cycle between stored short producers, and the oldest
        producer's bound held against the younger one's gaps.
        ``FIGURE short_wave_records_per_kcycle``.
-     - not yet run
+     - passes
    * - ``ahb``
      - Every offset read and written, non-word sizes, IDLE and BUSY
        transfers, back-to-back transfers, another slave's wait states,
@@ -104,7 +105,7 @@ Runs
      - Reset values, read-only and unmapped offsets, the two-cycle ERROR
        response, launches stopped while ``LAUNCH_ENABLE`` is 0, counters
        cleared and counting again.
-     - not yet run
+     - passes
    * - ``reset_core``
      - ``rst_n`` in mid-traffic with register reads in flight, at its minimum
        length from random states and from no live context, and in each cycle
@@ -112,7 +113,7 @@ Runs
      - Ports not ready in reset and ready in the first cycle after it, a
        launch right after reset, accesses during the reset end with ERROR,
        ``CONTROL`` back at its reset value, traffic correct afterwards.
-     - not yet run
+     - passes
    * - ``reset_fabric``
      - ``hresetn`` in mid-traffic, in each ``hclk`` cycle of a write and of a
        read, released before ``rst_n``, and both resets together at their
@@ -120,12 +121,12 @@ Runs
      - An access at the first edge after ``hresetn`` is served, an abandoned
        write never leaves a wrong value in ``CONTROL``, ``hresetn`` keeps the
        core registers, and the core runs on undisturbed.
-     - not yet run
+     - passes
    * - ``random``
      - Random producers, keys, cuts, overflow, port choice, beat gaps,
        ``out_ready`` and register reads, with an even and an odd seed.
      - The scoreboard and the checks of every run.
-     - not yet run
+     - passes
 
 The goals of the top level read three figures: ``bench_vtx_per_kcycle`` at
 least 1,000 and ``bench_tri_per_kcycle`` at least 968 from ``workload``, and
@@ -157,8 +158,8 @@ specification*.
 ============================ =======================================
 model                        status
 ============================ =======================================
-message model                not yet run
-pipeline model               not yet run
+message model                passes (2.6 M states, 52 s)
+pipeline model               passes at two sizes (1.9 M and 2.1 M states)
 ============================ =======================================
 
 Sign-off checks on function
@@ -170,9 +171,10 @@ the pending list with their figures.
 ================== ================================================== ============
 check              bar                                                status
 ================== ================================================== ============
-bench              every run passes on the RTL                        not yet run
-coverage           90% of lines and branches over all runs            not yet run
-mutants            26 of 30 mutants over all modules and 14 of 20 in  not yet run
+bench              every run passes on the RTL                        passes, both
+                                                                      levels
+coverage           90% of lines and branches over all runs            passes
+mutants            26 of 30 mutants over all modules and 14 of 20 in  see below
                    control logic caught
 gate-level         every run passes on the synthesised and the final  not yet run
 simulation         netlist, from three random starts and from all
@@ -221,7 +223,8 @@ shown to fail once on a bad input before its result is trusted.
        scan targets: 53% starting utilisation, the slice's 1:1.6, channels of
        at most 12 um, pin sides, keep-outs, macro orientation, chains and
        routing layers.
-     - not yet run
+     - runs in CI on the slice's global placement (``make ci-flow``), seen
+       to fail on three planted faults
    * - idle power
      - Standard-cell power of the idle window, clocks running and no
        producers, against at most 15% of the ``workload`` window's power.

@@ -215,6 +215,35 @@ module gsr_tb;
   int evict_hi = 0;
   int evict_exact = 0;
 
+  // launch allocator model: state after the launches and releases that ln_ready already reflects
+  int alloc_free [SLICES];
+  bit alloc_busy [SLICES][PRODUCERS];
+  int alloc_last = SLICES - 1;
+  bit alloc_pending = 1'b0;
+  int alloc_pending_edge = 0;
+  int alloc_pending_slice = 0;
+  int alloc_pending_context = 0;
+  int alloc_pending_count = 0;
+  int try_free [SLICES];
+  bit try_busy [SLICES][PRODUCERS];
+  int alloc_records = 0;
+  int taken_hist [8] = '{default: 0};
+  bit ready_hist [8] = '{default: 1'b0};
+  int launch_checks = 0;
+  int launch_checks_full = 0;
+
+  // reuse tag store model, exact while each slice sees its lookups in port order
+  bit tag_valid [SLICES][64][WAYS];
+  int tag_owner [SLICES][64][WAYS];
+  int tag_value [SLICES][64][WAYS];
+  int tag_slot [SLICES][64][WAYS];
+  int tag_pointer [SLICES];
+  bit tag_exact [SLICES];
+  bit tag_sweeping = 1'b0;
+  int tag_evicts = 0;
+  bit tag_evicts_exact = 1'b1;
+  int tag_checks = 0;
+
   // counters since the last clear or core reset
   int c_vtx = 0;
   int c_tri = 0;
@@ -285,6 +314,14 @@ module gsr_tb;
   int special_slice = -1;
   bit special_done = 1'b0;
 
+  // directed tag sweeps: programs waiting for the producer that lands in each slice
+  producer sweep_queue [SLICES][$];
+
+  // round-robin phase: an empty oldest producer and three streaming producers in every slice
+  int fair_holder = -1;
+  int fair_count [SLICES] = '{default: 0};
+  int fair_uids [$];
+
   // write port drivers
   bit wv [4] = '{default: 1'b0};
   logic [1:0] wk [4] = '{default: 2'd0};
@@ -353,6 +390,186 @@ module gsr_tb;
   endfunction
 
   // ------------------------------------------------------------------
+  // launch allocator model
+  function automatic void return_slots(producer p);
+    if (p.slots_returned) return;
+    p.slots_returned = 1'b1;
+    alloc_busy[p.slice][p.ctx] = 1'b0;
+    alloc_free[p.slice] += p.declared;
+  endfunction
+
+  function automatic void launch_predict(output bit found, output int pid);
+    found = 1'b0;
+    pid = 0;
+    for (int step = 1; step <= SLICES && !found; step++) begin
+      int t;
+      bit any;
+      t = (alloc_last + step) % SLICES;
+      any = 1'b0;
+      for (int x = 0; x < PRODUCERS; x++) if (!try_busy[t][x]) any = 1'b1;
+      if (any && try_free[t] >= MAX_EMIT) begin
+        found = 1'b1;
+        pid = t << CTX_W;
+        for (int x = PRODUCERS - 1; x >= 0; x--) if (!try_busy[t][x]) pid = (t << CTX_W) | x;
+      end
+    end
+  endfunction
+
+  // A launch is seen by ln_ready from the second edge after its transfer, and a release two cycles
+  // after its record marked last left the slice. The output register and its skid buffer hold at
+  // most two records, so that record left no earlier than the edge that took the record two places
+  // before it, and no later than the cycle before it reached the output. With out_ready high for
+  // three edges it left exactly one cycle before. Where the release is still open, every answer
+  // that some prefix of the open releases gives is accepted, and the answer seen settles them.
+  function automatic void check_launch_port();
+    int first;
+    int records;
+    int limit;
+    bit ready_run;
+    bit found;
+    bit match;
+    bit near_full;
+    int pid;
+    string seen;
+    producer p;
+
+    if (alloc_pending && alloc_pending_edge <= cyc - 2) begin
+      alloc_busy[alloc_pending_slice][alloc_pending_context] = 1'b1;
+      alloc_free[alloc_pending_slice] -= alloc_pending_count;
+      alloc_last = alloc_pending_slice;
+      alloc_pending = 1'b0;
+    end
+    if (alloc_pending) return;
+
+    for (int s = 0; s < SLICES; s++) begin
+      try_free[s] = alloc_free[s];
+      for (int x = 0; x < PRODUCERS; x++) try_busy[s][x] = alloc_busy[s][x];
+    end
+    limit = taken_hist[(cyc - 2) % 8] + 1;
+    ready_run = ready_hist[(cyc - 1) % 8] && ready_hist[(cyc - 2) % 8] && ready_hist[(cyc - 3) % 8];
+    first = alloc_records - ((order_q.size() > 0) ? prods[order_q[0]].out_next : 0);
+    match = 1'b0;
+    seen = "";
+    for (int k = 0; k <= order_q.size(); k++) begin
+      if (k == 0 || !prods[order_q[k - 1]].slots_returned) begin
+        launch_predict(found, pid);
+        seen = {seen, found ? $sformatf(" %0d:%0d", pid >> CTX_W, pid % PRODUCERS) : " none"};
+        if (!ln_ready && (!le_sure() || !le_val || !found)) match = 1'b1;
+        if (ln_ready && found && int'(ln_producer) == pid && (!le_sure() || le_val)) match = 1'b1;
+      end
+      if (match) begin
+        // the answer shows that the releases before it have reached the allocator
+        for (int i = 0; i < k; i++) return_slots(prods[order_q[i]]);
+        break;
+      end
+      if (k == order_q.size()) break;
+
+      // the next release in launch order, if it can have been seen already
+      p = prods[order_q[k]];
+      records = (p.stored() > 0) ? p.stored() : 1;
+      if (!p.slots_returned) begin
+        if (!p.ended || ready_run || first + records - 1 > limit) break;
+        try_busy[p.slice][p.ctx] = 1'b0;
+        try_free[p.slice] += p.declared;
+      end
+      first += records;
+    end
+    launch_checks++;
+    near_full = 1'b0;
+    for (int s = 0; s < SLICES; s++) if (alloc_free[s] < MAX_EMIT) near_full = 1'b1;
+    if (near_full) launch_checks_full++;
+    if (!match) begin
+      fail($sformatf("launch port shows ready %0d producer %0d:%0d, the allocator model expects (slice:context)%s with LAUNCH_ENABLE %0d%s (free slots %0d %0d %0d %0d, last slice %0d)",
+                     ln_ready, ln_producer[PID_W-1:CTX_W], ln_producer[CTX_W-1:0], seen, le_val, le_sure() ? "" : " not settled",
+                     alloc_free[0], alloc_free[1], alloc_free[2], alloc_free[3], alloc_last));
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // reuse tag store model
+  function automatic void tag_lose(int s, string why);
+    if (!tag_exact[s]) return;
+    tag_exact[s] = 1'b0;
+    tag_evicts_exact = 1'b0;
+    if (tag_sweeping) fail($sformatf("tag model of slice %0d lost the lookup order in a directed sweep: %s", s, why));
+  endfunction
+
+  function automatic void tag_clear_context(int s, int x);
+    for (int t = 0; t < 64; t++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (tag_valid[s][t][w] && tag_owner[s][t][w] == x) tag_valid[s][t][w] = 1'b0;
+      end
+    end
+  endfunction
+
+  // victim way; with releasing set, entries of ended producers that are not yet released count as cleared
+  function automatic int tag_victim(int s, int set, int own_context, bit releasing, output bit evict);
+    for (int w = 0; w < WAYS; w++) begin
+      bit valid;
+      int holder;
+      valid = tag_valid[s][set][w];
+      if (valid && releasing && tag_owner[s][set][w] != own_context) begin
+        holder = ctx_uid[s][tag_owner[s][set][w]];
+        if (holder >= 0 && prods[holder].ended) valid = 1'b0;
+      end
+      if (!valid) begin
+        evict = 1'b0;
+        return w;
+      end
+    end
+    evict = 1'b1;
+    return tag_pointer[s];
+  endfunction
+
+  function automatic void tag_lookup(producer p, int n);
+    int s;
+    int set;
+    int tag;
+    int way;
+    int other_way;
+    bit evict;
+    bit other_evict;
+    producer q;
+    s = p.slice;
+    set = p.pos_key & 63;
+    tag = (p.pos_key >> SET_W) & ((1 << TAG_W) - 1);
+
+    // two ports writing one slice leave the order of its lookups open
+    foreach (order_q[i]) begin
+      q = prods[order_q[i]];
+      if (q.uid != p.uid && q.slice == s && q.port != n && q.wrote_position)
+        tag_lose(s, $sformatf("producers %0d and %0d write it from ports %0d and %0d", p.pid, q.pid, n, q.port));
+    end
+    p.wrote_position = 1'b1;
+    p.pending_hit = -1;
+    if (!tag_exact[s] || p.emitted >= p.declared) return;
+
+    for (int w = 0; w < WAYS; w++) begin
+      if (tag_valid[s][set][w] && tag_owner[s][set][w] == p.ctx && tag_value[s][set][w] == tag) begin
+        p.pending_hit = 1;
+        p.pending_slot = (s << SLOT_W) | tag_slot[s][set][w];
+        return;
+      end
+    end
+
+    way = tag_victim(s, set, p.ctx, 1'b0, evict);
+    other_way = tag_victim(s, set, p.ctx, 1'b1, other_evict);
+    if (way != other_way || evict != other_evict) begin
+      tag_lose(s, $sformatf("an insert into set %0d meets the clear of a producer under release", set));
+      return;
+    end
+    if (evict) begin
+      tag_pointer[s] = (tag_pointer[s] + 1) % WAYS;
+      tag_evicts++;
+    end
+    tag_valid[s][set][way] = 1'b1;
+    tag_owner[s][set][way] = p.ctx;
+    tag_value[s][set][way] = tag;
+    tag_slot[s][set][way] = (p.base + p.emitted) % SLOTS;
+    p.pending_hit = 0;
+  endfunction
+
+  // ------------------------------------------------------------------
   // model flush at a core reset
   function automatic void flush_core();
     order_q.delete();
@@ -382,7 +599,27 @@ module gsr_tb;
     ov_pending = 1'b0;
     le_val = 1'b1;
     le_unknown = 1'b0;
+    models_reset();
     clear_counters();
+  endfunction
+
+  function automatic void models_reset();
+    for (int s = 0; s < SLICES; s++) begin
+      alloc_free[s] = SLOTS;
+      for (int x = 0; x < PRODUCERS; x++) alloc_busy[s][x] = 1'b0;
+      for (int t = 0; t < 64; t++) begin
+        for (int w = 0; w < WAYS; w++) tag_valid[s][t][w] = 1'b0;
+      end
+      tag_pointer[s] = 0;
+      tag_exact[s] = 1'b1;
+    end
+    alloc_last = SLICES - 1;
+    alloc_pending = 1'b0;
+    alloc_records = 0;
+    for (int i = 0; i < 8; i++) begin
+      taken_hist[i] = 0;
+      ready_hist[i] = 1'b0;
+    end
   endfunction
 
   function automatic void clear_counters();
@@ -398,6 +635,9 @@ module gsr_tb;
     evict_inexact = 1'b0;
     evict_hi = 0;
     evict_exact = 0;
+    tag_evicts = 0;
+    tag_evicts_exact = order_q.size() == 0;
+    for (int s = 0; s < SLICES; s++) if (!tag_exact[s]) tag_evicts_exact = 1'b0;
     epoch_edge = cyc;
     for (int c = 0; c < 9; c++) begin
       for (int i = 0; i < HIST; i++) history[c][i] = 0;
@@ -486,6 +726,21 @@ module gsr_tb;
     p = launch_q.pop_front();
     s = int'(pid_value[PID_W-1:CTX_W]);
     x = int'(pid_value[CTX_W-1:0]);
+    if (first_launch && pid_value != '0) fail($sformatf("first launch after reset went to slice %0d context %0d, expected slice 0 context 0", s, x));
+
+    // allocator model takes the launch from the second edge on; the context's old tags are gone
+    if (alloc_busy[s][x]) begin
+      foreach (order_q[i]) begin
+        return_slots(prods[order_q[i]]);
+        if (prods[order_q[i]].slice == s && prods[order_q[i]].ctx == x) break;
+      end
+    end
+    alloc_pending = 1'b1;
+    alloc_pending_edge = cyc;
+    alloc_pending_slice = s;
+    alloc_pending_context = x;
+    alloc_pending_count = p.declared;
+    tag_clear_context(s, x);
 
     // round robin among candidates after the last launch slice
     if (!first_launch) begin
@@ -556,6 +811,33 @@ module gsr_tb;
           add_strip(p, 2);
         end
       end
+      // the slice's next sweep program, on the port that the program names relative to the slice
+      3: begin
+        producer plan;
+        if (sweep_queue[p.slice].size() == 0) begin
+          fail($sformatf("sweep: producer %0d landed in slice %0d, which has no program left", p.pid, p.slice));
+          p.add(ITEM_END, 0, 0);
+          return;
+        end
+        plan = sweep_queue[p.slice].pop_front();
+        foreach (plan.items[i]) p.items.push_back(plan.items[i]);
+        p.port = (p.slice + plan.port) % SLICES;
+        if (plan.ctx >= 0 && p.ctx != plan.ctx) fail($sformatf("sweep: producer %0d got context %0d of slice %0d, the sweep expects context %0d", p.pid, p.ctx, p.slice, plan.ctx));
+      end
+      // the k-th producer of each slice streams on port k, so that three ports meet at every slice
+      4: begin
+        if (fair_holder < 0) begin
+          fair_holder = p.uid;
+          p.port = 3;
+          p.add(ITEM_WAIT, 0, 1000);
+          p.add(ITEM_END, 0, 0);
+        end else begin
+          p.port = fair_count[p.slice] % 3;
+          fair_count[p.slice]++;
+          add_strip(p, p.declared);
+          fair_uids.push_back(p.uid);
+        end
+      end
       default: ;
     endcase
   endfunction
@@ -569,6 +851,7 @@ module gsr_tb;
     p = prods[wuid[n]];
     case (wk[n])
       KIND_POSITION: begin
+        if (p.emitted > 0 && cyc - p.pos_edge > p.max_position_gap) p.max_position_gap = cyc - p.pos_edge;
         p.pos_key = int'(wkey[n]);
         p.pos_edge = cyc;
         set = p.pos_key & 63;
@@ -583,6 +866,7 @@ module gsr_tb;
         if (live_pairs[p.slice][set] > WAYS) last_pressure[p.slice][set] = cyc;
         if (live_pairs[p.slice][set] >= WAYS) evict_hi++;
         if (set_users[p.slice][set] > 1) evict_inexact = 1'b1;
+        tag_lookup(p, n);
       end
       KIND_ATTRIBUTE: begin
         k = p.emitted;
@@ -596,6 +880,8 @@ module gsr_tb;
           p.em_backlog.push_back(k - p.out_next);
           p.vslot.push_back(-1);
           p.miss.push_back(1'b0);
+          p.predict_hit.push_back(p.pending_hit);
+          p.predict_slot.push_back(p.pending_slot);
           p.pending_cut = 1'b0;
           c_stored_in++;
         end else begin
@@ -652,6 +938,8 @@ module gsr_tb;
     p.released = 1'b1;
     p.release_edge = cyc;
     c_release++;
+    return_slots(p);
+    if (ctx_uid[p.slice][p.ctx] == p.uid) tag_clear_context(p.slice, p.ctx);
     if (ctx_uid[p.slice][p.ctx] == p.uid) begin
       ctx_uid[p.slice][p.ctx] = -1;
       ctx_free_from[p.slice][p.ctx] = cyc + 2;
@@ -722,6 +1010,12 @@ module gsr_tb;
     p.strip_len++;
     data = vertex_data(p.uid, p.em_key[k]);
     own = (p.slice << SLOT_W) | ((p.base + k) % SLOTS);
+    if (tag_exact[p.slice] && p.predict_hit[k] >= 0) begin
+      tag_checks++;
+      if (out_vtx_valid == (p.predict_hit[k] == 1))
+        fail($sformatf("producer %0d emission %0d: key %07x gave a %s, the tag model expects a %s", p.pid, k, p.em_key[k], out_vtx_valid ? "miss" : "hit", out_vtx_valid ? "hit" : "miss"));
+      else if (p.predict_hit[k] == 1) p.vslot[k] = p.predict_slot[k];
+    end
     if (out_vtx_valid) begin
       g = int'(out_vtx_slot);
       if (g != own) fail($sformatf("producer %0d emission %0d: new vertex at %03x, expected slot %03x", p.pid, k, g, own));
@@ -812,6 +1106,7 @@ module gsr_tb;
       end
 
       // launch port rules
+      check_launch_port();
       for (int s = 0; s < SLICES; s++) begin
         while (hold_q[s].size() > 0 && prods[hold_q[s][0]].released && cyc >= prods[hold_q[s][0]].release_edge + 2) void'(hold_q[s].pop_front());
       end
@@ -883,6 +1178,7 @@ module gsr_tb;
           ov_cap = payload;
         end
         if (ordrv) begin
+          alloc_records++;
           check_record(ov_first);
           ov_pending = 1'b0;
           last_progress = cyc;
@@ -897,6 +1193,10 @@ module gsr_tb;
         window_end_ns = $realtime;
       end
     end
+
+    // output history for the allocator model
+    taken_hist[cyc % 8] = alloc_records;
+    ready_hist[cyc % 8] = core_age >= 4 && ordrv;
 
     // counter history
     h = cyc % HIST;
@@ -1367,7 +1667,9 @@ module gsr_tb;
     if (int'(v) != c_drop) fail($sformatf("%s: DROP_COUNT %0d, expected %0d", where, v, c_drop));
     reg_read(REG_EVICT, v);
     evict_read = int'(v);
-    if (!evict_inexact) begin
+    if (tag_evicts_exact) begin
+      if (int'(v) != tag_evicts) fail($sformatf("%s: EVICT_COUNT %0d, the tag model expects %0d", where, v, tag_evicts));
+    end else if (!evict_inexact) begin
       if (int'(v) != evict_exact) fail($sformatf("%s: EVICT_COUNT %0d, expected %0d", where, v, evict_exact));
     end else if (int'(v) > evict_hi || int'(v) > c_store) begin
       fail($sformatf("%s: EVICT_COUNT %0d above its bound %0d", where, v, evict_hi));
@@ -1376,7 +1678,7 @@ module gsr_tb;
     if (int'(v) != c_vtx) fail($sformatf("%s: VERTEX_COUNT %0d, expected %0d", where, v, c_vtx));
     reg_read(REG_TRIANGLE, v);
     if (int'(v) != c_tri) fail($sformatf("%s: TRIANGLE_COUNT %0d, expected %0d", where, v, c_tri));
-    $display("%s: registers match (records %0d, hits %0d, drops %0d, evictions %0d%s)", where, records_total, c_hit, c_drop, evict_read, evict_inexact ? " bounded" : " exact");
+    $display("%s: registers match (records %0d, hits %0d, drops %0d, evictions %0d%s)", where, records_total, c_hit, c_drop, evict_read, tag_evicts_exact ? " exact by the tag model" : evict_inexact ? " bounded" : " exact");
   endtask
 
   // ------------------------------------------------------------------
@@ -1481,6 +1783,31 @@ module gsr_tb;
 
   task automatic run_contention();
     producer p;
+
+    // three younger producers per slice stream on ports 0 to 2 while the oldest writes nothing, so
+    // each slice serves its ports round robin and no port waits for more than two other emissions
+    build_mode = 4;
+    interleave = 1'b0;
+    p = new_producer(1);
+    launch(p);
+    for (int i = 0; i < 3 * SLICES; i++) begin
+      p = new_producer(30);
+      launch(p);
+    end
+    wait_quiet(6000);
+    build_mode = 0;
+    foreach (fair_uids[i]) begin
+      p = prods[fair_uids[i]];
+      if (p.max_position_gap > 20) fail($sformatf("contention: producer %0d on port %0d waited %0d cycles between emissions while two other ports shared slice %0d", p.pid, p.port, p.max_position_gap, p.slice));
+    end
+    begin
+      int widest;
+      widest = 0;
+      foreach (fair_uids[i]) if (prods[fair_uids[i]].max_position_gap > widest) widest = prods[fair_uids[i]].max_position_gap;
+      $display("contention: longest wait between emissions of a streaming producer %0d cycles", widest);
+    end
+    for (int s = 0; s < SLICES; s++) if (fair_count[s] != 3) fail($sformatf("contention: slice %0d got %0d streaming producers, expected 3", s, fair_count[s]));
+
     port_policy = 1;
     interleave = 1'b1;
     for (int i = 0; i < 40; i++) begin
@@ -1495,9 +1822,354 @@ module gsr_tb;
     check_registers("contention");
   endtask
 
+  // one round of sweep programs, each slice taking its own
+  task automatic sweep_round(int per_slice, int short_launches = 0, int short_count = MAX_EMIT);
+    producer p;
+    build_mode = 3;
+    for (int i = 0; i < SLICES * per_slice; i++) begin
+      p = new_producer((i < short_launches) ? short_count : MAX_EMIT);
+      launch(p);
+    end
+    wait_quiet(8000);
+    for (int s = 0; s < SLICES; s++) begin
+      if (sweep_queue[s].size() != 0) fail($sformatf("sweep: slice %0d did not take all its programs", s));
+      sweep_queue[s].delete();
+    end
+    build_mode = 0;
+  endtask
+
+  function automatic int sweep_key(int tag, int set);
+    return ((tag & ((1 << TAG_W) - 1)) << SET_W) | (set & 63);
+  endfunction
+
+  function automatic producer sweep_plan(int port_offset, int context_expected);
+    producer plan;
+    plan = new(-1, 0);
+    plan.port = port_offset;
+    plan.ctx = context_expected;
+    return plan;
+  endfunction
+
+  // empty producers that hold the lowest contexts, so that the sweep program of the round gets
+  // context 'count' in every slice
+  function automatic void sweep_fillers(int count);
+    producer plan;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < count; i++) begin
+        plan = sweep_plan(0, i);
+        plan.add(ITEM_WAIT, 0, 8 * count + 40);
+        plan.add(ITEM_END, 0, 0);
+        sweep_queue[s].push_back(plan);
+      end
+    end
+  endfunction
+
+  // every tag bit: a key and the key with one tag bit flipped share a set and both miss
+  task automatic sweep_tag_bits();
+    producer plan;
+    for (int r = 0; r < 2; r++) begin
+      sweep_fillers((5 + 5 * r) % PRODUCERS);
+      for (int s = 0; s < SLICES; s++) begin
+        plan = sweep_plan(0, (5 + 5 * r) % PRODUCERS);
+        for (int b = 0; b < TAG_W; b++) begin
+          int tag;
+          int set;
+          set = (s * 17 + r * 29 + b * 3) % 64;
+          tag = int'($urandom) & ((1 << TAG_W) - 1);
+          tag = r ? (tag | (1 << b)) : (tag & ~(1 << b));
+          plan.add(ITEM_EMIT, sweep_key(tag, set), 0);
+          plan.add(ITEM_EMIT, sweep_key(tag ^ (1 << b), set), 0);
+          plan.add(ITEM_EMIT, sweep_key(tag, set), 0);
+        end
+        plan.add(ITEM_END, 0, 0);
+        sweep_queue[s].push_back(plan);
+      end
+      sweep_round(1 + (5 + 5 * r) % PRODUCERS, SLICES * ((5 + 5 * r) % PRODUCERS), 1);
+    end
+  endtask
+
+  // evictions: six keys in each of two sets, in random order, so that the victim pointer decides
+  task automatic sweep_evictions(int rounds);
+    producer plan;
+    int tags [2][6];
+    int sets [2];
+    for (int r = 0; r < rounds; r++) begin
+      sweep_fillers((1 + 3 * r) % PRODUCERS);
+      for (int s = 0; s < SLICES; s++) begin
+        plan = sweep_plan(0, (1 + 3 * r) % PRODUCERS);
+        sets[0] = rnd(64);
+        sets[1] = (sets[0] + 1 + rnd(63)) % 64;
+        for (int j = 0; j < 2; j++) begin
+          for (int i = 0; i < 6; i++) tags[j][i] = (int'($urandom) & ((1 << TAG_W) - 8)) | i;
+        end
+        for (int i = 0; i < 5; i++) plan.add(ITEM_EMIT, sweep_key(tags[0][i], sets[0]), 0);
+        for (int i = 0; i < 5; i++) plan.add(ITEM_EMIT, sweep_key(tags[0][i], sets[0]), 0);
+        for (int i = 10; i < MAX_EMIT; i++) begin
+          int j;
+          j = rnd(2);
+          plan.add(ITEM_EMIT, sweep_key(tags[j][rnd(6)], sets[j]), 0);
+        end
+        plan.add(ITEM_END, 0, 0);
+        sweep_queue[s].push_back(plan);
+      end
+      sweep_round(1 + (1 + 3 * r) % PRODUCERS, SLICES * ((1 + 3 * r) % PRODUCERS), 1);
+    end
+  endtask
+
+  // every way of every set: four keys, each repeated at once so that the hit depends on the new
+  // entry alone, or all four inserted back to back and then repeated; then the same keys in the
+  // same context after its release, which must miss first
+  task automatic sweep_sets(int fillers, bit at_once);
+    producer plan [SLICES];
+    producer again;
+    for (int group = 0; group < 8; group++) begin
+      sweep_fillers(fillers);
+      for (int s = 0; s < SLICES; s++) begin
+        plan[s] = sweep_plan(0, fillers);
+        for (int set = 8 * group; set < 8 * group + 8; set++) begin
+          int tags [4];
+          for (int w = 0; w < WAYS; w++) tags[w] = (int'($urandom) & ((1 << TAG_W) - 4)) | w;
+          if (at_once) begin
+            for (int w = 0; w < WAYS; w++) begin
+              plan[s].add(ITEM_EMIT, sweep_key(tags[w], set), 0);
+              plan[s].add(ITEM_EMIT, sweep_key(tags[w], set), 0);
+            end
+          end else begin
+            for (int i = 0; i < 2 * WAYS; i++) plan[s].add(ITEM_EMIT, sweep_key(tags[i % WAYS], set), 0);
+          end
+        end
+        plan[s].add(ITEM_END, 0, 0);
+        sweep_queue[s].push_back(plan[s]);
+      end
+      sweep_round(fillers + 1, SLICES * fillers, 1);
+      sweep_fillers(fillers);
+      for (int s = 0; s < SLICES; s++) begin
+        again = sweep_plan(0, fillers);
+        for (int i = plan[s].items.size() - 2; i >= 0; i--) again.add(ITEM_EMIT, plan[s].items[i].key, 0);
+        again.add(ITEM_END, 0, 0);
+        sweep_queue[s].push_back(again);
+      end
+      sweep_round(fillers + 1, SLICES * fillers, 1);
+    end
+  endtask
+
+  // the oldest producer streams alone on its port, so its lookups reach the slice back to back,
+  // each one right after the insert of the one before. A younger producer of the slice holds keys
+  // in a set, and the oldest one looks them up, which must miss, right after an insert into the
+  // same set, or into the empty set that differs in one bit, for every bit, both values of it and
+  // every set position within its group of eight.
+  task automatic sweep_streams();
+    producer plan;
+    producer other;
+    producer p;
+    bit used [64];
+    int tags [3];
+    int target;
+    int near;
+    int far;
+    int pairs [$];
+    int next_pairs [$];
+    int tries;
+    for (int slice_round = 0; slice_round < SLICES; slice_round++) begin
+      pairs.delete();
+      for (int bit_index = 0; bit_index < SET_W; bit_index++) begin
+        for (int value = 0; value < 2; value++) begin
+          for (int low = 0; low < 8; low++) begin
+            if (bit_index >= 3 || low[bit_index] != value) pairs.push_back((bit_index << 4) | (value << 3) | low);
+          end
+        end
+      end
+      for (int r = 0; pairs.size() > 0 || r == 0; r++) begin
+        int ahead;
+        target = slice_round;
+        ahead = (target - alloc_last - 1 + 2 * SLICES) % SLICES;
+        for (int i = 0; i < ahead; i++) begin
+          plan = sweep_plan(0, -1);
+          plan.add(ITEM_END, 0, 0);
+          sweep_queue[(alloc_last + 1 + i) % SLICES].push_back(plan);
+        end
+        plan = sweep_plan(0, 0);
+        other = sweep_plan(0, 1);
+        plan.add(ITEM_WAIT, 0, 80);
+        for (int i = 0; i < 64; i++) used[i] = 1'b0;
+        next_pairs.delete();
+
+        // the same set: insert, then the younger producer's keys in ways 0 and 1
+        if (r == 0) begin
+          for (int i = 0; i < 8; i++) begin
+            do near = 8 * rnd(8) + i; while (used[near]);
+            used[near] = 1'b1;
+            for (int k = 0; k < 3; k++) tags[k] = (int'($urandom) & ((1 << TAG_W) - 4)) | k;
+            other.add(ITEM_EMIT, sweep_key(tags[1], near), 0);
+            other.add(ITEM_EMIT, sweep_key(tags[2], near), 0);
+            for (int k = 0; k < 3; k++) plan.add(ITEM_EMIT, sweep_key(tags[k], near), 0);
+          end
+        end else begin
+          // a set and its neighbour in one bit: insert into the far one, then the near one
+          foreach (pairs[i]) begin
+            int bit_index;
+            int value;
+            int low;
+            bit_index = pairs[i] >> 4;
+            value = (pairs[i] >> 3) & 1;
+            low = pairs[i] & 7;
+            tries = 0;
+            do begin
+              near = (rnd(8) << 3) | low;
+              near[bit_index] = !value;
+              far = near ^ (1 << bit_index);
+              tries++;
+            end while ((used[near] || used[far]) && tries < 50);
+            if (used[near] || used[far] || plan.items.size() > 60) begin
+              next_pairs.push_back(pairs[i]);
+              continue;
+            end
+            used[near] = 1'b1;
+            used[far] = 1'b1;
+            for (int k = 0; k < 2; k++) tags[k] = (int'($urandom) & ((1 << TAG_W) - 2)) | k;
+            other.add(ITEM_EMIT, sweep_key(tags[1], near), 0);
+            plan.add(ITEM_EMIT, sweep_key(tags[0], far), 0);
+            plan.add(ITEM_EMIT, sweep_key(tags[1], near), 0);
+          end
+          pairs = next_pairs;
+        end
+        other.add(ITEM_WAIT, 0, 250);
+        other.add(ITEM_END, 0, 0);
+        plan.add(ITEM_END, 0, 0);
+        sweep_queue[target].push_back(plan);
+        sweep_queue[target].push_back(other);
+        for (int s = 1; s < SLICES; s++) begin
+          plan = sweep_plan(0, -1);
+          plan.add(ITEM_END, 0, 0);
+          sweep_queue[(target + s) % SLICES].push_back(plan);
+        end
+        build_mode = 3;
+        for (int i = 0; i <= ahead + SLICES; i++) begin
+          p = new_producer((i == ahead || i == ahead + SLICES) ? MAX_EMIT : 1);
+          launch(p);
+        end
+        wait_quiet(4000);
+        build_mode = 0;
+        for (int s = 0; s < SLICES; s++) begin
+          if (sweep_queue[s].size() != 0) fail($sformatf("sweep: slice %0d did not take all its stream programs", s));
+          sweep_queue[s].delete();
+        end
+      end
+    end
+  endtask
+
+  // a producer repeats its keys while other contexts of its slice are released around it, so that
+  // clears fall into its lookup cycles; all on one port, so the tag model stays exact
+  task automatic sweep_release_hits(int rounds);
+    producer plan;
+    int tags [4];
+    int set;
+    for (int r = 0; r < rounds; r++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        set = rnd(64);
+        for (int i = 0; i < PRODUCERS / 2; i++) begin
+          plan = sweep_plan(0, i);
+          plan.add(ITEM_EMIT, sweep_key(int'($urandom), (set + 1 + i) % 64), 0);
+          plan.add(ITEM_EMIT, sweep_key(int'($urandom), (set + 1 + i) % 64), 0);
+          plan.add(ITEM_WAIT, 0, 70 + 12 * i + rnd(12));
+          plan.add(ITEM_END, 0, 0);
+          sweep_queue[s].push_back(plan);
+        end
+        plan = sweep_plan(0, PRODUCERS / 2);
+        for (int w = 0; w < WAYS; w++) tags[w] = (int'($urandom) & ((1 << TAG_W) - 4)) | w;
+        for (int i = 0; i < MAX_EMIT; i++) plan.add(ITEM_EMIT, sweep_key(tags[i % WAYS], set), 0);
+        plan.add(ITEM_END, 0, 0);
+        sweep_queue[s].push_back(plan);
+      end
+      sweep_round(1 + PRODUCERS / 2, SLICES * PRODUCERS / 2, 4);
+    end
+  endtask
+
+  // owner bits under other contexts' inserts and clears: X fills four ways of eight sets, Y then
+  // inserts into every other set while Z is released, and X repeats its keys afterwards
+  task automatic sweep_owners();
+    producer plan;
+    int tags [8][4];
+    int fillers;
+    for (int r = 0; r < 8; r++) begin
+      fillers = (3 * r) % (PRODUCERS - 3);
+      sweep_fillers(fillers);
+      for (int s = 0; s < SLICES; s++) begin
+        plan = sweep_plan(0, fillers);
+        plan.add(ITEM_EMIT, sweep_key(int'($urandom), 8 * r + 62), 0);
+        plan.add(ITEM_WAIT, 0, 150);
+        plan.add(ITEM_END, 0, 0);
+        sweep_queue[s].push_back(plan);
+        plan = sweep_plan(0, fillers + 1);
+        for (int set = 8 * r; set < 8 * r + 8; set++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            tags[set % 8][w] = (int'($urandom) & ((1 << TAG_W) - 4)) | w;
+            plan.add(ITEM_EMIT, sweep_key(tags[set % 8][w], set), 0);
+          end
+        end
+        plan.add(ITEM_WAIT, 0, 180);
+        for (int set = 8 * r; set < 8 * r + 8; set++) begin
+          for (int w = 0; w < WAYS; w++) plan.add(ITEM_EMIT, sweep_key(tags[set % 8][w], set), 0);
+        end
+        plan.add(ITEM_END, 0, 0);
+        sweep_queue[s].push_back(plan);
+        plan = sweep_plan(0, fillers + 2);
+        for (int i = 0; i < 48; i++) plan.add(ITEM_EMIT, sweep_key(int'($urandom), 8 * r + 8 + i), 0);
+        plan.add(ITEM_END, 0, 0);
+        sweep_queue[s].push_back(plan);
+      end
+      sweep_round(fillers + 3, SLICES * fillers, 1);
+    end
+  endtask
+
+  // two producers of one slice on two ports share every set and its keys, and each repeats its
+  // keys after the other's lookups; no entry may hit across the two. The second one takes each
+  // set's keys in the other order, so that a merged hit never points at its own slot.
+  task automatic sweep_pairs();
+    producer plan;
+    producer second;
+    int fillers;
+    for (int group = 0; group < 4; group++) begin
+      fillers = (group < 3) ? (5 * group) % (PRODUCERS - 1) : PRODUCERS - 2;
+      sweep_fillers(fillers);
+      for (int s = 0; s < SLICES; s++) begin
+        plan = sweep_plan(0, fillers);
+        for (int set = 16 * group; set < 16 * group + 16; set++) begin
+          int tags [2];
+          for (int i = 0; i < 2; i++) tags[i] = (int'($urandom) & ((1 << TAG_W) - 2)) | i;
+          plan.add(ITEM_EMIT, sweep_key(tags[0], set), 0);
+          plan.add(ITEM_EMIT, sweep_key(tags[1], set), 0);
+          plan.add(ITEM_EMIT, sweep_key(tags[0], set), 0);
+          plan.add(ITEM_EMIT, sweep_key(tags[1], set), 0);
+        end
+        plan.add(ITEM_END, 0, 0);
+        second = sweep_plan(1, fillers + 1);
+        for (int i = 0; i < plan.items.size() - 1; i++) second.items.push_back(plan.items[i ^ 1]);
+        second.add(ITEM_END, 0, 0);
+        sweep_queue[s].push_back(plan);
+        sweep_queue[s].push_back(second);
+      end
+      sweep_round(fillers + 2, SLICES * fillers, 1);
+    end
+  endtask
+
   task automatic run_reuse();
     producer p;
     int k [10];
+
+    // directed sweeps, checked hit by hit against the tag model
+    interleave = 1'b1;
+    tag_sweeping = 1'b1;
+    sweep_tag_bits();
+    sweep_evictions(3);
+    check_registers("reuse tag bits and evictions");
+    sweep_sets(PRODUCERS - 1, 1'b1);
+    sweep_sets(0, 1'b0);
+    check_registers("reuse sets and stale tags");
+    sweep_streams();
+    sweep_release_hits(2);
+    sweep_owners();
+    check_registers("reuse hits around releases and owners");
 
     // one producer at a time: hits in a row, repeats later, evictions in one set
     for (int r = 0; r < 10; r++) begin
@@ -1525,6 +2197,9 @@ module gsr_tb;
       wait_quiet(3000);
     end
     check_registers("reuse sequential");
+    tag_sweeping = 1'b0;
+    sweep_pairs();
+    check_registers("reuse producer pairs");
 
     // concurrent producers with the same keys and crowded sets
     for (int r = 0; r < 24; r++) begin
@@ -1583,6 +2258,33 @@ module gsr_tb;
       launch(p);
     end
     wait_quiet(6000);
+
+    // cuts, reuse hits and emissions past the declared count in every context of every slice and
+    // on every slot, read back from the banks behind a held oldest producer; a cut before every
+    // third emission makes the slot flags of neighbouring slots differ
+    for (int turn = 0; turn < 7; turn++) begin
+      slow = new_producer(4);
+      slow.add(ITEM_EMIT, make_key(slow.uid, 0), 0);
+      slow.add(ITEM_WAIT, 0, 400);
+      slow.add(ITEM_END, 0, 0);
+      launch(slow);
+      for (int r = 0; r < 100; r++) begin
+        int phase;
+        int key;
+        p = new_producer(16 + rnd(13));
+        phase = (r % 2 == 0) ? rnd(3) : -1;
+        key = 0;
+        for (int i = 0; i < p.declared + ((r % 2 == 1) ? 1 + rnd(2) : -rnd(3)); i++) begin
+          if (phase >= 0 ? (i % 3 == phase) : chance(40)) p.add(ITEM_CUT, 0, 0);
+          if (i == 0 || !chance(25)) key = make_key(p.uid, i);
+          p.add(ITEM_EMIT, key, 0);
+        end
+        if (chance(30)) p.add(ITEM_CUT, 0, 0);
+        p.add(ITEM_END, 0, 0);
+        launch(p);
+      end
+      wait_quiet(10000);
+    end
 
     // markers on the oldest producer while it is released
     for (int r = 0; r < 4; r++) begin
@@ -1681,6 +2383,21 @@ module gsr_tb;
     if (order_q.size() != 32) fail($sformatf("ring: %0d producers live, expected 32 with every ring full", order_q.size()));
     wait_quiet(20000);
     check_registers("ring full");
+
+    // rings held near full by producers that live a while, with declared counts on both sides of
+    // 32, through several turns of the launch-order FIFO
+    for (int r = 0; r < 4 * LAUNCH_DEPTH; r++) begin
+      int pick;
+      pick = rnd(10);
+      declared = (pick < 4) ? 1 + rnd(31) : (pick < 5) ? MAX_EMIT : 32 + rnd(32);
+      p = new_producer(declared);
+      for (int i = 0; i <= rnd(3); i++) p.add(ITEM_EMIT, make_key(p.uid, i), 0);
+      p.add(ITEM_WAIT, 0, 40 + rnd(160));
+      p.add(ITEM_END, 0, 0);
+      launch(p);
+    end
+    wait_quiet(30000);
+    check_registers("ring near full");
   endtask
 
   task automatic run_partused();
@@ -1698,10 +2415,41 @@ module gsr_tb;
   task automatic run_short();
     producer p;
 
+    // short producers stored back to back in one slice: the slices take turns while all are
+    // candidates, so 64-slot segments fill the other three and the launches after the first 32
+    // can only go to the chosen slice
+    interleave = 1'b1;
+    for (int target = 0; target < SLICES; target++) begin
+      int first;
+      out_mode = 2;
+      first = prods.size();
+      for (int r = 0; r < 24 + PRODUCERS; r++) begin
+        p = new_producer((r < 32 && (alloc_last + 1 + r) % SLICES != target) ? MAX_EMIT : 3);
+        add_strip(p, 1 + r % 3);
+        launch(p);
+      end
+      wait_launched(2000);
+      while (!ports_idle()) tick(1);
+      tick(60);
+      for (int r = 32; r < 24 + PRODUCERS; r++) begin
+        if (prods[first + r].slice != target) fail($sformatf("short: launch %0d went to slice %0d, expected slice %0d", r, prods[first + r].slice, target));
+      end
+      rate_seen = 1'b0;
+      rate_records = 0;
+      rate_on = 1'b1;
+      out_mode = 0;
+      wait_quiet(2000);
+      rate_on = 1'b0;
+      if (rate_gaps != 0) fail($sformatf("short: %0d idle output cycles between stored producers of slice %0d", rate_gaps, target));
+      $display("short: %0d records of producers stored in slice %0d in %0d cycles", rate_records, target, rate_last - rate_first + 1);
+    end
+    rate_seen = 1'b0;
+    rate_records = 0;
+
     // short waves stored ahead, then taken one a cycle
     out_mode = 2;
     interleave = 1'b1;
-    for (int r = 0; r < 48; r++) begin
+    for (int r = 0; r < 3 * PRODUCERS; r++) begin
       p = new_producer(r % 2 ? 3 : 1);
       add_strip(p, p.declared);
       launch(p);
@@ -2039,6 +2787,7 @@ module gsr_tb;
     end
     case (test_name)
       "workload": max_cycles = 12000;
+      "reuse", "markers": max_cycles = 80000;
       "ahb", "reset_core", "reset_fabric": max_cycles = 60000;
       default: max_cycles = 40000;
     endcase
@@ -2075,6 +2824,7 @@ module gsr_tb;
     wait_quiet(20000);
     tick(10);
     $display("run %s: %0d records, %0d cycles, longest oldest-producer latency %0d cycles over %0d emissions", test_name, records_total, cyc, oldest_latency_max, oldest_latency_count);
+    $display("run %s: launch port checked against the allocator model in %0d cycles, %0d of them with a ring below 64 free slots; %0d hits and misses predicted by the tag model", test_name, launch_checks, launch_checks_full, tag_checks);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;

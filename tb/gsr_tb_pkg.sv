@@ -50,6 +50,15 @@ package gsr_tb_pkg;
     int em_backlog[$];
     bit key_seen[int];
     bit set_seen[int];
+    bit wrote_position;
+    bit slots_returned;
+    int max_position_gap;
+
+    // tag model prediction: 1 hit, 0 miss, -1 not predicted
+    int pending_hit;
+    int pending_slot;
+    int predict_hit[$];
+    int predict_slot[$];
 
     // output side
     int out_next;
@@ -81,6 +90,11 @@ package gsr_tb_pkg;
       pending_cut = 1'b0;
       pos_key = 0;
       pos_edge = 0;
+      wrote_position = 1'b0;
+      slots_returned = 1'b0;
+      max_position_gap = 0;
+      pending_hit = -1;
+      pending_slot = -1;
       out_next = 0;
       strip_len = 0;
       strip_tris = 0;
