@@ -37,3 +37,26 @@ with 12 at +2,525 (10.5%). The package says 16 (27,642 cells in sweep B, 15% ove
 ``CTX_W`` at 4 and with it every port width of the interface; 8 makes it 3, which narrows
 ``wb_context``, ``al_context``, ``rl_context`` and the producer ids. The choice is the package
 owner's to make, once the RTL stops growing.
+
+Sweep C
+-------
+
+The slice's RTL changed again for placed timing (run S14: the near-set tag
+select, per-context next slot and registered release counts). ``make sizing
+SIZING="8 12"`` on that RTL, and the flow's own synthesis at 16, gave:
+
+============ ========
+PRODUCERS    cells
+============ ========
+8            23,112
+12           26,098
+16           27,192
+============ ========
+
+8 comes nearest the estimate of 24,000 (-888 cells, 3.7%); 12 is +2,098
+(8.7%) and 16 is +3,192 (13.3%). The package still says 16. Two bench runs
+fail at 8 as the bench stands, because their directed sweeps assume 16
+contexts a slice (``reuse`` expects a context number of 8, and ``short``
+stores 48 waves with the output held, more than the 32 contexts of the
+block at 8), so the switch waits for those sweeps to take their sizes from
+``gsr_pkg``. The placed runs S14 and T9 are at 16.
