@@ -89,3 +89,35 @@ Worst paths in T7
 
 Outputs meet their budgets: the worst, ``ln_ready`` and ``out_tri_vertex1[9]``, have 159 and 160 ps to spare after
 their 444 and 356 ps budgets.
+
+Run T9: the port buffers from registers
+---------------------------------------
+
+T9 places the top on the views of slice run S14 with the RTL of the same commit, in which each
+write port's buffer keeps its head in the first entry and registers whether the head belongs to
+the oldest producer. The crossbar paths that led T7 and T8 dropped out of the top of the list, and
+TNS fell from -72 ns to -3.6 ns (137 setup endpoints), but the worst slack stayed at -185 ps::
+
+    Startpoint: u_launch/push_count[2]$_DFFE_PP_
+    Endpoint: u_launch/ln_producer[0]$_DFF_P_
+    clock network delay (ideal)                                        437.8
+    u_launch/_1573_ .. _2280_   free slots less the launch count         886.4
+    u_launch/_2325_ .. _2338_   ripple carry (MAJx2), candidate compare  997.5
+    u_launch/_2416_ .. _2547_   round robin and lowest free context     1444.1
+    data required 1259.2, slack -185.0
+
+The same subtract-then-add chain also ends at the allocator's own ``free_slots`` registers
+(-154 ps). The flow maps adders without the platform's adder map, so the free-slot arithmetic is a
+ripple chain, and the next producer id is formed from it in the same cycle. The next step is in
+the RTL: keep each slice's free count as its margin over 64 and compare it with the launch count,
+so that the candidate test needs no subtraction in the cycle that picks the next producer. That
+change moves ``ln_ready`` and ``ln_producer`` timing, which the bench models exactly, so it goes
+together with a bench update. The slices' ``rst_n`` (-144 ps, from the reset distribution register
+at the north end to the south pair) and the merge's ``ro_ready`` and ``select`` (-91 ps) follow.
+
+============ ========= ========== ================= =========================================
+run          WNS (ps)  TNS (ns)   setup endpoints   change
+============ ========= ========== ================= =========================================
+T8           -176      -72.1      767               views of slice run S13
+T9           -185      -3.6       137               head and oldest match registered in the ports
+============ ========= ========== ================= =========================================
