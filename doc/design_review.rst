@@ -150,7 +150,20 @@ cases are S1 to S4. The runs named below are the testbench runs listed in
        the request rises one ``hclk`` cycle later only if ``hresetn`` is
        still high.
      - ``reset_fabric`` (``hresetn`` in each cycle of a write and of a read,
-       ``CONTROL`` read back after), the sign-off crossings check
+       ``CONTROL`` read back after), the sign-off crossings check. RTL
+       simulation resets every flop on the same edge, so it checks the
+       outcome of each cycle but cannot show the split itself.
+   * - L1
+     - Found by the testbench (``partused``, ``short``). The final record of
+       a part-used producer is read into the slice's output queue before its
+       end marker arrives, and waits there while another slice's producer is
+       released. The record leaves without ``last`` and an extra empty record
+       follows, although the end came before the record left the slice.
+     - medium
+     - The end marks the waiting record last in the read stage or the output
+       queue; only a producer with no record left in the slice gets the
+       extra record. ``ro_last`` may rise while the record is offered.
+     - ``partused``, ``short``, ``markers``
 
 The review also worked through the tag lookup and insert order, segment
 freeing in launch order, ring wrap, stale tags after a context is reused,
