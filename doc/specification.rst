@@ -408,18 +408,21 @@ context table, the owner bits of the tags (256 entries of ``CTX_W`` bits) and
 the launch-order FIFO at the top. The 256 tag valid bits and the 1,024 slot
 flags (two for each of 512 slots) do not depend on it.
 
-.. warning::
-
-   The counts below are not yet measured. They are filled in from the sizing
-   run at the first synthesis, with the name of that run.
+The slice counts below are from synthesis with the flow's settings (runs
+S14 and sweep C of the sizing record); the top's count is of the top's own
+cells, the four slices apart.
 
 ============= =================== =================== ==================
 ``PRODUCERS`` slice cells         top cells           run
 ============= =================== =================== ==================
-8             not yet measured    not yet measured    not yet run
-16 (planned)  not yet measured    not yet measured    not yet run
-32            not yet measured    not yet measured    not yet run
+8             23,112              not measured        sizing sweep C
+12            26,098              not measured        sizing sweep C
+16 (in use)   27,192              16,608              S14, top T9
 ============= =================== =================== ==================
+
+8 comes nearest the estimate of 24,000 a slice. The package still says 16,
+because two directed sweeps of the testbench assume 16 contexts; the sizing
+record says what has to change before the switch.
 
 The cell limits are 48,000 for the slice and 28,000 for the top. They are
 ceilings at twice the estimate and do not hold the count to it. The sizing
