@@ -4,8 +4,8 @@ Sotkamo-GSR interface
 This document gives what is seen at the ports and registers of ``gsr_top``
 and of the hardened slice ``gsr_slice``. It is written to verify from: every
 rule that a testbench or an integrator needs is stated here once. Widths use
-the constants of ``gsr_pkg`` (``PRODUCERS`` = 16, so ``CTX_W`` = 4 and
-``PID_W`` = 6).
+the constants of ``gsr_pkg`` (``PRODUCERS`` = 8, so ``CTX_W`` = 3 and
+``PID_W`` = 5).
 
 All core ports are sampled and driven on the rising edge of ``clk``. The
 register port is on ``hclk``. A transfer on a valid/ready port happens in a

@@ -299,8 +299,8 @@ marks the context free, and the context can be given again from the second
 cycle after that record leaves.
 
 With producers of 64 emissions a slice holds at most eight, since the eighth
-launch leaves 0 of the 512 slots free. The 16 contexts are used by shorter
-waves.
+launch leaves 0 of the 512 slots free, which matches the eight contexts of a
+slice at the chosen size.
 
 Clocks, resets and modes
 ------------------------
@@ -415,14 +415,14 @@ cells, the four slices apart.
 ============= =================== =================== ==================
 ``PRODUCERS`` slice cells         top cells           run
 ============= =================== =================== ==================
-8             23,112              not measured        sizing sweep C
+8 (in use)    23,112              see the run table   sizing sweep C, S15
 12            26,098              not measured        sizing sweep C
-16 (in use)   27,192              16,608              S14, top T9
+16            27,192              16,608              S14, top T9
 ============= =================== =================== ==================
 
-8 comes nearest the estimate of 24,000 a slice. The package still says 16,
-because two directed sweeps of the testbench assume 16 contexts; the sizing
-record says what has to change before the switch.
+8 comes nearest the estimate of 24,000 a slice (3.7% under), so the package
+sets ``PRODUCERS`` to 8: 32 live producers in the block, eight a slice, as
+many as 64-emission waves can fill.
 
 The cell limits are 48,000 for the slice and 28,000 for the top. They are
 ceilings at twice the estimate and do not hold the count to it. The sizing

@@ -2,7 +2,7 @@
 package gsr_pkg;
 
   // sizing: producer contexts per slice, 8 to 32
-  localparam int PRODUCERS = 16;
+  localparam int PRODUCERS = 8;
 
   localparam int SLICES = 4;
   localparam int SLICE_W = 2;

@@ -22,3 +22,5 @@ S13,2026-12-24,gsr_slice,detailed placement,-76.0,-3.5,-3.6,n/a,n/a,4005.6,27597
 T8,2026-12-24,gsr_top,detailed placement,-176.1,-72.1,-90.1,n/a,n/a,2764.0,16972,views of S13; 767 setup endpoints; core 261.7 x 352.6 um
 S14,2026-12-24,gsr_slice,detailed placement,-27.7,-0.04,2.1,n/a,n/a,3966.7,27229,RTL at commit 315e4af (near-set select; registered release counts; clear before select); 8 setup endpoints; 27192 cells at synthesis
 T9,2026-12-24,gsr_top,detailed placement,-185.0,-3.6,-64.9,n/a,n/a,2759.9,17021,views of S14 (same RTL as S14); registered head and oldest match in the port buffers; 137 setup endpoints
+S15,2026-12-24,gsr_slice,detailed placement,-2.2,-0.008,-2.5,n/a,n/a,3359.4,22943,PRODUCERS 8; 23112 cells at synthesis; core 100.6 x 168.2 um (1:1.67); 6 setup endpoints
+T10,2026-12-24,gsr_top,detailed placement,-176.3,-3.0,-34.6,n/a,n/a,2422.7,14973,PRODUCERS 8; views of S15; 14609 top cells at synthesis; core 251.2 x 349.4 um; 111 setup endpoints led by the launch allocator

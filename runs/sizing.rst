@@ -54,9 +54,9 @@ PRODUCERS    cells
 ============ ========
 
 8 comes nearest the estimate of 24,000 (-888 cells, 3.7%); 12 is +2,098
-(8.7%) and 16 is +3,192 (13.3%). The package still says 16. Two bench runs
-fail at 8 as the bench stands, because their directed sweeps assume 16
-contexts a slice (``reuse`` expects a context number of 8, and ``short``
-stores 48 waves with the output held, more than the 32 contexts of the
-block at 8), so the switch waits for those sweeps to take their sizes from
-``gsr_pkg``. The placed runs S14 and T9 are at 16.
+(8.7%) and 16 is +3,192 (13.3%). Two bench runs failed at 8 at first,
+because their directed sweeps assumed 16 contexts a slice (``reuse`` expected
+a context number of 8, and ``short`` stored 48 waves with the output held,
+more than the block's 32 contexts at 8). Once both took their sizes from
+``gsr_pkg``, every run passed at 8, and the package now sets ``PRODUCERS``
+to 8. Runs S14 and T9 are at 16; S15 and T10 are at 8.

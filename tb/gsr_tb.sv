@@ -1857,7 +1857,7 @@ module gsr_tb;
     for (int s = 0; s < SLICES; s++) begin
       for (int i = 0; i < count; i++) begin
         plan = sweep_plan(0, i);
-        plan.add(ITEM_WAIT, 0, 8 * count + 40);
+        plan.add(ITEM_WAIT, 0, 8 * count + 120);
         plan.add(ITEM_END, 0, 0);
         sweep_queue[s].push_back(plan);
       end
@@ -2071,7 +2071,7 @@ module gsr_tb;
           plan = sweep_plan(0, i);
           plan.add(ITEM_EMIT, sweep_key(int'($urandom), (set + 1 + i) % 64), 0);
           plan.add(ITEM_EMIT, sweep_key(int'($urandom), (set + 1 + i) % 64), 0);
-          plan.add(ITEM_WAIT, 0, 70 + 12 * i + rnd(12));
+          plan.add(ITEM_WAIT, 0, 4 * PRODUCERS + 6 + 12 * i + rnd(12));
           plan.add(ITEM_END, 0, 0);
           sweep_queue[s].push_back(plan);
         end

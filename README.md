@@ -10,7 +10,7 @@ ring slice `gsr_slice`, which is placed four times, the west pair mirrored. Each
 
 ![Placed ring slice](runs/pictures/slice_placed.png)
 
-The placed slice (run S14, `make pictures`): ring banks (dark grey) in two columns against the outer
+The placed slice (run S15, `make pictures`): ring banks (dark grey) in two columns against the outer
 edge, tag ways stacked beside the write pins at the top of the spine edge; cells by unit: tag store
 red, ring flags blue, release engine green, output queue purple, write path orange, context table
 olive, strip tracker brown.
@@ -27,16 +27,16 @@ not done yet.
 | sustained output 1,000 vertices / 1,000 cycles | 1,000 | bench `workload`, signoff bench (`bench_vtx_per_kcycle`) |
 | sustained output 968 triangles / 1,000 cycles | 968 | same run (`bench_tri_per_kcycle`) |
 | oldest producer's latency at most 12 cycles | 8 | bench `contention` and `workload` (`bench_oldest_latency_cycles`) |
-| setup met at 889 ps, slice, SS | placed, ideal clocks: -27.7 ps, 8 endpoints (3.1% of the period) | S14, runs/excerpts/S14_slice_placed_timing.txt |
-| setup met at 889 ps, top, SS | placed, ideal clocks, slices as S14's views: -185 ps, 137 endpoints | T9, runs/excerpts/T9_top_placed_timing.txt |
+| setup met at 889 ps, slice, SS | placed, ideal clocks: -2.2 ps, 6 endpoints (0.3% of the period) | S15, runs/excerpts/S15_slice_placed_timing.txt |
+| setup met at 889 ps, top, SS | placed, ideal clocks, slices as S15's views: -176 ps (19.8%), 111 endpoints; missed, see runs/top_placement.rst | T10, runs/excerpts/T10_top_placed_timing.txt |
 | hold met, both levels, flat | not measured (no clock tree yet) | |
-| slice about 1:1.6 at 53% | 1:1.60 core, 53.3% at floorplan | S13/S14, runs/slice_floorplan.rst |
-| channels at most 12 um | 10.8 um between the north and south pairs; the spine is 50 um | T8/T9 |
+| slice about 1:1.6 at 53% | 100.6 x 168.2 um core, 1:1.67 (two banks stacked set the height), 53.3% at floorplan | S15, runs/slice_floorplan.rst |
+| channels at most 12 um | 10.8 um between the north and south pairs; the spine is 50 um | T10 |
 | SLVT at most 32% | 0% (RVT only) | every run |
 | static IR drop 1.5% + 1.5% | not measured | |
 | idle standard-cell power at most 15% of load | not measured | |
-| cells ~24,000 a slice, ~14,000 top (estimates) | slice 27,192 at `PRODUCERS` 16 (8: 23,112; 12: 26,098); top 16,608 without the slices | runs/sizing.rst |
-| mutants 26 of 30, 14 of 20 in control | PASS at both levels | signoff mutants (seed 1) |
+| cells ~24,000 a slice, ~14,000 top (estimates) | `PRODUCERS` = 8, nearest: slice 23,112, top 14,609 without the slices (12: 26,098; 16: 27,192 a slice) | runs/sizing.rst, S15, T10 |
+| mutants 26 of 30, 14 of 20 in control | PASS at both levels (draw 1; draws 2 and 3 also pass at the top) | signoff mutants |
 | coverage 90% lines and branches | PASS at the top | signoff coverage |
 
 ## Layout of the repository
