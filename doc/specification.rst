@@ -465,6 +465,15 @@ of cells, the columns set the height instead. It stays at 623 rows
 (168.21 um) and the width alone shrinks to keep 53%, so the aspect rises a
 little above 1.6.
 
+As built (run S15, ``PRODUCERS`` = 8), synthesis gives 2,995 um² of cells
+and 5,969 um² of macros, so the columns set the height: the core is
+100.60 x 168.21 um (1:1.67) at 53.3%. The flow widened the channel between
+the bank columns to 8.0 um and keeps it free of rows, because placement
+filled a narrower channel with the outer banks' buffers (the run record of
+the slice floorplan gives the numbers). With 8 contexts ``CTX_W`` is 3, so the
+context ports are one bit narrower than in the table below, 481 pins in all.
+
+The derivation that follows was made before synthesis, with 16 contexts.
 Across the width, the two bank columns take 2 x 16.72 = 33.44 um and the
 channel between them 2.0 um, which leaves about 70.8 um beside the pin edge
 for the logic and the tag ways. That region is 70.8 x 170.1 = 12,040 um² and
