@@ -188,6 +188,26 @@ crossings          every crossing between ``clk`` and ``hclk`` and    not yet ru
 A surviving mutant gets a better test, and the design is never changed to
 remove one. Coverage exclusions each carry a reason.
 
+Mutants pass at both levels with ``PRODUCERS`` = 8: at the top draw 1 caught
+enough of both sets, and draws 1 to 3 passed at 16 contexts. These survivors
+are not yet answered by a test:
+
+- the reset term of the write path's beat-register clock gate, and the
+  release queue's term of the slice's busy flag, which only keep a clock
+  running (no port sees them, by reasoning, not by proof);
+- ``!last[tail]`` in the output queue's late-end mark, where a test would
+  need an end marker for a producer whose newest waiting record is already
+  marked;
+- the ring's pair grant and write valid stuck at 1, where a test would need a
+  read and a write of the same pair in one cycle on a slot that is read
+  again later;
+- ``select_write & end_take`` in one context's "accepts an emission" bit,
+  where a test would need an emission after that context's end marker.
+
+The launch-FIFO count, tag owner, tag clear, victim pointer and tag-bit
+survivors of the first mutant run were answered by the ``ring`` and
+``reuse`` sweeps.
+
 Our own checks
 --------------
 

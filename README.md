@@ -39,6 +39,11 @@ not done yet.
 | mutants 26 of 30, 14 of 20 in control | PASS at both levels (draw 1; draws 2 and 3 also pass at the top) | signoff mutants |
 | coverage 90% lines and branches | PASS at the top | signoff coverage |
 
+Open: top placed timing (-176 ps in T10, led by the launch allocator's next-producer pick; the
+record of the top placement gives the paths and the planned change), clock trees, routing, GDS,
+the whole sign-off run, flat timing, IR drop, idle power and the project's own sign-off scripts.
+The flow uses RVT cells only.
+
 ## Layout of the repository
 
 | folder | contents |
