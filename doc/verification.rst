@@ -188,9 +188,9 @@ crossings          every crossing between ``clk`` and ``hclk`` and    not yet ru
 A surviving mutant gets a better test, and the design is never changed to
 remove one. Coverage exclusions each carry a reason.
 
-Mutants pass at both levels with ``PRODUCERS`` = 8: at the top draw 1 caught
-enough of both sets, and draws 1 to 3 passed at 16 contexts. These survivors
-are not yet answered by a test:
+With ``PRODUCERS`` = 8 the first mutant draw passes both bars at both
+levels; at 16 contexts draws 1 to 3 passed at the top as well. These
+survivors are not yet answered by a test:
 
 - the reset term of the write path's beat-register clock gate, and the
   release queue's term of the slice's busy flag, which only keep a clock
