@@ -91,7 +91,11 @@ build/$(1)/7_cts.odb: build/$(1)/6_placed.odb flow/common/cts.tcl flow/common/cl
 build/$(1)/8_grt.odb: build/$(1)/7_cts.odb flow/common/global_route.tcl
 	$$(call stage,$(1),common/global_route.tcl,8_grt)
 
-build/$(1)/9_route.odb: build/$(1)/8_grt.odb flow/common/detail_route.tcl
+# A level's listed resizes (flow/LEVEL/eco_resize.tcl), if any, after global route
+build/$(1)/8_eco.odb: build/$(1)/8_grt.odb flow/common/eco.tcl $$(wildcard flow/$(1)/eco_resize.tcl)
+	$$(call stage,$(1),common/eco.tcl,8_eco)
+
+build/$(1)/9_route.odb: build/$(1)/8_eco.odb flow/common/detail_route.tcl
 	$$(call stage,$(1),common/detail_route.tcl,9_route)
 
 build/$(1)/final.odb: build/$(1)/9_route.odb flow/common/final.tcl

@@ -36,3 +36,4 @@ S21,2026-12-24,gsr_slice,GDS and sign-off,12.9,0.0,0.2,0,3099,n/a,26043,RTL of c
 S22,2026-12-24,gsr_slice,GDS and sign-off,-7.9,-0.021,4.3,0,0,3690.7,n/a,RTL of commit f242fda; SRAM origins on the 48 nm M4/M5 track grid; M5 straps at 2.7 um; free-clock delay chain trimmed (2 buffers bypassed); placement and clock tree +4.6/+10.0 ps; global route +5.3/+10.1 ps; router 6990 then 893 then 0 markers; signoff passes routing/drc/lvs/parasitics/ir/clocks and fails setup by 7.9 ps on 8 endpoints from wb_key[3] and wb_key[4]
 T14,2026-12-24,gsr_top,global route (failed),-69.6,-0.688,8.4,40,n/a,n/a,n/a,views of S21; slices on the 48 nm grid (pin access: no pin without access point); own trunk with the top tree behind 2 delay buffers (top registers 589 ps; slices' registers 582 ps); 2172 hold buffers; 40 global-route overflows at the north edge ports at a layer adjustment of 0.25
 T15,2026-12-24,gsr_top,detailed route (running at the stop),-10.2,-0.036,2.0,0,n/a,2454.4,15652,views of S22; slices on the 48 nm grid; own trunk (top registers 565 ps; slices' registers 574 ps; one delay buffer); layer adjustment 0.15; placement -2.15 ps; clock tree -29.6/-68.3 ps; global route -10.2 ps on 7 endpoints and hold +2.0 ps with no overflow; router 11954 then 4083 markers in its first two rounds
+S23,2026-12-24,gsr_slice,GDS and sign-off,3.9,0.0,4.3,0,0,3691.0,n/a,S22's database with five cells resized after global route (flow/gsr_slice/eco_resize.tcl: the wb_key[3]/[4] input buffers BUFx2 to BUFx4f and three drivers of the next paths); chosen on sign-off's SPEF and SDC of S22 (+4.0 ps there); a resize on the routed database left 652 M1/M2 spacing markers and DRT-1231 and was dropped; router 6985 then 892/450/13/0 markers; SIGNOFF PASS (runs/excerpts/S23_slice_signoff.txt)

@@ -136,3 +136,49 @@ its 816 rerouted nets left the router at 822,449 markers after the first round a
 DRT-0206 (connectivity). The slice's setup miss therefore stands in ``signoff/pending``. The next
 attempt should read sign-off's own parasitics and one corner a session, and resize the two input
 buffers in place rather than reroute.
+
+Run S23: five resized cells on the paths of S22's setup miss
+------------------------------------------------------------
+
+The cells were chosen on sign-off's own inputs of S22: its netlist, its extracted SPEF at SS and the
+functional SDC, read into one STA session with one corner (``replace_cell`` on each candidate, then
+the worst slack again). The two ``wb_key`` input buffers (BUFx2 driving eight loads with a 107 ps
+edge) decide the eight failing endpoints; three further cells drive the slowest edges of the next
+paths in line, which stood within 0.6 ps of zero:
+
+=================== ================= ============== ===========================================
+cell                S22               S23            path
+=================== ================= ============== ===========================================
+input2768           BUFx2 (L)         BUFx4f (L)     ``wb_key[3]`` to the tag compare registers
+input2769           BUFx2 (L)         BUFx4f (L)     ``wb_key[4]`` to the tag compare registers
+u_release/_1153_    INVx1 (R)         INVx3 (R)      release engine to a bank's ``addr_in[6]``
+u_output/place1841  BUFx3 (R)         BUFx6f (R)     ``ro_ready`` to the output queue's entries
+u_ring/place2235    BUFx6f (R)        BUFx12f (R)    ``read_slot`` to ``u_release/stage_cut``
+=================== ================= ============== ===========================================
+
+On S22's wires this gave setup +4.0 ps at func/SS and left hold unchanged at every corner and in
+both modes. The list is ``flow/gsr_slice/eco_resize.tcl``; the stage ``flow/common/eco.tcl`` stops if a
+name or a master differs from it, since the names hold only for this netlist.
+
+The first way tried was an ECO on the routed database: resize, legalise with every other cell locked,
+destroy the wires of the ten touched nets, incremental global route and detailed route. The router
+then reported 726 markers after its first round and 652 after its second, 267 of them M1 spacing
+and 380 M2 spacing, which S22's own route never had and which did not fall; in the third round it
+stopped with DRT-1231 (no access point for ``u_release/_1073_/A``, a net it had not touched). A
+second router session on the top's routed database (run T15) showed the same: 15 markers before, 369
+after its first round (140 on M1, 214 on M2) and 369 after two more. A router session on a routed
+database therefore does not go on cleanly in this flow, and the cause was not found. The stage
+instead resizes the listed cells after global route (``8_eco.odb``), and the detailed route takes
+the whole netlist as before.
+
+=================== ============ ============
+figure              S22          S23
+=================== ============ ============
+router markers      0            0 (6,985, 892, 450, 13, 0)
+setup (SS)          -7.9 ps      +3.9 ps
+hold (FF)           +4.3 ps      +4.3 ps
+IR drop, port skew  see S22      pass
+=================== ============ ============
+
+The whole sign-off run of S23 passes every check (``runs/excerpts/S23_slice_signoff.txt``); its
+figures are the slice's row in ``runs/signoff.csv``.

@@ -1,7 +1,7 @@
 # Detailed route and fill
 source $::env(GSR_ROOT)/flow/common/open.tcl
 
-read_db $build/8_grt.odb
+read_db $build/8_eco.odb
 source $::env(GSR_ROOT)/flow/$level/settings.tcl
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 

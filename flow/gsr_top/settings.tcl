@@ -14,4 +14,8 @@ set cts_extra {}
 set layer_adjustment 0.15
 
 # detailed route
-set route_iterations 20
+# The router stops early once it has no marker. Twenty rounds left 15 markers in the spine beside the
+# north-edge ports (run T15: 108 markers for rounds 15 to 17, then 18 and 15); a second router session
+# on the routed database cannot go on from there (it adds M1 and M2 spacing markers, run T15), so the
+# stage is given its rounds in one session.
+set route_iterations 40
