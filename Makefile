@@ -275,6 +275,15 @@ pictures:
 	klayout -zz -r scripts/layout_picture.py -rd def_file=build/gsr_top/6_placed.def \
 	  -rd lef_files=$(LEFS),build/gsr_slice/gsr_slice.lef -rd png=runs/pictures/top_placed.png -rd units=$(TOP_UNITS)
 
+# routed pictures from the final DEFs, named by run: make pictures-routed SLICE_RUN=S23 TOP_RUN=T16
+.PHONY: pictures-routed
+pictures-routed:
+	mkdir -p runs/pictures
+	klayout -zz -r scripts/layout_picture.py -rd def_file=build/gsr_slice/final.def -rd lef_files=$(LEFS) \
+	  -rd png=runs/pictures/slice_routed_$(SLICE_RUN).png -rd units=$(SLICE_UNITS)
+	test ! -f build/gsr_top/final.def || klayout -zz -r scripts/layout_picture.py -rd def_file=build/gsr_top/final.def \
+	  -rd lef_files=$(LEFS),build/gsr_slice/gsr_slice.lef -rd png=runs/pictures/top_routed_$(TOP_RUN).png -rd units=$(TOP_UNITS)
+
 # the project's own simulation checks of the gate-level netlists
 include scripts/sim_checks.mk
 

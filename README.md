@@ -8,9 +8,9 @@ vertex a cycle. It is built in ASAP7 at 1.125 GHz (889 ps) as the top `gsr_top` 
 ring slice `gsr_slice`, which is placed four times, the west pair mirrored. Each slice holds four
 256x128 ring banks and four 64x28 tag ways.
 
-![Routed ring slice](runs/pictures/slice_routed_S22.png)
+![Routed ring slice](runs/pictures/slice_routed_S23.png)
 
-The routed slice (run S22, drawn from its final DEF by scripts/layout_picture.py): ring banks (dark grey) in two columns against the outer edge, tag ways
+The routed slice (run S23, drawn from its final DEF by `make pictures-routed`, scripts/layout_picture.py): ring banks (dark grey) in two columns against the outer edge, tag ways
 stacked beside the write pins at the top of the spine edge; cells by unit: tag store red, ring
 flags blue, release engine green, output queue purple, write path orange, context table olive,
 strip tracker brown; filler cells light grey.
@@ -31,13 +31,13 @@ overflow at -10.2 ps (run T15); its detailed route had not finished, so the top 
 | oldest producer's latency at most 12 cycles | 8 | bench `contention` and `workload` (`bench_oldest_latency_cycles`) |
 | placed timing within about 5% of 889 ps, slice | -0.8 ps at SS, ideal clocks | S18 placement, runs/runs.csv |
 | placed timing within about 5% of 889 ps, top | -1.8 ps at SS, ideal clocks, 4 endpoints | T12, runs/excerpts/T12_top_placed_timing.txt |
-| setup and hold met at 889 ps, slice, routed | setup -7.9 ps at SS (8 endpoints from `wb_key[3]` and `wb_key[4]`), hold +4.3 ps; S21 met both (+12.9 and +0.15 ps) | S22, signoff slack, runs/excerpts/S22_slice_signoff.txt |
+| setup and hold met at 889 ps, slice, routed | setup +3.9 ps at SS, hold +4.3 ps at FF; `SIGNOFF PASS gsr_slice` (S22 missed setup by 7.9 ps on the `wb_key[3]`/`wb_key[4]` inputs) | S23, `signoff run --record`, runs/signoff.csv, runs/excerpts/S23_slice_signoff.txt |
 | setup and hold met, top and flat | not measured: the top is not routed; at global route setup -10.2 ps (7 endpoints), hold +2.0 ps | T15, runs/top_back_end.rst |
-| routing, DRC and LVS clean, slice | clean: no router marker, signoff drc and lvs pass (S21 had 3,099 markers at SRAM pins off the track grid) | S22, runs/slice_routing.rst |
+| routing, DRC and LVS clean, slice | clean: no router marker, signoff routing, drc and lvs pass (S21 had 3,099 markers at SRAM pins off the track grid) | S23 (and S22), runs/slice_routing.rst |
 | slice about 1:1.6 at 53% | 100.6 x 168.2 um core, 1:1.67, 53.3% at the floorplan, 57.4% routed | S18, signoff placement |
 | channels at most 12 um | 10.8 um between the north and south pairs | T12, `make check-utilisation` |
 | SLVT at most 32% | 0% (RVT and LVT cells only) | every run |
-| static IR drop 1.5%, slice | 0.95% on VDD, 0.80% on VSS (S21: 2.12% at the tag ways) | S22, signoff ir |
+| static IR drop 1.5%, slice | 0.95% on VDD, 0.80% on VSS (S21: 2.12% at the tag ways) | S23 (and S22), signoff ir |
 | idle standard-cell power at most 15% of the workload's | 3.0%, measured once on placed netlists of an earlier RTL (the slice of this pass's first run, the top of T10); not run on routed netlists | `make check-idle-power`, scripts/impl_checks/README.rst |
 | cells ~24,000 a slice, ~14,000 top (estimates) | `PRODUCERS` = 8: slice 23,113, top 14,578 without the slices, at synthesis | S21, T12 |
 | mutants 26 of 30, 14 of 20 in control | PASS at both levels on the default draw; the slice's seed-2 draw reaches 25 of 30 (bar 26), a listed miss | signoff mutants, doc/verification.rst |
