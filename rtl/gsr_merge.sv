@@ -92,8 +92,10 @@ module gsr_merge
   logic skid_valid;
   logic skid_valid_next;
   logic out_load;
-  logic out_record_load;
   logic skid_load;
+  logic any_valid;
+  logic out_gate_enable;
+  logic skid_gate_enable;
   logic out_clk;
   logic skid_clk;
 
@@ -192,9 +194,17 @@ module gsr_merge
 
   // output register and skid register
   assign out_load = !out_valid || out_ready;
-  assign out_record_load = out_load && (skid_valid || take);
   assign skid_load = take && !out_load;
   assign skid_valid_next = skid_valid ? !out_load : skid_load;
+
+  // The gates' enables do not wait for take (ro_valid and ro_ready through the select): a gate is
+  // clocked well ahead of its registers, and a slice's ro_valid comes late in the cycle. The output
+  // register may therefore also load in a cycle that brings no record (out_valid then falls; its flags
+  // load take-qualified), and the skid register whenever it is empty and the output is stalled; a
+  // payload counts only while its valid is high, which is unchanged.
+  assign any_valid = ro_valid != '0;
+  assign out_gate_enable = out_load && (skid_valid || any_valid);
+  assign skid_gate_enable = !out_load && !skid_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,14 +220,14 @@ module gsr_merge
 
   gsr_clock_gate u_out_gate (
     .clk(clk),
-    .enable(out_record_load || !rst_n),
+    .enable(out_gate_enable || !rst_n),
     .test_enable(scan_en),
     .gated_clk(out_clk)
   );
 
   gsr_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(skid_load || !rst_n),
+    .enable(skid_gate_enable || !rst_n),
     .test_enable(scan_en),
     .gated_clk(skid_clk)
   );
@@ -237,9 +247,9 @@ module gsr_merge
       out_tri_valid <= skid.tri_valid;
       out_vtx_valid <= skid.vtx_valid;
     end else begin
-      out_last <= taken.last;
-      out_tri_valid <= taken.tri_valid;
-      out_vtx_valid <= taken.vtx_valid;
+      out_last <= take && taken.last;
+      out_tri_valid <= take && taken.tri_valid;
+      out_vtx_valid <= take && taken.vtx_valid;
     end
   end
 

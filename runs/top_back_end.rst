@@ -98,6 +98,52 @@ global route              -10.2 ps     +2.0 ps      7 setup endpoints, no overfl
 ========================= ============ ============ ============
 
 The global route's worst endpoints are again the write ports' head-gate enables and
-``request_oldest`` registers. Global route had no overflow at 0.15. The detailed router left 11,954
-markers after its first round and 4,083 after its second; the run was still routing when this
-pass ended, so the top has no final database, GDS or sign-off run yet.
+``request_oldest`` registers. Global route had no overflow at 0.15.
+
+The detailed route, run again from the global route in the next session with 20 rounds (the same
+markers round by round, so the router repeats exactly at eight threads), went 11,954, 4,083, 3,783,
+1,396, 887, 755, and held at 108 for rounds 15 to 17 before 18 and 15 in the last two. All 15 lie
+in the spine within 12 um of the north edge (x 105 to 141 um), among the write ports' pins: 4
+shorts, 5 spacing and 6 end-of-line markers, on nets of the write ports and the crossbar and on the
+M3 and M4 landings of the supply vias from M2 to M5. The layout picture
+(``runs/pictures/top_routed_T15.png``) shows why: the write ports' and the crossbar's cells crowd the
+northern quarter of the spine beside the 757 north-edge pins, while the middle of the spine is
+nearly empty. A second router session on the routed database cannot finish the job: it read the 15
+markers as 369 (140 M1 and 214 M2 spacing markers that the first session never had) and kept 369
+for two more rounds (the same happened on the slice, run S23). The stage now gets 40 rounds in one
+session (run T16).
+
+T15 was taken to a final database and GDS anyway, and through a whole sign-off run, so that every
+other miss is known (``runs/excerpts/T15_top_signoff.txt``; build/signoff_t15):
+
+- The final netlist had two drivers on ``ln_producer[4]``. ``buffer_ports`` had left the driver side
+  of that output, which also feeds the launch logic, on a net named ``ln_producer[4]`` but not
+  connected to the port; ``write_verilog`` writes such a net as the port itself. Structure
+  (a loop, fighting drivers), equiv, rtl, gatesim (every test fails in cycle 47 to 58 on
+  ``ln_producer``), power and IR drop (the workload fails) all came from this one net. The final
+  stage now renames a net that bears a port's name but is not the port's net (one net in T15).
+- Setup at SS -50.6 ps on 28 endpoints: the output merge's clock-gate enables (``u_out_gate``,
+  ``u_skid_gate``) from the slices' ``ro_valid``. A slice's ``ro_valid`` leaves 639 ps after its
+  clock pin (868 ps from the clock port), and the gate is clocked at 312 ps, 190 ps before the
+  registers' mean (504 ps), so the enable logic (316 ps: select, ``take``, the load term) has 265 ps.
+  The budgets give ``ro_`` outputs 300 ps on the top's side for a 70 ps select into a register; a
+  clock gate in that path was not counted. Upsizing does not help (the next OR3 and buffer sizes
+  made it 5 to 26 ps worse on sign-off's own parasitics). This needs a change in the merge (an
+  enable that does not wait for ``take``) or a later clock for those gates, and is open.
+- Hold at FF -5.2 ps on 12 scan-input paths in the launch queue; in shift mode 232 misses of up to
+  398 ps from ``u_reg_fabric`` (hclk) to ``u_reg_core`` (clk), two from ``rst_n`` and one at
+  ``scan_out``. The shift constraints now drop the hold check from hclk to clk (no chain step goes
+  that way, and with ``scan_en`` high no flop captures its D input) and from ``rst_n`` (as in
+  func), and time ``scan_out`` against the fabric clock, whose flop ends the chain.
+- Clocks: port skew 87 ps at SS against 44.45 (8 of 1,626 port registers, the merge's
+  ``ro_ready`` registers at 591 ps against a mean of 504 ps).
+- Slew: 86 pins over 320 ps at SS in the crossbar (worst 405 ps), which the flow's repair, on
+  estimated wires, did not see.
+- Crossings: 1,822 unlisted; the top's configuration now lists the handshake and reset
+  synchronisers and the held data that they qualify. Structure: 33 unread register-port inputs,
+  now listed with the interface's reason.
+- Routing, DRC and LVS: the router's 15 markers (3 shorts in LVS, 2 M4 spacing markers in DRC).
+- Passed: lock, size, design, bench, coverage (99.3% lines, 99.0% branches), mutants
+  (93.3%, control 90.0%) and goals; placement, macros, grid, corners, parasitics, sdc,
+  constrained, exceptions and levels failed only on their ``signoff/pending`` rows, which no
+  longer fail and were removed (antenna likewise: the kit has no antenna rules).

@@ -3,6 +3,22 @@ source $::env(GSR_ROOT)/flow/common/open.tcl
 
 read_db $build/9_route.odb
 
+# A net that bears a port's name but is not the port's net is written by write_verilog as that port,
+# which then has two drivers and a loop through its output buffer. buffer_ports leaves such a net on
+# the driver side of an output that also feeds logic inside (run T15: ln_producer[4], found by
+# sign-off's structure, equiv and rtl checks). Such nets are renamed; the layout does not change.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq $net} continue
+  set new "${name}_inside"
+  set k 0
+  while {[$block findNet $new] ne "NULL" || [$block findBTerm $new] ne "NULL"} { set new "${name}_inside[incr k]" }
+  $net rename $new
+  puts "GSR: net $name is not its port's net: renamed $new"
+}
+
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $build/final.odb
 write_def $build/final.def

@@ -14,7 +14,9 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 # scan swap and the RTL. DFFHQx4 has no scan twin.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# target density: a level's settings may set place_density (default 0.60)
+if {![info exists place_density]} { set place_density 0.60 }
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # chain
 # The synthesized netlist names each synchroniser's module after its instance, and its first flop is

@@ -19,7 +19,9 @@ global_route -congestion_iterations 100 -congestion_report_file $build/8_congest
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+# a level's settings may set slew_margin (percent, default 0) for the routed wires to come
+if {![info exists slew_margin]} { set slew_margin 0 }
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes 20
 # Hold repair stops at its buffer limit (RSZ-0060) on a tree that misses its balance by far; the
 # stage then goes on with the misses that remain, which the report lists.

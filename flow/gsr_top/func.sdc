@@ -72,5 +72,6 @@ set_false_path -hold -from [get_ports rst_n]
 # test ports
 set_input_delay {*}$core -max 444 [get_ports {scan_en test_mode scan_in}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in}]
-set_output_delay {*}$core -max 444 [get_ports scan_out]
-set_output_delay {*}$core -min 0 [get_ports scan_out]
+# scan_out leaves the chain's last flop, an hclk flop (the fabric group ends the chain)
+set_output_delay {*}$fabric -max 444 [get_ports scan_out]
+set_output_delay {*}$fabric -min 0 [get_ports scan_out]

@@ -1,9 +1,20 @@
 # gsr_top layers: signals to M7, the grid's top straps on M8 and M9
 set max_routing_layer M7
 
+# placement
+# The top's cells fill 15% of the spine. At the default target density of 0.60 the write ports and
+# the crossbar crowded the northern quarter beside the north-edge pins (run T15): the router's last
+# markers and the worst static drop (VSS 1.67%, 11.7 mV in the northern 20 um, about 5 mV elsewhere)
+# were all there. A lower target spreads them down the spine.
+set place_density 0.40
+
 # timing repair margins in ps
+# Hold at FF missed by 5.2 ps on scan-input paths after a repair with 10 ps of margin (run T15); the
+# flow's two-corner session reads hold more kindly than sign-off's one-corner sessions.
 set setup_margin 5
-set hold_margin 10
+set hold_margin 20
+# Routed slews came out above the estimate: 86 crossbar pins over 320 ps at SS, up to 405 ps (T15).
+set slew_margin 25
 
 # clock tree
 set cts_extra {}

@@ -2,11 +2,17 @@
 source /opt/signoff/sdc.tcl
 
 # clocks at the shift rate
-# The tester drives both from one shift clock, so the chain's step from hclk to clk flops is timed.
+# The tester drives both from one shift clock, so the chain's step from the clk flops to the hclk flops
+# (through its lockup latch, scripts/scan.tcl; the hclk group ends the chain) is timed.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+# No chain step goes from an hclk flop to a clk flop, and with scan_en high no flop captures its D
+# input, so the functional crossings from hclk to clk (synchronisers and the four-phase handshake)
+# capture nothing in shift and have no hold check. Their hclk flops are clocked about 500 ps before
+# the clk flops (run T15: 232 hold misses of up to 398 ps at SS on u_reg_fabric to u_reg_core).
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # test inputs
 # Shift selects every scan input, holds the coarse clock gates open and takes the core reset
@@ -28,7 +34,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 set inputs [get_ports {wr*_valid wr*_kind wr*_producer wr*_key wr*_data ln_valid ln_count out_ready rst_n scan_in}]
-set outputs [get_ports {wr*_ready ln_ready ln_producer out_valid out_producer out_last out_tri_* out_vtx_* scan_out}]
+set outputs [get_ports {wr*_ready ln_ready ln_producer out_valid out_producer out_last out_tri_* out_vtx_*}]
 set_input_delay {*}$core -max 2000 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 2000 $outputs
@@ -37,3 +43,12 @@ set_input_delay {*}$fabric -max 2000 [get_ports {ahb_hsel ahb_haddr ahb_htrans a
 set_input_delay {*}$fabric -min 0 [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready hresetn}]
 set_output_delay {*}$fabric -max 2000 [get_ports {ahb_hrdata ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hrdata ahb_hreadyout ahb_hresp}]
+# scan_out leaves the chain's last flop, an hclk flop (run T15: against the clk mean its hold missed
+# by 58 ps at SS)
+set_output_delay {*}$fabric -max 2000 [get_ports scan_out]
+set_output_delay {*}$fabric -min 0 [get_ports scan_out]
+# rst_n is asynchronous, as in func, and reaches only D inputs (the synchroniser's and, with test_mode
+# high, the reset logic's), which no flop captures while scan_en is high: no hold check (run T15:
+# two misses of up to 73 ps at SS); it keeps func's bound of one core period without clock latency
+set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
