@@ -238,9 +238,11 @@ if {$level eq "gsr_slice"} {
   }
   set start_utilisation [expr {100 * $area / ($width * $height)}]
   item core/utilisation [expr {abs($start_utilisation - 53) <= 1}] [format "%.1f%% at the floorplan" $start_utilisation]
+  # filler cells (CORE_SPACER) fill the rows after routing and are not counted
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set placed_utilisation [expr {100 * $area / ($width * $height)}]

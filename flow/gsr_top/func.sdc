@@ -25,6 +25,10 @@ if {![info exists ::env(GSR_TEST_FREE)]} {
   # Left free in the flow, they get that period here and keep their hold check.
   set_multicycle_path 11 -setup -from [get_ports {scan_en test_mode}]
   set_multicycle_path 10 -hold -from [get_ports {scan_en test_mode}]
+  # Into the fabric clock's registers the crossing bound below would hold them to one core period,
+  # which the flow's repair then chases (-347 ps in run T17) at the cost of the core paths. Their
+  # setup is shift mode's; hold stays.
+  set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
 }
 
 # drivers and loads

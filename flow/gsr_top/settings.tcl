@@ -2,11 +2,11 @@
 set max_routing_layer M7
 
 # placement
-# The top's cells fill 15% of the spine. At the default target density of 0.60 the write ports and
-# the crossbar crowded the northern quarter beside the north-edge pins (run T15): the router's last
-# markers and the worst static drop (VSS 1.67%, 11.7 mV in the northern 20 um, about 5 mV elsewhere)
-# were all there. A lower target spreads them down the spine.
-set place_density 0.40
+# A target density of 0.40 (run T17), tried against the crowding of the northern quarter of the spine
+# beside the north-edge pins, spread the top's registers so far that the tree reached them from 300
+# to 631 ps and clock-gate enables missed by 86 ps after the tree; the global route stage then hung
+# in its incremental route. The default of 0.60 stands.
+set place_density 0.60
 
 # timing repair margins in ps
 # Hold at FF missed by 5.2 ps on scan-input paths after a repair with 10 ps of margin (run T15); the

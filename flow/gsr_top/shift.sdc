@@ -47,8 +47,6 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hrdata ahb_hreadyout ahb_hres
 # by 58 ps at SS)
 set_output_delay {*}$fabric -max 2000 [get_ports scan_out]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out]
-# rst_n is asynchronous, as in func, and reaches only D inputs (the synchroniser's and, with test_mode
-# high, the reset logic's), which no flop captures while scan_en is high: no hold check (run T15:
-# two misses of up to 73 ps at SS); it keeps func's bound of one core period without clock latency
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# rst_n stays a clocked input in shift: sign-off keeps the hold check of a clocked port, and the
+# limits allow no max delay above 889 ps, which the test-mode path from rst_n into the slices exceeds.
+# Its two hold misses at the reset synchroniser (up to 73 ps at SS in run T15) stand.

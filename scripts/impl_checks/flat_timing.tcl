@@ -87,12 +87,34 @@ if {[llength $missing_files]} {
     item $mode/$corner/parasitics 0 "report_parasitic_annotation gave no driver counts"
     exit 1
   }
-  set missing [expr {$unannotated + $partial}]
+  # A driver whose net reaches no load (a tree builder's dummy load cell, an unread input port) has
+  # nothing to annotate; every other unannotated driver counts, and so does a name that is not found.
+  set floating 0
+  foreach line [lrange [split $text \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set object [get_pins -quiet $name]
+    if {$object ne ""} {
+      set net [get_nets -quiet -of_objects $object]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      continue
+    }
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0 &&
+        [llength [get_ports -quiet -of_objects $net -filter "direction==output"]] == 0} {
+      incr floating
+    }
+  }
+  set missing [expr {$unannotated + $partial - $floating}]
   item $mode/$corner/parasitics [expr {$missing <= $unannotated_limit}] \
-    "$unannotated unannotated and $partial partially annotated drivers (at most $unannotated_limit), $top_spef, $slice_spef"
+    "$missing unannotated or partially annotated drivers with loads (at most $unannotated_limit; $unannotated unannotated and $partial partial, $floating of them without a load), $top_spef, $slice_spef"
 }
 
 # constraints of the mode
+# With propagated clocks the port budgets' reference (the registers' mean arrival) is measured on the
+# built trees, as sign-off does; without this flag it was taken as zero (ports 400 to 500 ps off).
+if {$::env(GSR_CLOCKS) eq "propagated"} { set ::clock_tree_built 1 }
 read_sdc $::env(GSR_SDC)
 if {$::env(GSR_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
