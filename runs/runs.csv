@@ -35,5 +35,7 @@ T13,2026-12-24,gsr_top,global route (failed),-557.4,-31.3,-143.7,n/a,n/a,n/a,n/a
 S21,2026-12-24,gsr_slice,GDS and sign-off,12.9,0.0,0.2,0,3099,n/a,26043,RTL of commit f242fda (al_valid alone at the coarse gate) with a buffer at every port, S18's floorplan; placement +0.04 ps; clock tree -12.4 ps; global route +5.2/+9.8 ps; eight router rounds left 3099 markers at the tag ways' and outer banks' pins; signoff setup SS +12.9 ps, hold +0.15 ps, IR 2.12%; gatesim and port buffers now pass; SIGNOFF FAIL only on rows listed in signoff/pending
 S22,2026-12-24,gsr_slice,GDS and sign-off,-7.9,-0.021,4.3,0,0,3690.7,n/a,RTL of commit f242fda; SRAM origins on the 48 nm M4/M5 track grid; M5 straps at 2.7 um; free-clock delay chain trimmed (2 buffers bypassed); placement and clock tree +4.6/+10.0 ps; global route +5.3/+10.1 ps; router 6990 then 893 then 0 markers; signoff passes routing/drc/lvs/parasitics/ir/clocks and fails setup by 7.9 ps on 8 endpoints from wb_key[3] and wb_key[4]
 T14,2026-12-24,gsr_top,global route (failed),-69.6,-0.688,8.4,40,n/a,n/a,n/a,views of S21; slices on the 48 nm grid (pin access: no pin without access point); own trunk with the top tree behind 2 delay buffers (top registers 589 ps; slices' registers 582 ps); 2172 hold buffers; 40 global-route overflows at the north edge ports at a layer adjustment of 0.25
-T15,2026-12-24,gsr_top,detailed route (running at the stop),-10.2,-0.036,2.0,0,n/a,2454.4,15652,views of S22; slices on the 48 nm grid; own trunk (top registers 565 ps; slices' registers 574 ps; one delay buffer); layer adjustment 0.15; placement -2.15 ps; clock tree -29.6/-68.3 ps; global route -10.2 ps on 7 endpoints and hold +2.0 ps with no overflow; router 11954 then 4083 markers in its first two rounds
+T15,2026-12-24,gsr_top,GDS and sign-off,-50.6,-0.411,-5.2,0,15,2851.0,19644,views of S22/S23; slices on the 48 nm grid; own trunk; layer adjustment 0.15; placement -2.15 ps; clock tree -29.6/-68.3 ps; global route -10.2 ps with no overflow; 20 router rounds left 15 markers at the north-edge pins; whole sign-off (runs/excerpts/T15_top_signoff.txt): setup -50.6 ps at SS (merge clock-gate enables from ro_valid), hold -5.2 ps at FF, port skew 87 ps, 86 slew misses, VSS drop 1.67%, ln_producer[4] net named as its port (two drivers in the netlist)
 S23,2026-12-24,gsr_slice,GDS and sign-off,3.9,0.0,4.3,0,0,3691.0,n/a,S22's database with five cells resized after global route (flow/gsr_slice/eco_resize.tcl: the wb_key[3]/[4] input buffers BUFx2 to BUFx4f and three drivers of the next paths); chosen on sign-off's SPEF and SDC of S22 (+4.0 ps there); a resize on the routed database left 652 M1/M2 spacing markers and DRT-1231 and was dropped; router 6985 then 892/450/13/0 markers; SIGNOFF PASS (runs/excerpts/S23_slice_signoff.txt)
+T16,2026-12-24,gsr_top,GDS and sign-off (routing drc lvs),n/a,n/a,n/a,0,0,2851.0,19644,T15 global route with 40 router rounds in one session: 15 markers after round 21 and 0 after round 32, where it stopped; signoff --only routing,drc,lvs pass (build/signoff_t16); netlist of the merge before commit a636d70
+T17,2026-12-24,gsr_top,global route (stopped),-86.3,n/a,18.6,n/a,n/a,n/a,n/a,RTL of commit a636d70 (merge gates without take); placement density 0.40; the tree reached the registers from 300 to 631 ps; clock tree -86.3 ps at gate enables (clk group) and -389.9 ps on scan_en into hclk registers; the global route stage hung in its incremental route for 55 minutes and was stopped

@@ -147,3 +147,36 @@ other miss is known (``runs/excerpts/T15_top_signoff.txt``; build/signoff_t15):
   (93.3%, control 90.0%) and goals; placement, macros, grid, corners, parasitics, sdc,
   constrained, exceptions and levels failed only on their ``signoff/pending`` rows, which no
   longer fail and were removed (antenna likewise: the kit has no antenna rules).
+
+Run T16: forty router rounds
+----------------------------
+
+T16 is T15's global route routed again in one session with up to 40 rounds. The markers repeated
+T15's round by round, then went on: 15 after round 21, 2 for rounds 22 to 26, 1 for rounds 27 to
+31 and none after round 32, where the router stopped. ``signoff run --only routing,drc,lvs`` on its
+final database and GDS (build/signoff_t16) passes all three; the rows left in ``signoff/pending``
+were the only failures. T16's netlist has the merge of T15, which commit a636d70 changed, so it
+is not taken further.
+
+Run T17: a lower placement density
+----------------------------------
+
+T17 takes the RTL of commit a636d70 (the merge's gate enables without ``take``) from synthesis, with
+the placement density at 0.40 against the crowding beside the north-edge pins, a hold margin of
+20 ps and a slew margin of 25% at global route. The spread placement cost the clock tree: the
+top's registers were reached from 300 to 631 ps, and the gate enables in the write ports and the
+crossbar missed by 86 ps after the tree (T15: 30 ps). The flow's own SDC also held ``scan_en`` into
+the fabric clock's registers to the crossing bound of one core period, which its repair chased
+at -347 ps. The global route stage then spent 55 minutes in its incremental route after the
+repair without output and was stopped. The density is 0.60 again, and the flow-only branch of the
+top's functional SDC leaves the setup of ``scan_en`` and ``test_mode`` into the fabric clock to
+shift mode (commit 398dfd7).
+
+Run T18: the merge change at density 0.60
+-----------------------------------------
+
+T18 restarts T17 from global placement with those two changes (8 threads). After the tree: setup
+-50.1 ps at SS on 26 endpoints (``u_launch/push_count``, the crossbar's and write ports' gate
+enables, ``request_oldest``), hold met. The output gate's enable is no longer among the misses; the
+skid gate's still is (-25.6 ps), now from ``out_ready``, an input port whose budget leaves 356 ps of
+the cycle and whose gate is clocked ahead of the registers.

@@ -28,9 +28,18 @@ repair_timing -setup -setup_margin $setup_margin -max_passes 20
 if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
   puts "GSR: hold repair stopped: $message"
 }
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/8_congestion_repair.rpt
+# The repairs' cells are legalised and their nets routed again. A level may set grt_incremental 0:
+# the incremental route after the repair ran for an hour without output on the top (runs T17, T18),
+# so the top routes the whole netlist again instead.
+if {![info exists grt_incremental]} { set grt_incremental 1 }
+if {$grt_incremental} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/8_congestion_repair.rpt
+} else {
+  detailed_placement
+  global_route -congestion_iterations 100 -congestion_report_file $build/8_congestion_repair.rpt
+}
 
 # ASAP7's technology LEF has no antenna rules, so this reports nothing to repair; it runs so that a
 # rule would show.

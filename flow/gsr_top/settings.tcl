@@ -23,6 +23,8 @@ set cts_extra {}
 # The ports of the north edge crowd the horizontal layers beside them: at 0.25, 40 global-route
 # overflows stayed there (run T14) while the die as a whole used 18%.
 set layer_adjustment 0.15
+# the whole netlist is routed again after the stage's repair (flow/common/global_route.tcl)
+set grt_incremental 0
 
 # detailed route
 # The router stops early once it has no marker. Twenty rounds left 15 markers in the spine beside the
