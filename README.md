@@ -17,12 +17,14 @@ strip tracker brown; filler cells light grey.
 
 ## Status
 
-This is the first pass from RTL to GDS. The slice (run S22) has been taken to GDS and through a
-whole `signoff` run, which now passes routing, DRC, LVS, IR drop and the clock checks and fails
-only setup, by 7.9 ps on eight input paths of the tag store (a first ECO attempt failed, runs/slice_routing.rst);
-the top has its own clock trunk, every slice pin has router access, and its global route has no
-overflow at -10.2 ps (run T15); its detailed route had not finished, so the top has no GDS yet. Nothing is signed off. Every miss stands in
-`signoff/pending` with its figure; `runs/` has the records of each run named below.
+This is the first pass from RTL to GDS. The slice is signed off: run S23 passes a whole
+`signoff run` (`SIGNOFF PASS gsr_slice`, recorded with `--record` in runs/signoff.csv), after five
+cells on S22's worst paths were resized ahead of the detailed route. The top has been taken to GDS
+and through a whole `signoff` run (T15), which found every remaining miss; its detailed route is
+clean with 40 router rounds (T16: signoff routing, drc and lvs pass). The top is not signed off:
+setup, hold, port skew, slew and IR drop at the top stand in `signoff/pending` with their figures,
+and run T18 (the merge change that the T15 setup miss called for) was in progress when this
+pass ended. `runs/` has the records of each run named below.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -32,20 +34,26 @@ overflow at -10.2 ps (run T15); its detailed route had not finished, so the top 
 | placed timing within about 5% of 889 ps, slice | -0.8 ps at SS, ideal clocks | S18 placement, runs/runs.csv |
 | placed timing within about 5% of 889 ps, top | -1.8 ps at SS, ideal clocks, 4 endpoints | T12, runs/excerpts/T12_top_placed_timing.txt |
 | setup and hold met at 889 ps, slice, routed | setup +3.9 ps at SS, hold +4.3 ps at FF; `SIGNOFF PASS gsr_slice` (S22 missed setup by 7.9 ps on the `wb_key[3]`/`wb_key[4]` inputs) | S23, `signoff run --record`, runs/signoff.csv, runs/excerpts/S23_slice_signoff.txt |
-| setup and hold met, top and flat | not measured: the top is not routed; at global route setup -10.2 ps (7 endpoints), hold +2.0 ps | T15, runs/top_back_end.rst |
+| setup and hold met, top and flat | not met: top setup -50.6 ps at SS (merge clock-gate enables from the slices' `ro_valid`), hold -5.2 ps at FF (12 scan inputs); flat timing the same (-53.0 ps, -5.2 ps), and -42.9 ps shift hold at the reset synchroniser | T15, runs/excerpts/T15_top_signoff.txt, runs/flat/ |
 | routing, DRC and LVS clean, slice | clean: no router marker, signoff routing, drc and lvs pass (S21 had 3,099 markers at SRAM pins off the track grid) | S23 (and S22), runs/slice_routing.rst |
 | slice about 1:1.6 at 53% | 100.6 x 168.2 um core, 1:1.67, 53.3% at the floorplan, 57.4% routed | S18, signoff placement |
 | channels at most 12 um | 10.8 um between the north and south pairs | T12, `make check-utilisation` |
 | SLVT at most 32% | 0% (RVT and LVT cells only) | every run |
 | static IR drop 1.5%, slice | 0.95% on VDD, 0.80% on VSS (S21: 2.12% at the tag ways) | S23 (and S22), signoff ir |
-| idle standard-cell power at most 15% of the workload's | 3.0%, measured once on placed netlists of an earlier RTL (the slice of this pass's first run, the top of T10); not run on routed netlists | `make check-idle-power`, scripts/impl_checks/README.rst |
+| static IR drop 1.5%, top | VDD passes, VSS 1.67% in the northern 20 um of the spine: a miss | T15, signoff ir (build/signoff_t15b) |
+| routing, DRC and LVS clean, top | clean after 40 router rounds (T15's 20 left 15 markers beside the north-edge pins) | T16, signoff routing, drc, lvs |
+| port skew, slew, top | port skew 87 ps at SS (limit 44.45 ps), 86 crossbar pins over 320 ps slew: misses | T15, signoff clocks and electrical |
+| idle standard-cell power at most 15% of the workload's | 7.31% (2.213 of 30.265 mW at TT) on the routed slice S23 and top T15; the check's planted fault (every gate held open) does not raise the figure on routed netlists, a listed miss | `make check-idle-power IMPL_FINAL=1`, scripts/impl_checks/README.rst |
 | cells ~24,000 a slice, ~14,000 top (estimates) | `PRODUCERS` = 8: slice 23,113, top 14,578 without the slices, at synthesis | S21, T12 |
 | mutants 26 of 30, 14 of 20 in control | PASS at both levels on the default draw; the slice's seed-2 draw reaches 25 of 30 (bar 26), a listed miss | signoff mutants, doc/verification.rst |
 | coverage 90% lines and branches | 99.3% and 99.0% at the top | signoff coverage |
 
-Open: the slice's setup on the `wb_key` input paths, the top's route, GDS and
-sign-off, flat timing on routed netlists, the slice's seed-2 mutant draw (25 of 30 against 26), and
-the RTL freeze. runs/slice_routing.rst and runs/top_back_end.rst give the causes found.
+Open: the top's setup, hold, port skew, slew and IR drop (above), its whole sign-off on the
+merge change (T18), the four-state check's RTL view (Icarus 13 does not elaborate
+`rtl/gsr_launch.sv` line 114), the idle-power check's fault on routed netlists, the slice's seed-2
+mutant draw (25 of 30 against 26), and the RTL freeze, which is not declared: the merge changed in
+this pass (commit a636d70) and the top has not yet been signed off on it. runs/slice_routing.rst
+and runs/top_back_end.rst give the causes found.
 
 ## Layout of the repository
 
@@ -78,7 +86,7 @@ rumur (Debian package) and Python 3 with pytest.
 | `make model` | the rumur protocol models (outside CI) | about 5 min |
 | `make slice-place`, `make top-place` | synthesis and the placement stages of each level | about 10 and 8 min |
 | `make slice-gds slice-abstract` | the slice's clock tree, route, final database, GDS and views | about 60 min on 10 threads, 40 of them in the detailed route |
-| `make signoff` | every level to GDS, `signoff` on the slice and the top, and the project's own checks | not yet run through: the top stops at global route |
+| `make signoff` | every level to GDS, `signoff` on the slice and the top, and the project's own checks | not yet run through in one go; the stages ran one by one in this pass (slice about 60 min, top about 100 min with 40 router rounds, each sign-off run 7 to 25 min) |
 | `make sizing` | slice cell counts at several `PRODUCERS` settings | about 15 min |
 
 `build/` holds every product. It may be a link to a folder elsewhere; a clean checkout rebuilds
