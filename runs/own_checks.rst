@@ -38,4 +38,7 @@ The flat-timing check itself was corrected twice in this pass before these figur
 constraints before marking the clock trees built, so the port budgets counted from zero (outputs
 off by 400 to 500 ps, inputs' hold by as much), and it counted drivers without a load (the tree
 builder's dummy loads, unread inputs) as unannotated; both are fixed (commit 398dfd7), and its planted
-fault runs were not repeated after the change.
+fault run then stopped before its first session: its fault generator found none of ``u_tag``'s nets
+in sign-off's SPEF of the slice ("0 nets of u_tag left out"), which names nets unlike the placement
+estimate that the fault was written for. The flat check is therefore not seen to fail on a routed
+input in this pass; it was seen to fail on the placed views in the last one.

@@ -180,3 +180,12 @@ T18 restarts T17 from global placement with those two changes (8 threads). After
 enables, ``request_oldest``), hold met. The output gate's enable is no longer among the misses; the
 skid gate's still is (-25.6 ps), now from ``out_ready``, an input port whose budget leaves 356 ps of
 the cycle and whose gate is clocked ahead of the registers.
+
+The global route stage's repair then took setup from -65.7 ps to about -27 ps on the clock group
+and inserted 125 hold buffers at a margin of 20 ps and 92 slew buffers at a margin of 25%, and its
+incremental route after legalisation again ran without output (10 minutes, as in T17). With the
+whole netlist routed again instead, the second route stopped with GRT-0116 (congestion; it asked
+for a layer adjustment of 7%), which the first route of the same stage, before the repair, did not
+have, so the first route's guides are now cleared ahead of the second. That variant was started
+at the end of this pass and is not yet judged; T18 has no detailed route, so the merge change has
+not yet been taken through layout and sign-off.
