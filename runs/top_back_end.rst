@@ -186,6 +186,10 @@ and inserted 125 hold buffers at a margin of 20 ps and 92 slew buffers at a marg
 incremental route after legalisation again ran without output (10 minutes, as in T17). With the
 whole netlist routed again instead, the second route stopped with GRT-0116 (congestion; it asked
 for a layer adjustment of 7%), which the first route of the same stage, before the repair, did not
-have, so the first route's guides are now cleared ahead of the second. That variant was started
-at the end of this pass and is not yet judged; T18 has no detailed route, so the merge change has
-not yet been taken through layout and sign-off.
+have. Clearing the first route's guides ahead of the second (``grt::clear_route_guides``) changed
+nothing: the second route stopped at once with the same GRT-0116, before any iteration, so it
+reads state that the first route left in the session rather than real congestion (the first
+route's report: 15.9% of the tracks used, no overflow). Neither way through the stage works on
+T18 yet; the next attempt is to end the stage after the repair and legalisation and route in a
+session of its own. T18 has no detailed route, so the merge change has not yet been taken
+through layout and sign-off.

@@ -30,15 +30,15 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
 }
 # The repairs' cells are legalised and their nets routed again. A level may set grt_incremental 0:
 # the incremental route after the repair ran for an hour without output on the top (runs T17, T18),
-# so the top routes the whole netlist again instead (not yet seen to pass: run T18).
+# so the top routes the whole netlist again instead; that too failed on T18 (below), and is open.
 if {![info exists grt_incremental]} { set grt_incremental 1 }
 if {$grt_incremental} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/8_congestion_repair.rpt
 } else {
-  # A second global_route on top of the first read as congestion (GRT-0116, run T18): the first
-  # route's guides are cleared before it.
+  # A second global_route in the session stopped at once with GRT-0116 (run T18), with or without
+  # clearing the first route's guides; this branch does not yet work.
   detailed_placement
   grt::clear_route_guides
   global_route -congestion_iterations 100 -congestion_report_file $build/8_congestion_repair.rpt
