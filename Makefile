@@ -88,7 +88,8 @@ build/$(1)/7_cts.odb: build/$(1)/6_placed.odb flow/common/cts.tcl flow/common/cl
   flow/$(1)/func.sdc
 	$$(call stage,$(1),common/cts.tcl,7_cts)
 
-build/$(1)/8_grt.odb: build/$(1)/7_cts.odb flow/common/global_route.tcl
+build/$(1)/8_grt.odb: build/$(1)/7_cts.odb flow/common/global_route.tcl flow/common/global_route_again.tcl \
+  flow/common/global_route_end.tcl
 	$$(call stage,$(1),common/global_route.tcl,8_grt)
 
 # A level's listed resizes (flow/LEVEL/eco_resize.tcl), if any, after global route

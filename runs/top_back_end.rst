@@ -187,9 +187,13 @@ incremental route after legalisation again ran without output (10 minutes, as in
 whole netlist routed again instead, the second route stopped with GRT-0116 (congestion; it asked
 for a layer adjustment of 7%), which the first route of the same stage, before the repair, did not
 have. Clearing the first route's guides ahead of the second (``grt::clear_route_guides``) changed
-nothing: the second route stopped at once with the same GRT-0116, before any iteration, so it
-reads state that the first route left in the session rather than real congestion (the first
-route's report: 15.9% of the tracks used, no overflow). Neither way through the stage works on
-T18 yet; the next attempt is to end the stage after the repair and legalisation and route in a
-session of its own. T18 has no detailed route, so the merge change has not yet been taken
-through layout and sign-off.
+nothing: the second route stopped at once with the same GRT-0116. The stage now writes the repaired
+and legalised database and routes it in a session of its own (flow/common/global_route_again.tcl).
+There the route ran its 100 extra rounds and ended with 31 overflows (M2 15, M3 4, M4 4, M5 2, M6 5,
+M7 1; 16.1% of the tracks used) where the route before the repair had none, and the router asked
+for a layer adjustment of 3% against 0.15. So the hangs were the incremental route fighting real
+congestion after the repair: its 125 hold buffers (margin 20 ps), 92 slew buffers (margin 25%) and
+setup moves land in the crowded northern quarter of the spine. T18 has no detailed route, so the
+merge change has not yet been taken through layout and sign-off. Next: judge at global route
+whether the margins can be lower (T15 routed with 10 ps and none), or the repair's buffers can go
+outside the northern quarter, before a detailed route.

@@ -30,7 +30,8 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
 }
 # The repairs' cells are legalised and their nets routed again. A level may set grt_incremental 0:
 # the incremental route after the repair ran for an hour without output on the top (runs T17, T18),
-# so the top routes the whole netlist again instead; that too failed on T18 (below), and is open.
+# so the top routes the whole netlist again instead, in a session of its own; on T18 that route ended
+# with 31 overflows and GRT-0116 (runs/top_back_end.rst).
 if {![info exists grt_incremental]} { set grt_incremental 1 }
 if {$grt_incremental} {
   global_route -start_incremental
@@ -38,30 +39,12 @@ if {$grt_incremental} {
   global_route -end_incremental -congestion_report_file $build/8_congestion_repair.rpt
 } else {
   # A second global_route in the session stopped at once with GRT-0116 (run T18), with or without
-  # clearing the first route's guides; this branch does not yet work.
+  # clearing the first route's guides, so the legalised database is routed in a session of its own
+  # (flow/common/global_route_again.tcl), which ends the stage.
   detailed_placement
-  grt::clear_route_guides
-  global_route -congestion_iterations 100 -congestion_report_file $build/8_congestion_repair.rpt
+  write_db $build/8_grt_repaired.odb
+  exec openroad -no_init -threads $::env(THREADS) -exit $::env(GSR_ROOT)/flow/common/global_route_again.tcl >@ stdout 2>@ stderr
+  exit 0
 }
 
-# ASAP7's technology LEF has no antenna rules, so this reports nothing to repair; it runs so that a
-# rule would show.
-check_antennas -report_file $build/8_antenna.rpt
-
-global_connect
-write_db $build/8_grt.odb
-
-# report
-estimate_parasitics -global_routing
-set report $build/8_grt_timing.rpt
-report_worst_slack -max > $report
-report_tns -max >> $report
-report_worst_slack -min >> $report
-report_tns -min >> $report
-set summary [open $report a]
-puts $summary "setup violations [sta::endpoint_violation_count max], hold violations [sta::endpoint_violation_count min]"
-close $summary
-report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+source $::env(GSR_ROOT)/flow/common/global_route_end.tcl
