@@ -23,8 +23,8 @@ cells on S22's worst paths were resized ahead of the detailed route. The top has
 and through a whole `signoff` run (T15), which found every remaining miss; its detailed route is
 clean with 40 router rounds (T16: signoff routing, drc and lvs pass). The top is not signed off:
 setup, hold, port skew, slew and IR drop at the top stand in `signoff/pending` with their figures,
-and run T18 (the merge change that the T15 setup miss called for) was in progress when this
-pass ended. `runs/` has the records of each run named below.
+and run T18 (the merge change that the T15 setup miss called for) reached global route, where the
+repair's buffers left 31 overflows at the north end, so it has no layout yet. `runs/` has the records of each run named below.
 
 | target (specification) | measured | run |
 |---|---|---|
