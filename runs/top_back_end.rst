@@ -197,3 +197,9 @@ setup moves land in the crowded northern quarter of the spine. T18 has no detail
 merge change has not yet been taken through layout and sign-off. Next: judge at global route
 whether the margins can be lower (T15 routed with 10 ps and none), or the repair's buffers can go
 outside the northern quarter, before a detailed route.
+
+The same stage with T15's margins (hold 10 ps, no slew margin; run T18b, from T18's tree) inserted
+10 hold and 32 slew buffers, and the route after the repair had no overflow (15.9% of the tracks).
+Setup at global route -27.6 ps on 11 endpoints (the slices' ``ro_ready`` and ``al_valid`` inputs
+and gate enables in the crossbar and write ports), hold +7.7 ps. The top's settings are back at
+these margins.

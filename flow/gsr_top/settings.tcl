@@ -9,12 +9,14 @@ set max_routing_layer M7
 set place_density 0.60
 
 # timing repair margins in ps
-# Hold at FF missed by 5.2 ps on scan-input paths after a repair with 10 ps of margin (run T15); the
-# flow's two-corner session reads hold more kindly than sign-off's one-corner sessions.
+# Hold at FF missed by 5.2 ps on scan-input paths after a repair with 10 ps of margin (run T15), and
+# routed slews came out above the estimate (86 crossbar pins over 320 ps at SS). A hold margin of
+# 20 ps and a slew margin of 25% at global route (run T18) put 217 buffers into the crowded north
+# end and left 31 global-route overflows; with 10 ps and no slew margin (T18b) the route had none.
+# Those misses are to be mended where they are, not by margins over the whole top.
 set setup_margin 5
-set hold_margin 20
-# Routed slews came out above the estimate: 86 crossbar pins over 320 ps at SS, up to 405 ps (T15).
-set slew_margin 25
+set hold_margin 10
+set slew_margin 0
 
 # clock tree
 set cts_extra {}
