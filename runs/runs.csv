@@ -40,4 +40,4 @@ S23,2026-12-24,gsr_slice,GDS and sign-off,3.9,0.0,4.3,0,0,3691.0,n/a,S22's datab
 T16,2026-12-24,gsr_top,GDS and sign-off (routing drc lvs),n/a,n/a,n/a,0,0,2851.0,19644,T15 global route with 40 router rounds in one session: 15 markers after round 21 and 0 after round 32, where it stopped; signoff --only routing,drc,lvs pass (build/signoff_t16); netlist of the merge before commit a636d70
 T17,2026-12-24,gsr_top,global route (stopped),-86.3,n/a,18.6,n/a,n/a,n/a,n/a,RTL of commit a636d70 (merge gates without take); placement density 0.40; the tree reached the registers from 300 to 631 ps; clock tree -86.3 ps at gate enables (clk group) and -389.9 ps on scan_en into hclk registers; the global route stage hung in its incremental route for 55 minutes and was stopped
 T18,2026-12-24,gsr_top,global route (failed),-27.5,n/a,20.0,31,n/a,n/a,n/a,RTL of commit a636d70; density 0.60; flow SDC leaves scan_en setup into hclk to shift; hold margin 20 ps; slew margin 25%; clock tree -50.1 ps on 26 endpoints (the output gate no longer among them; skid gate -25.6 ps from out_ready); global route repair to about -27 ps; its incremental route hung again; routed afresh in a session of its own it ended with 31 overflows (GRT-0116): the repair's 125 hold and 92 slew buffers crowd the north end
-T18b,2026-12-24,gsr_top,global route,-27.6,-0.165,7.7,0,n/a,n/a,n/a,T18 from its tree with hold margin 10 ps and no slew margin; 10 hold and 32 slew buffers; global route (own session after the repair) without overflow; 11 setup endpoints: slice inputs ro_ready/al_valid and gate enables
+T18b,2026-12-24,gsr_top,detailed route (stopped),-27.6,-0.165,7.7,0,n/a,n/a,n/a,T18 from its tree with hold margin 10 ps and no slew margin; 10 hold and 32 slew buffers; global route (own session after the repair) without overflow; 11 setup endpoints: slice inputs ro_ready/al_valid and gate enables; router 14301 then 2540 markers after 8 rounds, stopped

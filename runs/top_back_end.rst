@@ -203,3 +203,7 @@ The same stage with T15's margins (hold 10 ps, no slew margin; run T18b, from T1
 Setup at global route -27.6 ps on 11 endpoints (the slices' ``ro_ready`` and ``al_valid`` inputs
 and gate enables in the crossbar and write ports), hold +7.7 ps. The top's settings are back at
 these margins.
+
+T18b's detailed route (12 threads) went 14,301, 6,430, 6,102, 3,667, 3,199, 2,802, 2,662 and 2,540
+markers in its first eight rounds, far slower than T16's (887 after five rounds); it was stopped
+there at the end of the pass, and the cause is not yet read.
