@@ -54,9 +54,15 @@ write_db $build/7_cts_tree.odb
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_passes 20
 # Hold repair stops at its buffer limit (RSZ-0060) on a tree that misses its balance by far; the
-# stage then goes on with the misses that remain, which the report lists.
-if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
-  puts "GSR: hold repair stopped: $message"
+# stage then goes on with the misses that remain, which the report lists. A level's settings may
+# leave hold to the global-route stage (cts_hold_repair 0).
+if {![info exists cts_hold_repair]} { set cts_hold_repair 1 }
+if {$cts_hold_repair} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+    puts "GSR: hold repair stopped: $message"
+  }
+} else {
+  puts "GSR: no hold repair at this stage (cts_hold_repair 0)"
 }
 detailed_placement
 global_connect
