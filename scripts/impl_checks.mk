@@ -128,10 +128,15 @@ check-idle-power: impl-views
 	@$(call impl_power,$(IMPL)/power,$(IMPL)/power/workload.tsv,$(IMPL)/power/idle.tsv) \
 	  | tee -a $(IMPL)/idle_power.txt; test $${PIPESTATUS[0]} -eq 0
 
-# The fault reuses the activity of the last check-idle-power run.
+# The fault reuses the activity of the last check-idle-power run: its idle table with every clock gate
+# stuck open, so that each gate's output and the clock network behind it run at clock rate.
 check-idle-power-fault:
 	mkdir -p $(IMPL)/faults/power
-	tclsh tests/cases/impl_idle_fault.tcl $(IMPL)/power/idle.tsv $(IMPL)/faults/power/idle_gates_open.tsv
+	$(IMPL_ENV) GSR_TOP_NETLIST=$(IMPL_TOP_NETLIST) GSR_SLICE_NETLIST=$(IMPL_SLICE_NETLIST) GSR_SDC=flow/gsr_top/func.sdc \
+	  GSR_ACTIVITY=$(IMPL)/power/idle.tsv GSR_FAULT_OUT=$(IMPL)/faults/power/idle_gates_open.tsv \
+	  sta -no_init -exit tests/cases/impl_idle_fault.tcl > $(IMPL)/faults/power/idle_gates_open.log 2>&1 || \
+	  { tail -3 $(IMPL)/faults/power/idle_gates_open.log; exit 1; }
+	grep 'clock gates stuck open' $(IMPL)/faults/power/idle_gates_open.log
 	@! { $(call impl_power,$(IMPL)/faults/power,$(IMPL)/power/workload.tsv,$(IMPL)/faults/power/idle_gates_open.tsv) \
 	  > $(IMPL)/faults/idle_power.txt 2>&1; }
 	cat $(IMPL)/faults/idle_power.txt

@@ -29,5 +29,5 @@ if [ $status -ne 0 ]; then
   grep -h -v '^Warning' power_workload.log power_idle.log | grep -i 'error\|activity\|annotated' || true
   exit 1
 fi
-grep -h '^activity:' power_workload.log power_idle.log
+grep -h '^activity' power_workload.log power_idle.log
 tclsh "$checks"/idle_ratio.tcl workload.power idle.power

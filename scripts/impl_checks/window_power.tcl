@@ -84,6 +84,18 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
   dict set figures $group $total
 }
 set cells_w [expr {[dict get $figures Total] - [dict get $figures Macro] - [dict get $figures Pad]}]
+
+# where report_power took each leaf pin's activity from
+# On the clock network ahead of the gates it takes the clock's own rate from the constraints whatever
+# the table says ("clock"); a table line counts only where its propagation reaches the pin ("user").
+set origins [dict create user 0 clock 0 propagated 0 constant 0 unknown 0]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin is_hierarchical]} continue
+  dict incr origins [lindex [get_property $pin activity] 2]
+}
+puts [format "activity used: %d pins from the table, %d from the clock definitions, %d propagated, %d constant, %d none" \
+  [dict get $origins user] [dict get $origins clock] [dict get $origins propagated] [dict get $origins constant] \
+  [dict get $origins unknown]]
 set out [open $::env(GSR_POWER_OUT) w]
 puts $out [list coverage $coverage leaf_pins $leaf_pins window_ns [expr {$window_ps / 1000.0}] cells_w $cells_w \
   sequential_w [dict get $figures Sequential] combinational_w [dict get $figures Combinational] \
