@@ -23,13 +23,9 @@ slice shape                 pass     100.60 x 168.21 um, 1:1.67, 53.3% at the fl
                                      left them out)
 top channels                pass     10.81 um between the pairs; slice edges as placed
 shape and channel faults    pass     all five planted faults reported
-idle power                  pass     7.31%: idle 2.213 mW of 30.265 mW at TT
-idle power fault            FAIL     the planted fault (every gate's and flop's clock pin toggling in
-                                     the idle window) gave 7.23%, not a failure: on routed netlists
-                                     the clock trees' buffers carry the gated branches' power and the
-                                     fault's activity does not reach them; opening their pins too did
-                                     not change the figure, so the check is not seen to fail on a
-                                     routed input. Cause not found.
+idle power                  pass     7.31%: idle 2.213 mW of 30.265 mW at TT (rerun below, the same)
+idle power fault            pass     every clock gate stuck open in the idle window: 230.45%, idle
+                                     69.745 mW, reported (rerun below; the first fault gave 7.23%)
 flat timing                 FAIL     func SS setup -53.0 ps, func FF hold -5.2 ps, shift hold -42.9 ps
                                      (SS) at the reset synchroniser; ports: runs/flat/
 =========================== ======== ================================================================
@@ -42,3 +38,41 @@ fault run then stopped before its first session: its fault generator found none 
 in sign-off's SPEF of the slice ("0 nets of u_tag left out"), which names nets unlike the placement
 estimate that the fault was written for. The flat check is therefore not seen to fail on a routed
 input in this pass; it was seen to fail on the placed views in the last one.
+
+The idle-power rows come from a second run of both targets, ``make check-idle-power
+check-idle-power-fault IMPL_FINAL=1`` with ``IMPL_SLICE_OUT`` and ``IMPL_TOP_OUT`` on the same
+sign-off outputs of S23 and T15, after the fault was rewritten (commit c410880). The gate-level run
+was built afresh and gave the same two tables byte for byte, and the check the same figure:
+
+.. code-block:: text
+
+   activity used: 421998 pins from the table, 890 from the clock definitions, 152 propagated, 0 constant, 47261 none
+   PASS idle-power: idle 2.213 mW is 7.31% of workload 30.265 mW (limit 15%), ... clock group 1.683 and 10.581 mW
+   521 clock gates stuck open: 31580 pins of their outputs and clock networks at clock rate (0 not in the table), toggles and time high in 1867.0 ns: 4200 933500
+   FAIL idle-power: idle 69.745 mW is 230.45% of workload 30.265 mW (limit 15%), ... clock group 41.014 and 10.581 mW
+
+The first fault did not fail because it stopped the clocks it meant to open. It copied the ``clk``
+port's line of the idle table to every ``CLK`` and ``GCLK`` pin, and that line reads no toggles and
+high throughout: Verilator's SAIF counts one toggle of ``clk`` in the whole run (its first rise),
+and the same on every pin of the ungated clock network. The figure did not suffer from it, since
+``report_power`` takes the rate of the clock network ahead of the gates from the constraints and
+not from the table (the 890 pins above, with the 57 ``hclk`` flops that toggle in the idle window),
+which also made any edit there useless. Behind the gates the table is used, and there the fault only
+turned still pins from low to high, no toggles either way, which moved leakage and the
+state-dependent internal power a little (7.23%); it left the 5,041 tree buffers behind the gates
+untouched. The new fault finds each gate's output and its clock fan-out in OpenSTA (521 gates;
+20,481 flop clock pins, 464 clock pins of gates behind other gates, 5,041 buffers, 32 macro clock
+pins) and gives them the rate and duty of the gate's clock.
+
+=============== ============ ============
+idle window     standard     clock group
+                cells, mW    mW
+=============== ============ ============
+as simulated    2.213        1.683
+gates open      69.745       41.014
+=============== ============ ============
+
+Still open: the read-data outputs of the SRAM macros and the 2,496 cell inputs they drive are
+annotated but not reached by OpenSTA's propagation, so they count as still in both windows (the
+``none`` count above, with the internal pins of flops and gates); their share of the figure was not
+measured.
