@@ -391,8 +391,8 @@ shown to fail once on a bad input before its result is trusted.
    * - idle power
      - Standard-cell power of the idle window, clocks running and no
        producers, against at most 15% of the ``workload`` window's power.
-     - 3.0% once on placed netlists of an earlier RTL; fails on a planted
-       fault; not run on routed netlists
+     - 7.31% on the routed slice S23 and top T15; fails on a planted fault
+       (every clock gate stuck open in the idle window, 230.45%)
    * - clock slew
      - Reads the slew at every pin of the clock tree (buffers, gates, muxes
        and clock pins) at each corner and mode on the final layout, and fails
