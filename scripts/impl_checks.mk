@@ -166,6 +166,6 @@ check-flat-timing-fault: impl-views
 	@$(call impl_flat,func,slow,$(IMPL)/faults/func_400ps.sdc,$(IMPL)/faults/slice_no_tag.spef,$(IMPL)/faults/flat)
 	@$(call impl_flat,func,fast,flow/gsr_top/func.sdc,$(IMPL)/faults/missing.spef,$(IMPL)/faults/flat)
 	cat $(IMPL)/faults/flat/func_slow.txt $(IMPL)/faults/flat/func_fast.txt
-	grep '^FAIL flat/func/slow/parasitics: [0-9]* unannotated' $(IMPL)/faults/flat/func_slow.txt
+	grep '^FAIL flat/func/slow/parasitics: [0-9]* unannotated.* most in u_slice[0-3]/u_tag ' $(IMPL)/faults/flat/func_slow.txt
 	grep '^FAIL flat/func/slow/setup: worst slack -' $(IMPL)/faults/flat/func_slow.txt
 	grep '^FAIL flat/func/fast/parasitics: cannot read .*missing.spef' $(IMPL)/faults/flat/func_fast.txt

@@ -89,26 +89,36 @@ if {[llength $missing_files]} {
   }
   # A driver whose net reaches no load (a tree builder's dummy load cell, an unread input port) has
   # nothing to annotate; every other unannotated driver counts, and so does a name that is not found.
+  # The drivers with loads are counted by block (slice instance and its submodule, or the top's
+  # ports) so that the line names where the parasitics are missing.
   set floating 0
+  set blocks [dict create]
   foreach line [lrange [split $text \n] 1 end] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
     set object [get_pins -quiet $name]
     if {$object ne ""} {
       set net [get_nets -quiet -of_objects $object]
+      set block [join [lrange [lrange [split [string map {\\ ""} $name] /] 0 end-2] 0 1] /]
+      if {$block eq ""} { set block gsr_top }
     } elseif {[get_ports -quiet $name] ne ""} {
       set net [get_nets -quiet $name]
+      set block ports
     } else {
       continue
     }
     if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0 &&
         [llength [get_ports -quiet -of_objects $net -filter "direction==output"]] == 0} {
       incr floating
+    } else {
+      dict incr blocks $block
     }
   }
   set missing [expr {$unannotated + $partial - $floating}]
+  set largest [lrange [lsort -stride 2 -index 1 -integer -decreasing $blocks] 0 7]
+  set largest [expr {[llength $largest] ? "most in [join [lmap {block count} $largest { string cat $block " " $count }] {, }]" : "none by block"}]
   item $mode/$corner/parasitics [expr {$missing <= $unannotated_limit}] \
-    "$missing unannotated or partially annotated drivers with loads (at most $unannotated_limit; $unannotated unannotated and $partial partial, $floating of them without a load), $top_spef, $slice_spef"
+    "$missing unannotated or partially annotated drivers with loads (at most $unannotated_limit; $unannotated unannotated and $partial partial, $floating of them without a load; $largest), $top_spef, $slice_spef"
 }
 
 # constraints of the mode
