@@ -11,8 +11,7 @@ SIM_CHECKS := build/checks_sim
 SIM_FAULTS := $(SIM_CHECKS)/fault
 SRAM_MODELS := sim/fakeram_256x128.sv sim/fakeram7_64x28.sv
 SLICE_STUB := scripts/scan_shift/gsr_slice_stub.v
-TOP_RTL_FILES = $(filter-out rtl/gsr_pkg.sv rtl/gsr_slice%.sv rtl/gsr_ram_%.sv,$(wildcard rtl/*.sv))
-ALL_RTL_FILES = $(filter-out rtl/gsr_pkg.sv,$(wildcard rtl/*.sv))
+YOSYS ?= yosys
 
 scan_shift = python3 scripts/scan_shift/scan_shift.py --platform $(PLATFORM_DIR)
 four_state = python3 scripts/four_state/four_state.py --platform $(PLATFORM_DIR) --package rtl/gsr_pkg.sv \
@@ -20,6 +19,12 @@ four_state = python3 scripts/four_state/four_state.py --platform $(PLATFORM_DIR)
 
 # result FILE COMMAND: run a check, keep its lines in FILE and show them, and keep its exit status
 result = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1; check_status=$$?; cat $(1); test $$check_status -eq 0; }
+
+# rtl_view FILE VIEW BLACKBOXES: Yosys's behavioural Verilog of the RTL for Icarus, with the modules in
+# BLACKBOXES left as instances, or a FAIL line for VIEW
+rtl_view = mkdir -p $(dir $(1)) && GSR_VIEW_RTL="$(wildcard rtl/*.sv)" GSR_VIEW_MODELS="$(SRAM_MODELS)" \
+  GSR_VIEW_BLACKBOXES="$(3)" GSR_VIEW_OUT=$(1) $(YOSYS) -q -l $(basename $(1)).log -c scripts/four_state/rtl_view.tcl \
+  > /dev/null 2>&1 || { echo "FAIL four_state gsr_top $(2): Yosys wrote no RTL view, see $(basename $(1)).log"; false; }
 
 .PHONY: sim-netlists-placed check-scan-shift check-scan-shift-fault check-four-state check-four-state-rtl \
   check-four-state-fault
@@ -65,21 +70,25 @@ check-scan-shift-fault:
 	@echo "PASS scan_shift_fault gsr_top bypass: the check failed at $$(cat $(SIM_FAULTS)/bypass.flop)"
 
 # four-state reset and idle
-# The gate-level top with its slices' netlist, then the top's RTL with the same slice netlist.
+# The gate-level top with its slices' netlist, then Yosys's view of the top's RTL with the same slice
+# netlist, then the view of the whole RTL.
 check-four-state:
 	status=0; \
 	$(call result,$(SIM_CHECKS)/four_state_netlist.txt,$(four_state) --view netlist --top $(NETLIST_TOP) \
 	  --slice $(NETLIST_SLICE) --work $(SIM_CHECKS)/four_state) || status=1; \
-	$(call result,$(SIM_CHECKS)/four_state_rtl_top.txt,$(four_state) --view rtl_top --rtl $(TOP_RTL_FILES) \
-	  --slice $(NETLIST_SLICE) --work $(SIM_CHECKS)/four_state) || status=1; \
+	{ $(call rtl_view,$(SIM_CHECKS)/four_state/gsr_top_rtl_top.v,rtl_top,gsr_slice) && \
+	  $(call result,$(SIM_CHECKS)/four_state_rtl_top.txt,$(four_state) --view rtl_top \
+	    --top $(SIM_CHECKS)/four_state/gsr_top_rtl_top.v --slice $(NETLIST_SLICE) --work $(SIM_CHECKS)/four_state); } || status=1; \
+	$(MAKE) --no-print-directory check-four-state-rtl || status=1; \
 	exit $$status
 
-# The whole RTL. Icarus 13 does not elaborate the slice's tag store, so this fails for now.
 check-four-state-rtl:
-	$(call result,$(SIM_CHECKS)/four_state_rtl.txt,$(four_state) --view rtl --rtl $(ALL_RTL_FILES) \
+	$(call rtl_view,$(SIM_CHECKS)/four_state/gsr_top_rtl.v,rtl,)
+	$(call result,$(SIM_CHECKS)/four_state_rtl.txt,$(four_state) --view rtl --top $(SIM_CHECKS)/four_state/gsr_top_rtl.v \
 	  --work $(SIM_CHECKS)/four_state)
 
-# out_valid's flop with its reset removed, in a copy of the top's netlist
+# out_valid's flop with its reset removed, in a copy of the top's netlist and in a copy of the view of
+# the top's RTL
 check-four-state-fault:
 	mkdir -p $(SIM_FAULTS)
 	python3 tests/cases/four_state_fault.py --netlist $(NETLIST_TOP) --platform $(PLATFORM_DIR) --output out_valid \
@@ -88,3 +97,10 @@ check-four-state-fault:
 	  --top $(SIM_FAULTS)/gsr_top_no_reset.v --slice $(NETLIST_SLICE) --work $(SIM_FAULTS)/four_state); }
 	grep -q '^FAIL four_state gsr_top netlist: out_valid unknown' $(SIM_FAULTS)/four_state_no_reset.txt
 	@echo "PASS four_state_fault out_valid: the check failed with the reset of $$(cat $(SIM_FAULTS)/no_reset.flop) removed"
+	$(call rtl_view,$(SIM_FAULTS)/gsr_top_rtl_top.v,rtl_top,gsr_slice)
+	python3 tests/cases/four_state_fault.py --view rtl --netlist $(SIM_FAULTS)/gsr_top_rtl_top.v --platform $(PLATFORM_DIR) \
+	  --output out_valid --out $(SIM_FAULTS)/gsr_top_rtl_no_reset.v > $(SIM_FAULTS)/rtl_no_reset.register
+	! { $(call result,$(SIM_FAULTS)/four_state_rtl_no_reset.txt,$(four_state) --view rtl_top \
+	  --top $(SIM_FAULTS)/gsr_top_rtl_no_reset.v --slice $(NETLIST_SLICE) --work $(SIM_FAULTS)/four_state); }
+	grep -q '^FAIL four_state gsr_top rtl_top: out_valid unknown' $(SIM_FAULTS)/four_state_rtl_no_reset.txt
+	@echo "PASS four_state_fault out_valid, RTL view: the check failed with the reset of $$(cat $(SIM_FAULTS)/rtl_no_reset.register) removed"

@@ -16,10 +16,10 @@ from scan_shift import run
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--view", choices=["netlist", "rtl", "rtl_top"], required=True)
-    parser.add_argument("--top", help="gsr_top netlist")
-    parser.add_argument("--slice", help="gsr_slice netlist")
+    parser.add_argument("--top", required=True,
+                        help="gsr_top netlist, or the RTL view that rtl_view.tcl writes")
+    parser.add_argument("--slice", help="gsr_slice netlist, for the netlist and rtl_top views")
     parser.add_argument("--package", required=True, help="gsr_pkg, for the port widths")
-    parser.add_argument("--rtl", nargs="*", default=[], help="RTL files")
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--work", required=True)
     parser.add_argument("--platform", required=True)
@@ -40,22 +40,23 @@ def main():
     bench = os.path.join(HERE, "four_state_tb.sv")
     try:
         kit = nl.kit_paths(args.platform)
-        for path in args.models + args.rtl + [args.package, bench]:
+        if args.view != "rtl" and not args.slice:
+            raise nl.NetlistError(f"the {args.view} view needs the slice's netlist")
+        for path in args.models + [args.top, args.slice or args.top, args.package, bench]:
             if not os.path.isfile(path):
                 raise nl.NetlistError(f"no file {path}")
+        sources = [args.package]
         netlists = []
         if args.view == "netlist":
             netlists = [("gsr_top", args.top), ("gsr_slice", args.slice)]
             view = "gate-level top and slices"
         elif args.view == "rtl_top":
+            sources.append(args.top)
             netlists = [("gsr_slice", args.slice)]
-            view = "RTL of the top, gate-level slices"
+            view = "Yosys view of the top's RTL, gate-level slices"
         else:
-            view = "RTL of top and slices"
-        if args.view != "netlist" and not args.rtl:
-            raise nl.NetlistError("no RTL files")
-        package = os.path.abspath(args.package)
-        sources = [args.package] + [path for path in args.rtl if os.path.abspath(path) != package]
+            sources.append(args.top)
+            view = "Yosys view of the RTL of top and slices"
         if netlists:
             directions = nl.pin_directions(kit)
             sequential = nl.sequential_cells(directions)

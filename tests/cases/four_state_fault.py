@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-# Removes the reset of the flop behind one top output in a copy of the netlist and prints that flop
+# Removes the reset of the flop behind one top output in a copy of the netlist or RTL view and prints it
 #
-# The flop's D is taken from its own output through a new inverter, so it holds whatever it starts
-# with, as a flop without reset would until its first load.
+# In a netlist the flop's D is taken from its own output through a new inverter. In the RTL view that
+# rtl_view.tcl writes, the register's assignment is replaced by one of itself. Either way it holds
+# whatever it starts with, as a flop without reset would until its first load.
 
 import argparse
 import os
@@ -40,13 +41,46 @@ def driving_flop(module, directions, port):
     raise SystemExit(f"{port}: no flop within 64 buffers")
 
 
+# identifier of the written view, plain or escaped (which ends at a space)
+NAME = r"(\\\S+ |[A-Za-z_][\w$]*)"
+
+
+def rtl_register(text, port):
+    aliases = {left.strip(): right.strip()
+               for left, right in re.findall(rf"^\s*assign {NAME}\s*= {NAME}\s*;$", text, re.M)}
+    register = port
+    for _ in range(64):
+        if register not in aliases:
+            break
+        register = aliases[register]
+    if not re.search(rf"^\s*reg {re.escape(register)}\s*;$", text, re.M):
+        raise SystemExit(f"{port}: {register} is not a one-bit register of the view")
+    assignments = list(re.finditer(rf"^(\s*){re.escape(register)}\s*<= .*;$", text, re.M))
+    if len(assignments) != 1:
+        raise SystemExit(f"{port}: {len(assignments)} assignments of {register}, not one")
+    return register, assignments[0]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", required=True, help="gsr_top netlist, or its RTL view with --view rtl")
+    parser.add_argument("--view", choices=["netlist", "rtl"], default="netlist")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    if args.view == "rtl":
+        with open(args.netlist) as handle:
+            text = handle.read()
+        register, assignment = rtl_register(text, args.output)
+        # An escaped name ends at a space, so one follows each.
+        hold = f"{assignment.group(1)}{register} <= {register} ;"
+        text = text[:assignment.start()] + hold + text[assignment.end():]
+        with open(args.out, "w") as handle:
+            handle.write(text)
+        print(register)
+        return
 
     module = nl.read_level(args.netlist, "gsr_top")
     directions = nl.pin_directions(nl.kit_paths(args.platform))
