@@ -365,17 +365,19 @@ shown to fail once on a bad input before its result is trusted.
      - A short Icarus run from an unknown state through reset, which fails
        when any control output (valid, ready, last, ``ahb_hreadyout``,
        ``ahb_hresp``) is unknown after reset.
-     - passes on the placed netlists of both levels and fails on a planted
-       fault; not run on routed netlists (the top has none). The whole RTL
-       cannot run under Icarus 13, which cannot elaborate the tag store's
-       array assignments; that target fails and is listed as a miss
+     - passes on the routed netlists of S23 and T15 and on Yosys's view of
+       the RTL (``read_slang``, since Icarus 13 cannot elaborate the RTL
+       itself), for the top alone and for the whole design; fails on a
+       planted fault in the netlist and in the RTL view
    * - flat timing
      - Setup and hold of the whole block with the slices' extracted
        parasitics in all four placements, at the slow and fast corners, and
        each port's budget and flat slack before and after the rebudget.
-     - built and seen to fail on planted faults; run only on placed
-       databases with ideal clocks; the top has no routed netlist, so the
-       port baseline for the rebudget is not taken
+     - on T15 with four copies of S23 (sign-off's netlists and SPEF,
+       propagated clocks): func setup -53.0 ps at SS, hold -5.2 ps at FF,
+       shift hold -42.9 ps at the reset synchroniser; port baseline in
+       runs/flat/; fails on its planted faults on the routed and the placed
+       views
    * - SLVT share
      - Counts SLVT cells at each level against the limit of 32%.
      - 0% on the placed netlists, fails on a planted fault; the routed slice

@@ -13,9 +13,12 @@ scan shift, slice           pass     pattern back after 4,341 cycles, 4,341 scan
 scan shift, top             pass     3,509 top flops and 1 lockup latch, the slices' chains by stub
 scan shift faults           pass     both planted faults reported (open scan input, bypassed flop)
 four-state, netlists        pass     11 control outputs known from 4.05 ns on, 256 idle cycles
-four-state, top RTL view    FAIL     Icarus 13 stops at rtl/gsr_launch.sv line 114 (a loop variable
-                                     in a part-select); the RTL was not changed for it
-four-state fault            pass     out_valid's reset removed: reported
+four-state, top RTL view    pass     Yosys's read_slang view of the top's RTL with the slice netlist:
+                                     11 control outputs unknown at first, known from 3.11 ns on
+                                     (Icarus 13 stops at rtl/gsr_launch.sv line 114 on the RTL itself)
+four-state, whole RTL view  pass     the same figures on the view of top and slices
+four-state fault            pass     out_valid's reset removed, in the netlist and in the top's RTL
+                                     view: both reported (out_valid unknown in 512 of 512 samples)
 SLVT share                  pass     0% at both levels (slice 1,342 LVT of 25,752; top 1,311 of 19,644)
 SLVT fault                  pass     47.4% reported
 slice shape                 pass     100.60 x 168.21 um, 1:1.67, 53.3% at the floorplan, 57.4% placed
@@ -32,6 +35,9 @@ idle power fault            FAIL     the planted fault (every gate's and flop's 
                                      routed input. Cause not found.
 flat timing                 FAIL     func SS setup -53.0 ps, func FF hold -5.2 ps, shift hold -42.9 ps
                                      (SS) at the reset synchroniser; ports: runs/flat/
+flat timing fault           pass     u_tag's 7,767 nets left out of each slice copy: 31,068 drivers
+                                     without parasitics, named u_slice0/u_tag to u_slice3/u_tag;
+                                     setup -541.3 ps at 400 ps; the missing SPEF reported
 =========================== ======== ================================================================
 
 The flat-timing check itself was corrected twice in this pass before these figures: it read the
@@ -39,6 +45,44 @@ constraints before marking the clock trees built, so the port budgets counted fr
 off by 400 to 500 ps, inputs' hold by as much), and it counted drivers without a load (the tree
 builder's dummy loads, unread inputs) as unannotated; both are fixed (commit 398dfd7), and its planted
 fault run then stopped before its first session: its fault generator found none of ``u_tag``'s nets
-in sign-off's SPEF of the slice ("0 nets of u_tag left out"), which names nets unlike the placement
-estimate that the fault was written for. The flat check is therefore not seen to fail on a routed
-input in this pass; it was seen to fail on the placed views in the last one.
+in sign-off's SPEF of the slice ("0 nets of u_tag left out"). That SPEF names each net by an index
+into its name map (``*D_NET *352``, with ``*352 u_tag/net2486`` in the map), where the placement
+estimate that the fault was written for gives the name itself.
+
+The generator now looks the index up first (commit b4094ab), and the parasitics line counts the
+drivers without parasitics by block. The four-state RTL views now run on Yosys's view of the RTL
+(``read_slang``, then ``write_verilog``; scripts/four_state/README.rst says what that view keeps),
+and the ``out_valid`` fault is planted in the top's view as well (commit e31ecdd). These rows were
+run again after those commits, with two threads::
+
+  make check-flat-timing check-flat-timing-fault IMPL_FINAL=1 IMPL_TOP_OUT=build/signoff_t15b
+  make check-four-state check-four-state-fault NETLIST_SLICE=build/signoff/gsr_slice/layout/final.v \
+    NETLIST_TOP=build/signoff_t15b/layout/final.v
+
+The four-state runs read sign-off's netlists of S23 and T15. The flat check's figures and port table
+came out the same as before (runs/flat/), and its fault now fails as it should::
+
+  7767 of 26243 nets (those of u_tag) left out of build/checks_impl/faults/slice_no_tag.spef
+  FAIL flat/func/slow/parasitics: 31068 unannotated or partially annotated drivers with loads (at
+    most 100; 32637 unannotated and 0 partial, 1569 of them without a load; most in u_slice0/u_tag
+    7767, u_slice1/u_tag 7767, u_slice2/u_tag 7767, u_slice3/u_tag 7767), ...
+  FAIL flat/func/slow/setup: worst slack -541.3 ps at g_port[2].u_port_in/request_oldest$_DFF_P_/D
+  FAIL flat/func/fast/parasitics: cannot read build/checks_impl/faults/missing.spef
+
+On the placed views (``make impl-views check-flat-timing-fault``, from the placed databases of both
+levels in build/) the same fault leaves out 7,727 of 24,162 nets a slice copy and fails with 30,910
+drivers, also named by block. The four-state fault on the top's RTL view::
+
+  FAIL four_state gsr_top rtl_top: out_valid unknown in 512 of 512 samples from 7.112 ns; ...
+  PASS four_state_fault out_valid, RTL view: the check failed with the reset of \u_merge.out_valid removed
+
+=========================== =================== ===================
+check                       before              after
+=========================== =================== ===================
+flat timing fault, routed   did not build       fails, names u_tag
+four-state, top RTL view    Icarus error        pass, 3.11 ns
+four-state, whole RTL view  Icarus error        pass, 3.11 ns
+four-state fault            netlist only        netlist and RTL view
+=========================== =================== ===================
+
+The idle-power fault on routed netlists stays a listed miss.

@@ -49,8 +49,7 @@ repair's buffers left 31 overflows at the north end, so it has no layout yet. `r
 | coverage 90% lines and branches | 99.3% and 99.0% at the top | signoff coverage |
 
 Open: the top's setup, hold, port skew, slew and IR drop (above), its whole sign-off on the
-merge change (T18), the four-state check's RTL view (Icarus 13 does not elaborate
-`rtl/gsr_launch.sv` line 114), the idle-power check's fault on routed netlists, the slice's seed-2
+merge change (T18), the idle-power check's fault on routed netlists, the slice's seed-2
 mutant draw (25 of 30 against 26), and the RTL freeze, which is not declared: the merge changed in
 this pass (commit a636d70) and the top has not yet been signed off on it. runs/slice_routing.rst
 and runs/top_back_end.rst give the causes found.
@@ -75,7 +74,8 @@ and runs/top_back_end.rst give the causes found.
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS`
 counts. It also needs OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
-Yosys with `read_slang`, Verilator, Icarus Verilog 13 (the own scan-shift and four-state checks), KLayout,
+Yosys with `read_slang`, Verilator, Icarus Verilog 13 (the own scan-shift and four-state checks; the
+RTL runs as Yosys's view of it, scripts/four_state/README.rst), KLayout,
 rumur (Debian package) and Python 3 with pytest.
 
 ## Commands
