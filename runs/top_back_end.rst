@@ -207,3 +207,58 @@ these margins.
 T18b's detailed route (12 threads) went 14,301, 6,430, 6,102, 3,667, 3,199, 2,802, 2,662 and 2,540
 markers in its first eight rounds, far slower than T16's (887 after five rounds); it was stopped
 there at the end of the pass, and the cause is not yet read.
+
+Run T19: hold left to global route, M8 at half pitch
+----------------------------------------------------
+
+T18's tree stage, with a hold margin of 20 ps, inserted 3,175 hold buffers, almost all on the write
+ports' input registers:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 2211 endpoints with hold violations.
+   0 |  0 |    0 | 0 | +0.0% | -72.820 | -29431.908 | u_merge/out_valid$_SDFFE_PN0P_/SI
+   final |  0 | 3175 | 0 | +0.5% | 20.000 | 0.000 | u_merge/out_vtx_slot[5]$_DFF_P_/SI
+
+T15's final netlist holds about as many (3,102 instances named ``hold*``), although its tree stage
+log reports 7 (its hold repair stopped at -68 ps with +0.3% of area, so the count it prints is not
+the buffers it left). The number of hold buffers therefore does not explain why T18b's detailed
+route converged so much more slowly than T16's. What differs is the global route: T15's route
+after the repair was incremental, T18b's (and T19's) routes the whole repaired netlist in a session
+of its own, and T18b's first route of that stage needed 25 extra rounds against overflow.
+
+The input registers' hold misses are real, and they are not an estimate's artefact. An input's
+budget counts from the clock arrival of one reference register near the mean (the sign-off's
+``at_mean_arrival``), and OpenSTA gives no reconvergence credit between that register's clock path
+and the capturing register's, although both share the tree down to the first branch buffers. At
+SS the early and late derates then split the shared 330 ps of tree by about 40 ps, and with the
+registers' own spread and the 8 ps of uncertainty every write-port input bit misses hold by 60 to
+80 ps at a minimum input delay of 0 (the locked budget). On T15 the same paths carried four to six
+hold buffers each (``hold7492``, ``hold5172`` and so on ahead of ``wr2_data[9]``'s register, read
+with sign-off's own session of T15), and sign-off passed them.
+
+T19 starts from T18's floorplan with three changes (commit 0e70ed5): the tree stage no longer
+repairs hold on the top (``cts_hold_repair 0``), the global route stage takes a slew margin of 25%,
+and the M8 straps stand at 10.8 um instead of 21.6 um, so that the northern rows lie within 7 um of
+an M8 strap of each net (T15's last VSS strap on M8 lay 21.6 um below the north edge, and the drop
+rose over those last 20 um to 1.67%). The placement and tree came out as T18's (the same delay
+chains). After the tree: setup -44.8 ps on 6 endpoints. The global route stage found 1,515 hold
+endpoints (-80.4 ps, the input registers) and inserted 1,472 hold, 94 slew and 27 setup buffers;
+the route after the repair had no overflow (15.8% of the tracks).
+
+========================== ========== ========== ==========
+after global route         T15        T18b       T19
+========================== ========== ========== ==========
+nets before the repair     20,832     22,629     18,094
+nets after the repair      n/a [1]    22,692     21,845
+setup at SS (ps)           -10.2      -27.6      -41.2
+endpoints missing setup    n/a        11         19
+hold (ps)                  n/a        +7.7       +9.4
+overflow                   0          0          0
+========================== ========== ========== ==========
+
+[1] T15's route after the repair was incremental and printed no count.
+
+T19's setup misses at global route are the write ports' head and next gate enables (-41.2 ps at
+``g_port[2].u_port_in/u_head_gate``), the slices' ``ro_ready`` and ``al_valid`` inputs (-27.6 and
+-26.2 ps), ``request_oldest`` in the write ports and ``push_count`` in the launch queue.

@@ -12,22 +12,20 @@ set place_density 0.60
 # Hold at FF missed by 5.2 ps on scan-input paths after a repair with 10 ps of margin (run T15).
 # Routed slews came out up to 27% above the global-route estimate on the crossbar's long nets (T15:
 # 86 pins over 320 ps at SS, up to 405 ps). A hold margin of 20 ps and a slew margin of 25% at global
-# route (run T18) added 125 hold and 92 slew buffers and left 31 global-route overflows at the north
-# end, but only on top of the 3,175 hold buffers that T18's tree stage had put there (below); with
-# 10 ps and no slew margin on the same tree (T18b) the route had none. Run T19 takes the slew margin
-# with no hold repair at the tree stage.
+# route (run T18) added 125 hold and 92 slew buffers to the 3,175 of its tree stage and left 31
+# global-route overflows at the north end; with 10 ps and no slew margin on the same tree (T18b) the
+# route had none. Run T19 takes the slew margin back, with no hold repair at the tree stage.
 set setup_margin 5
 set hold_margin 10
 set slew_margin 25
 
 # clock tree
 set cts_extra {}
-# Hold is repaired at global route only. With placement-estimated clock wires the tree stage reads
-# the write ports' input registers 90 ps after the mean arrival, about 1,270 hold misses on input
-# ports of up to -75 ps (run T18, 7_cts_tree.odb) which global-route parasitics do not show (T15's
-# global-route stage found 405 endpoints in all). With a 20 ps margin T18's tree stage put 3,175 hold
-# buffers into the north end of the spine, its global route needed 25 extra rounds and its detailed
-# route converged at a fifth of T16's rate (T18b: 2,540 markers after eight rounds, T16 660).
+# Hold is repaired once, at global route, where the clock wires have their routes. Every write-port
+# input register misses hold by 60 to 80 ps before repair (run T18), since an input's budget counts
+# from a reference register's early arrival with no reconvergence credit against the capturing
+# register's late one; the tree stage's estimate put 3,175 buffers on them (T18), and global route
+# then repairs what its own parasitics show.
 set cts_hold_repair 0
 
 # global route

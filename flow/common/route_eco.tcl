@@ -1,0 +1,123 @@
+# Timing ECO on the routed database, from the level's list (flow/LEVEL/eco_route.tcl). A swap from
+# RVT to LVT keeps the cell's footprint and pins and changes no wire. Hold buffers and resized cells
+# are placed with every other cell locked, and only the nets whose pins changed lose their wires and
+# are routed again. A level without a list is passed on unchanged.
+source $::env(GSR_ROOT)/flow/common/open.tcl
+
+read_db $build/9_route.odb
+source $::env(GSR_ROOT)/flow/$level/settings.tcl
+source $platform/setRC.tcl
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer $layer_adjustment
+
+set list_file $::env(GSR_ROOT)/flow/$level/eco_route.tcl
+set eco_route {}
+if {[file exists $list_file]} { source $list_file }
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# every name and master must match, or the list belongs to another netlist
+foreach item $eco_route {
+  lassign $item kind name master new
+  switch $kind {
+    hold {
+      if {[$block findITerm $name] eq "NULL"} { error "GSR ECO: no pin $name" }
+      if {[$db findMaster $master] eq "NULL"} { error "GSR ECO: no master $master" }
+    }
+    resize - swap {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "GSR ECO: no instance $name" }
+      if {[[$inst getMaster] getName] ne $master} { error "GSR ECO: $name is [[$inst getMaster] getName], not $master" }
+      if {[$db findMaster $new] eq "NULL"} { error "GSR ECO: no master $new" }
+      # a swap keeps the footprint and pins, so no wire changes
+      if {$kind eq "swap" && [string map {_ASAP7_75t_R _ASAP7_75t_L} $master] ne $new} {
+        error "GSR ECO: $master to $new is no threshold swap"
+      }
+    }
+    default { error "GSR ECO: unknown edit $kind" }
+  }
+}
+
+# threshold swaps
+set placed_edits {}
+foreach item $eco_route {
+  lassign $item kind name master new
+  if {$kind eq "swap"} {
+    set inst [$block findInst $name]
+    if {![$inst swapMaster [$db findMaster $new]]} { error "GSR ECO: $name could not take $new" }
+    puts "GSR ECO: $name $master -> $new"
+  } else {
+    lappend placed_edits $item
+  }
+}
+set eco_route $placed_edits
+
+if {[llength $eco_route]} {
+  remove_fillers
+  global_route -start_incremental
+  set status {}
+  foreach inst [$block getInsts] { dict set status [$inst getName] [$inst getPlacementStatus] }
+
+  # edits
+  set changed {}
+  set touched {}
+  set count 0
+  foreach item $eco_route {
+    lassign $item kind name master new
+    if {$kind eq "hold"} {
+      set iterm [$block findITerm $name]
+      lappend touched [[$iterm getNet] getName]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      # the buffer and its net get a number appended to the names given
+      set made [insert_buffer -buffer_cell $master -load_pins [sta::find_pin $name] -location [list $x $y] \
+        -buffer_name eco_hold_$count -net_name eco_hold_${count}_net]
+      if {$made eq ""} { error "GSR ECO: no buffer placed at $name" }
+      lappend changed [[sta::sta_to_db_inst $made] getName]
+      lappend touched [[$iterm getNet] getName]
+      incr count
+      puts "GSR ECO: $master ahead of $name"
+    } else {
+      set inst [$block findInst $name]
+      if {![$inst swapMaster [$db findMaster $new]]} { error "GSR ECO: $name could not take $new" }
+      lappend changed $name
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+      puts "GSR ECO: $name $master -> $new"
+    }
+  }
+
+  # only the changed cells may move
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $status $name] && [dict get $status $name] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # nets whose pins changed or moved are routed again
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "GSR ECO: no net $name" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "GSR ECO: [llength $changed] cells changed, [llength [lsort -unique $touched]] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $build/9_eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+  filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+  global_connect
+  check_placement -verbose
+}
+write_db $build/9_eco_route.odb
