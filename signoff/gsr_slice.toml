@@ -77,6 +77,15 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# A bench of the slice's own ports, beside the top's bench that tests the
+# slice where it stands. It reaches what gsr_top never sends a slice: four
+# release requests queued behind the context under release, and records of
+# two contexts waiting in the output queue when an end marker comes.
+[[extra_bench]]
+top = "gsr_slice_tb"
+files = ["tb/gsr_slice_tb.sv"]
+plusargs = ["+test=queue", "+test=late_end", "+test=partused", "+test=random +seed=1", "+test=random +seed=2"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
