@@ -49,12 +49,11 @@ cases are S1 to S4. The runs named below are the testbench runs listed in
      - high
      - A write that has waited one cycle takes its pair, and the release read
        slips a cycle. A write never waits longer.
-     - ``partused`` does not reach the collision: in an instrumented copy of
-       the RTL no run read one bank pair in two cycles running, since round
-       robin puts consecutive launches in different slices and the sequencer
-       requests only the four oldest producers. The case stays untested at
-       the top; a bench that drives one slice directly would reach it. Listed
-       in the test plan as a weakness.
+     - The slice bench's ``partused``: in an instrumented copy of the RTL it
+       made 7 release reads slip behind a waiting write, and every record
+       was checked. The top bench's ``partused`` does not reach the
+       collision, since round robin puts consecutive launches in different
+       slices and the sequencer requests only the four oldest producers.
    * - R4
      - Cut and end were flags on the previous vertex. A wave that cuts or
        ends after its last vertex has left cannot flag it, so the next strip

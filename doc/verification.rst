@@ -1,11 +1,13 @@
 Sotkamo-GSR test plan
 =====================
 
-Sotkamo-GSR is verified at the top level, ``gsr_top``, by one self-checking
-testbench. It is written from *Sotkamo-GSR specification* and *Sotkamo-GSR
-interface* alone, independently of the RTL, and it covers the slices through
-the top. Protocol models, the sign-off checks and a few
-scripts of our own cover what simulation of the RTL cannot show. The status
+Sotkamo-GSR is verified at the top level, ``gsr_top``, by a self-checking
+testbench that covers the slices where they stand, and the slice
+``gsr_slice`` has a smaller bench of its own ports for what the top never
+sends a slice. Both are written from *Sotkamo-GSR specification* and
+*Sotkamo-GSR interface* alone, independently of the RTL. Protocol models, the
+sign-off checks and a few scripts of our own cover what simulation of the RTL
+cannot show. The status
 of each item below is the state at the last landing; the bench, coverage and
 mutant figures come from ``signoff run --only`` on that commit.
 
@@ -94,7 +96,8 @@ Runs
      - Back-to-back releases of part-used segments in one slice while another
        producer writes that slice every cycle.
      - No record lost when a write waits a cycle and the release read slips.
-     - passes, but does not reach that case (see the mutant survivors)
+     - passes, but does not reach that case; the slice bench's ``partused``
+       does (see Slice testbench)
    * - ``short``
      - Producers of one and three emissions stored ahead with ``out_ready``
        low and then taken, followed by a younger producer that spaces its
@@ -143,6 +146,114 @@ Each row of *Sotkamo-GSR design review* names the run that covers it. A run
 that fails stays in the bench and is listed as a miss with its figure until
 it passes.
 
+Slice testbench
+---------------
+
+``tb/gsr_slice_tb.sv`` drives one slice at its own ports the way the top
+does. It allocates contexts on ``al_`` and keeps the ring head and the free
+slot count itself, writes emissions and markers on ``wb_``, requests releases
+on ``rl_`` in allocation order and takes records on ``ro_``. A context and
+its slots are given again from the third cycle after its record marked last
+has left. The bench reaches two things that ``gsr_top`` never sends a slice:
+several release requests queued behind the context under release, and
+records of two contexts in the output queue when an end marker comes.
+
+Its own reference checks follow the slice section of *Sotkamo-GSR
+interface*:
+
+* each record is the next one of the context at the head of the request
+  order, with its slot ``base + i``, its vertex data, its triangle by the
+  strip rules, and ``ro_last`` on the final record or on one empty record
+  after it
+* reuse hits, victims and evictions follow a model of the tag store with its
+  round-robin pointer, and a hit names the slot of the earlier emission
+* each position beat gives exactly one of ``st_hit``, ``st_store`` and
+  ``st_drop`` within 6 cycles, and each insert into a full set one
+  ``st_evict``
+* ``ro_`` holds its fields until taken, and only ``ro_last`` may rise
+* a final record that leaves 8 or more cycles after its end marker carries
+  ``ro_last``
+* ``ro_valid`` is high while ``ro_ready`` has been high and the next record
+  has been stored for 10 cycles with no beat in the last 7
+* ``ro_valid`` and the event pulses are low in reset, and an allocation in the
+  first cycle after it is taken
+
+The bounds of 6, 8 and 10 cycles are the bench's own, because the interface
+gives no latency at the slice's ports. The interface also leaves open whether
+a lookup in the cycle of a tag clear sees the cleared entries, so the driver
+keeps lookups into a set that holds entries of the context being freed a
+cycle or two away from the free.
+
+A request counts as queued until the record marked last of the request
+before it has left the slice. The ``queue`` and ``partused`` runs and the
+``random`` run with seed 1 keep up to four requests queued behind the context
+under release, five outstanding in all. We read "at most ``RELEASE_AHEAD``
+(4) at once" in the interface as four requests waiting, as the release
+engine's four-entry queue and its overflow assertion do. If the limit were
+meant to count the context under release too, these runs would go beyond the
+interface and the entry select mutant below would again be out of reach. The
+other runs keep the top's rule of four requested and not fully released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 30 14
+
+   * - run
+     - stimulus
+     - checks and figures
+     - status
+   * - ``queue``
+     - 24 rounds with ``ro_ready`` low while the first producer's records
+       wait, and one to four producers of one to six emissions (some with
+       none) requested behind it. The first eight rounds send five requests
+       each, so the fourth queued request falls on every queue entry.
+     - Release order through a full queue, empty producers, overflow.
+       341 records, at most 4 requests queued.
+     - passes
+   * - ``late_end``
+     - 48 rounds of two or three producers of one to three emissions with
+       ``ro_ready`` low. The first has ended, and the others' end markers
+       come while their records wait behind it, 0 to 19 cycles before
+       ``ro_ready`` rises.
+     - The final record marked last where it waits, or one empty last
+       record when the end came too late. 159 records, 9 marked while
+       offered, 10 empty.
+     - passes
+   * - ``partused``
+     - 16 rounds of five part-used segments, stored and ended, then a
+       producer of 64 emissions written every cycle while the five are
+       requested back to back.
+     - Review finding R3: no record lost or changed when a write waits and
+       the release read slips. 1,317 records.
+     - passes
+   * - ``random``
+     - Random producers of up to 12 or 64 emissions, repeated keys, crowded
+       sets, cuts, overflow, beat gaps, late ends, ``ro_ready`` and two resets
+       in traffic, with an odd and an even seed.
+     - All checks above. 1,118 and 1,090 records, 272 and 246 hits, 222 and
+       241 evictions.
+     - passes
+
+The figures are the runs' own summary lines in the unmutated runs of ``signoff
+run signoff/gsr_slice.toml --only mutants --seed 2`` on commit 104fd8c. Each
+run takes under 0.1 s. On a copy of the RTL with counters (not committed),
+``partused`` made 7 release reads slip behind a waiting write and 139
+ordinary collisions of a read and a write on one bank pair, and the
+``random`` run with seed 1 one slip.
+
+The slice's sign-off configuration lists this bench under
+``[[extra_bench]]``, and ``designs/gsr_slice.json`` keeps the top testbench as
+the slice's bench, so the slice is still tested where it stands and its power
+comes from the top's ``workload``. The ``signoff`` command runs an extra bench
+in its coverage and mutants checks only. Its bench check and gate-level
+simulation run the top testbench alone, and at a release (``--release``)
+coverage and mutants count the top testbench alone as well. With the
+extra bench in the configuration, ``signoff run --only gatesim`` on the
+slice's existing synthesised and final netlists ran the top testbench's 12
+runs and passed all 24 items. We also ran the slice bench by hand on the
+synthesised slice netlist, built the way that run builds it, and every run
+passed from three random starts and from all ones.
+
 Models
 ------
 
@@ -172,8 +283,9 @@ pipeline model               passes at two sizes (1.9 M and 2.1 M states)
 Sign-off checks on function
 ---------------------------
 
-The ``signoff`` command judges these from the bench. Misses are listed in
-the pending list with their figures.
+The ``signoff`` command judges these from the benches. At the slice, coverage
+and mutants run the slice testbench as well as the top testbench. Misses are
+listed in the pending list with their figures.
 
 ================== ================================================== ============
 check              bar                                                status
@@ -224,15 +336,39 @@ it is not routed.
 
 With ``PRODUCERS`` = 8 the first mutant draw passes both bars at both
 levels; at 16 contexts draws 1 to 3 passed at the top as well. On the
-present bench the mutant runs of both levels (``signoff run --only
-mutants``, the default draw) give these figures.
+present benches the mutant runs of both levels (``signoff run --only
+mutants``, the default draw) give these figures. The slice's row is from
+commit 104fd8c and counts the slice bench. The top's row is from an earlier
+run and was not repeated, since nothing at the top changed.
 
 ======= ================= ================= ==========
 level   all modules       control logic     survivors
 ======= ================= ================= ==========
 top     28 of 30 caught   18 of 20 caught   4
-slice   29 of 30 caught   18 of 20 caught   3
+slice   29 of 30 caught   19 of 20 caught   2
 ======= ================= ================= ==========
+
+The slice bench changes the slice's figures as follows. "Before" is commit
+0e70ed5 with the top testbench alone, "after" is commit 104fd8c, and every
+figure comes from ``signoff run signoff/gsr_slice.toml --only mutants``
+(with ``--seed 2`` for the second draw) or ``--only coverage`` on that
+commit.
+
+============================== =============== ===============
+figure                         before          after
+============================== =============== ===============
+default draw, all modules      29 of 30        29 of 30
+default draw, control logic    18 of 20        19 of 20
+second draw, all modules       25 of 30        27 of 30
+second draw, control logic     16 of 20        16 of 20
+line and branch coverage       100% and 100%   100% and 100%
+============================== =============== ===============
+
+The command notes that the top testbench alone still gives 96.7% and 90.0%
+on the default draw and 83.3% and 80.0% on the second, and that this is what
+binds at a release, since an extra bench does not count there. The coverage
+was already complete (304 of 304 lines, 140 of 140 branches) with the top
+testbench.
 
 The slice's survivor in one tag entry's "kept" bit (the owner compare stuck
 at 1, so that a lookup in the cycle of another context's free does not see
@@ -259,44 +395,58 @@ keys) had Z's free fall before X's last inserts, while X was still the last
 context to insert. X now inserts alone on its port, Y inserts from a later
 start across Z's free, X repeats after a longer wait, and the sweep fails
 when the free misses that window. With this change the same draw gives 25 of
-30 and 16 of 20 (the same command on the changed bench), still one short of
-the bar. The two further survivors that ports can show need two release
-requests queued in one slice, which ``gsr_top`` never produces (see below),
-so only a bench that drives ``gsr_slice`` directly can catch them. The
-sign-off configuration of the slice has no such bench yet, so the second
-draw still misses the bar. Sign-off uses the default draw, which passes.
+30 and 16 of 20 (the same command on the changed bench), one short of the
+bar. The two further survivors that ports can show need two release requests
+queued in one slice, which ``gsr_top`` never produces (see below), so only a
+bench that drives ``gsr_slice`` directly can catch them. The slice bench
+catches both, and the draw now gives 27 of 30 and 16 of 20 (the same command
+on commit 104fd8c), which meets the bar outside a release. Sign-off uses the
+default draw.
+
+Three survivors of the top testbench are caught by the slice bench alone.
+Two of them need a slice that holds the requests or the records of two
+producers at once, and by the reasoning below, not by proof, ``gsr_top``
+never gives a slice that. The sequencer requests only the four oldest live
+producers, so two producers of one slice would have to be among four
+consecutive launches. The launch
+choice goes round robin over the slices with a free context, a slice is
+passed over only while all its contexts are live, and contexts come back in
+launch order. With ``PRODUCERS`` = 8 a slice with a free context also has 64
+free slots, because seven live segments hold at most 448, so the live
+producers in launch order run through the slices in turn (0, 1, 2, 3, 0 and
+so on). The slice after the last launch holds the fewest live contexts, so it
+is a candidate unless all 32 contexts are live, and releases leave from the
+front. The four oldest producers are then in four different slices, and a
+slice gets its next request only after its last record has left. This holds
+for 8 contexts only, since at 16 the slots run out first. The collision of
+review finding R3 needs the same, since the release read takes one bank pair
+in two cycles running only when it moves from one producer straight to the
+next one of its slice. On a copy of the RTL with counters, no run of the top
+testbench read one pair in two consecutive cycles or slipped a read,
+``partused`` included.
+
+- The release queue's entry select (second draw) writes a request into
+  entry 1 as well when the write pointer is 0, which loses a request only
+  with four queued behind the context under release. The slice bench's
+  ``queue`` run catches it: records of another context come where the lost
+  request's records are predicted, and their slots and reuse outcomes
+  differ.
+- The output queue's tail select (second draw) takes the context of the head
+  record for the second place, which differs only when the queue holds
+  records of two contexts. ``late_end`` catches it: a final record that waits
+  behind another context's record when its end marker comes leaves without
+  ``ro_last``.
+- The ring's write grant stuck at 1 (default draw, control logic) is caught
+  by the slice bench's ``partused`` run. The earlier reading of this mutant,
+  that it shows only in the collision of R3, does not hold at the slice's
+  ports. On a copy of the RTL with that change and a probe (not committed),
+  the first wrong record in ``partused`` follows ordinary collisions of a
+  release read and a record write on one pair, where the pair had not been
+  read in the cycle before: the write goes to the row being read. Why the top
+  testbench does not show it was not examined here.
 
 These survivors of both draws stay, each for the reason given.
 
-- The ring's pair grant stuck at 1 changes the output only when the release
-  read takes one bank pair in two cycles running while a record for that pair
-  waits, the collision of review finding R3. The release read does that only
-  when it moves from one producer straight to the next one of its slice, so
-  the slice must hold two release requests at once. The sequencer requests
-  only the four oldest live producers, so two producers of one slice would
-  have to be among four consecutive launches. The launch choice goes round
-  robin over the slices with a free context, a slice is passed over only
-  while all its contexts are live, and contexts come back in launch order.
-  With ``PRODUCERS`` = 8 a slice with a free context also has 64 free
-  slots, because seven live segments hold at most 448, so the live producers
-  in launch order run through the slices in turn (0, 1, 2, 3, 0 and so on).
-  The slice after the last launch holds the fewest live contexts, so it is a
-  candidate unless all 32 contexts are live, and releases leave from the
-  front. The four oldest producers are then in four different slices, and a
-  slice gets its next request only after its last record has left. This
-  holds for 8 contexts only, since at 16 the slots run out first. On a copy of the RTL with counters,
-  no run read one pair in two consecutive cycles or slipped a read,
-  ``partused`` included. By this reasoning, not by proof, the collision is
-  not reachable through ``gsr_top``, and only a bench that drives one slice
-  directly with two queued release requests can show this mutant. The same
-  holds for the second draw's survivors in the release queue's entry select
-  and in the output queue's tail select, since a slice never holds the
-  requests or the records of two producers at once. The entry select
-  mutant writes a request into entry 1 as well when the write pointer is 0,
-  which loses a request only with four queued. The tail select mutant
-  takes the context of the head record for the second one, which differs
-  only when the queue holds records of two contexts. Both are seen at the
-  slice's ports, which accept four queued requests.
 - The ring's write valid stuck at 1 in the slot flags writes one slot's flags
   from the stale write register during a reset. That slot is written again
   by its own record before any read of it, so no output changes.
@@ -404,7 +554,9 @@ Continuous integration
 ----------------------
 
 Every landing runs ``signoff run --only lock,design,bench``, with mutants once
-the bench passes and coverage from RTL freeze on. It also runs the flow of
+the bench passes and coverage from RTL freeze on. The bench check runs the
+top testbench alone, so the slice testbench runs within coverage and
+mutants. It also runs the flow of
 the slice through global placement, ``signoff run --early`` on each level,
 and the floorplan and scan check above. ``make signoff`` rebuilds both levels
 to GDS from a clean checkout and runs the command and our own checks. It
