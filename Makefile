@@ -99,7 +99,11 @@ build/$(1)/8_eco.odb: build/$(1)/8_grt.odb flow/common/eco.tcl $$(wildcard flow/
 build/$(1)/9_route.odb: build/$(1)/8_eco.odb flow/common/detail_route.tcl
 	$$(call stage,$(1),common/detail_route.tcl,9_route)
 
-build/$(1)/final.odb: build/$(1)/9_route.odb flow/common/final.tcl
+# A level's listed edits on the routed database (flow/LEVEL/eco_route.tcl), if any
+build/$(1)/9_eco_route.odb: build/$(1)/9_route.odb flow/common/route_eco.tcl $$(wildcard flow/$(1)/eco_route.tcl)
+	$$(call stage,$(1),common/route_eco.tcl,9_eco_route)
+
+build/$(1)/final.odb: build/$(1)/9_eco_route.odb flow/common/final.tcl
 	$$(call stage,$(1),common/final.tcl,10_final)
 
 build/$(1)/final.gds: build/$(1)/final.odb scripts/stream_gds.sh

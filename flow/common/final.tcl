@@ -1,7 +1,7 @@
 # Final database, netlist, DEF, SPEF and the routed timing report
 source $::env(GSR_ROOT)/flow/common/open.tcl
 
-read_db $build/9_route.odb
+read_db $build/9_eco_route.odb
 
 # A net that bears a port's name but is not the port's net is written by write_verilog as that port,
 # which then has two drivers and a loop through its output buffer. buffer_ports leaves such a net on
