@@ -262,3 +262,25 @@ overflow                   0          0          0
 T19's setup misses at global route are the write ports' head and next gate enables (-41.2 ps at
 ``g_port[2].u_port_in/u_head_gate``), the slices' ``ro_ready`` and ``al_valid`` inputs (-27.6 and
 -26.2 ps), ``request_oldest`` in the write ports and ``push_count`` in the launch queue.
+
+T19's detailed route (10 threads) went 14,447, 6,793, 6,611, 4,116, 3,690, 3,624, 3,519 and 3,367
+markers in its first eight rounds, as slowly as T18b's. Its stage log shows why the two differ from
+T15/T16: the first route of the stage needed one extra round against overflow, as T15's did, but the
+route of the repaired netlist in the session of its own needed about 30. The repair's 1,600 buffers
+crowd the north end, and a route from scratch resolves that with detours that the detailed router
+then cannot follow. T15 routed only the changed nets again (incremental), which T17 and T18 could
+not finish only while their congestion was real.
+
+Run T19i is T19 from its tree with the incremental route after the repair (``grt_incremental 1``,
+from the same tree database): the stage finished in about 15 minutes at 3 threads, with the same
+repair (1,472 hold, 94 slew and 27 setup buffers) and the same timing (setup -40.8 ps on 19
+endpoints, hold +8.5 ps).
+
+A routed-database ECO stage (flow/common/route_eco.tcl) takes a level's list of edits after the
+detailed route. On T16 (five hold buffers ahead of scan inputs in the launch queue), the router's
+second session first marked 354 spacing errors on M1 and M2 and kept them through the next round.
+114 of the 121 nets with the tree's double-spacing rule carried them, against the rails and pins;
+the other nets in the markers were their neighbours. With the rules taken off before the router
+runs, the same edit routed with no marker after one round (5 minutes 43 seconds at 4 threads).
+Threshold swaps from RVT to LVT change no wire, since both LEFs give the same pins and obstructions
+and differ only in the implant layers.

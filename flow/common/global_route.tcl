@@ -24,7 +24,9 @@ if {![info exists slew_margin]} { set slew_margin 0 }
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes 20
 # Hold repair stops at its buffer limit (RSZ-0060) on a tree that misses its balance by far; the
-# stage then goes on with the misses that remain, which the report lists.
+# stage then goes on with the misses that remain, which the report lists. A level may free delay
+# cells for it (hold_cells), after the other repairs, which would take them as plain buffers.
+if {[info exists hold_cells]} { unset_dont_use [get_lib_cells $hold_cells] }
 if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
   puts "GSR: hold repair stopped: $message"
 }

@@ -29,11 +29,18 @@ set cts_extra {}
 set cts_hold_repair 0
 
 # global route
+# Hold repair may take the kit's delay cells. T19's repair put 3,633 BUFx2 on the write ports' input
+# paths (T15: 3,102), about 28 ps each at SS against 60 to 80 ps needed, so four or five on every bit
+# between the north-edge pins and the input registers; there the first global route needed one extra
+# round against overflow and the route after the repair about 30. HB4xp67 gives about 70 ps at SS.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # The ports of the north edge crowd the horizontal layers beside them: at 0.25, 40 global-route
 # overflows stayed there (run T14) while the die as a whole used 18%.
 set layer_adjustment 0.15
-# the whole netlist is routed again after the stage's repair (flow/common/global_route.tcl)
-set grt_incremental 0
+# Only the repair's nets are routed again after it. A route of the whole repaired netlist (run T19)
+# needed about 30 extra rounds, and its detailed route converged far more slowly than T16's; the incremental
+# route hung only while the congestion was real (T17, T18).
+set grt_incremental 1
 
 # detailed route
 # The router stops early once it has no marker. Twenty rounds left 15 markers in the spine beside the
