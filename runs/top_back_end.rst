@@ -284,3 +284,30 @@ the other nets in the markers were their neighbours. With the rules taken off be
 runs, the same edit routed with no marker after one round (5 minutes 43 seconds at 4 threads).
 Threshold swaps from RVT to LVT change no wire, since both LEFs give the same pins and obstructions
 and differ only in the implant layers.
+
+T19i's detailed route (5 threads) was stopped in its second round (14,571 markers after the first,
+8,404 at 80% of the second): with the same 3,633 hold buffers it did no better than T19.
+
+Run T20: delay cells for hold
+-----------------------------
+
+T19's repair had put 3,633 BUFx2 on the write ports' input paths (T15: 3,102), four or five on
+every bit between the north-edge pins and the input registers, since a BUFx2 gives about 28 ps at SS
+against the 60 to 80 ps each bit needs. HB4xp67 gives about 70 ps for 1.4 times a BUFx2's area. T20
+frees the kit's delay cells for hold repair only (``hold_cells``, after the slew and setup repairs,
+which would otherwise take them as plain buffers) and routes only the repair's nets again
+(``grt_incremental 1``), from T19's tree (commit 1032143).
+
+========================== ========== ==========
+after global route         T19        T20
+========================== ========== ==========
+hold cells                 3,633 BUFx2 1,366 HB4xp67
+setup at SS (ps)           -41.2      -33.1
+endpoints missing setup    19         28
+hold (ps)                  +9.4       -20.3
+endpoints missing hold     0          5
+========================== ========== ==========
+
+The hold repair stopped at -20.0 ps with five endpoints left (RSZ-0064), the write ports'
+``request_oldest`` registers, whose setup misses too: their input paths need the hold delay and
+have no setup room for it.

@@ -38,8 +38,8 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # overflows stayed there (run T14) while the die as a whole used 18%.
 set layer_adjustment 0.15
 # Only the repair's nets are routed again after it. A route of the whole repaired netlist (run T19)
-# needed about 30 extra rounds, and its detailed route converged far more slowly than T16's; the incremental
-# route hung only while the congestion was real (T17, T18).
+# needed about 30 extra rounds, and its detailed route converged far more slowly than T16's. The
+# incremental route hung only while the congestion was real (T17, T18).
 set grt_incremental 1
 
 # detailed route
