@@ -39,7 +39,11 @@ if {$level eq "gsr_top"} {
 }
 
 read_db $out/layout/final.odb
-read_spef $out/parasitics/$corner.spef
+# the SPEF's own divider, as sign-off reads it, or escaped names miss their nets
+set spef $out/parasitics/$corner.spef
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+read_spef $spef
+sta::set_path_divider /
 set ::clock_tree_built 1
 read_sdc $::env(GSR_ROOT)/flow/$level/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -63,6 +67,50 @@ if {$corner eq "SS"} {
     dict set swaps $name $master
   }
   dict for {name master} $swaps { puts "GSR PICK swap {$name} $master [swap_name $master]" }
+
+  # Port registers clocked far from the mean: the pin moves up its own branch of the tree, to the
+  # net whose driver's output is nearest the mean less a few ps of wire. Clock gates end the walk, so
+  # a register keeps its gate.
+  source /opt/signoff/sdc.tcl
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [lindex $means 1]
+  set block [ord::get_db_block]
+  set ports_in [lsearch -all -inline -not -exact [lmap port [all_inputs] { get_full_name $port }] clk]
+  set ports_in [get_ports $ports_in]
+  dict for {pin corners} $pins {
+    set time [lindex $corners 1]
+    if {abs($time - $mean) < 40e-12} continue
+    set full [sta::get_full_name $pin]
+    set cell [file dirname $full]
+    set port_path 0
+    foreach data [lmap name {D SI ENA} { sta::find_pin $cell/$name }] {
+      if {$data eq "NULL" || $data eq ""} continue
+      if {[llength [find_timing_paths -from $ports_in -to $data -path_delay max]]} { set port_path 1 }
+    }
+    foreach out [lmap name {QN Q} { sta::find_pin $cell/$name }] {
+      if {$out eq "NULL" || $out eq ""} continue
+      if {[llength [find_timing_paths -through $out -to [all_outputs] -path_delay max]]} { set port_path 1 }
+    }
+    if {!$port_path} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set best ""
+    set best_error [expr {abs($time - $mean)}]
+    while {1} {
+      set driver ""
+      foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+      if {$driver eq ""} break
+      set master [[$driver getInst] getMaster]
+      if {![string match BUF* [$master getName]]} break
+      set input [[$driver getInst] findITerm A]
+      set net [$input getNet]
+      set sta_pin [sta::find_pin [$input getName]]
+      set arrival [expr {([get_property $sta_pin arrival_min_rise] + [get_property $sta_pin arrival_max_rise]) / 2 * 1e-12}]
+      if {abs($arrival + 5e-12 - $mean) < $best_error} { set best [$net getName]; set best_error [expr {abs($arrival + 5e-12 - $mean)}] }
+    }
+    puts [format "GSR PICK clock {%s} %s at %.1f ps, mean %.1f ps, left %.1f ps" $full $best \
+      [expr {$time * 1e12}] [expr {$mean * 1e12}] [expr {$best_error * 1e12}]]
+  }
 
   # endpoint setup slack for the fast session's hold picks
   set file [open $::env(GSR_PICK_SETUP) w]

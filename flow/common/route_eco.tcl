@@ -1,7 +1,8 @@
 # Timing ECO on the routed database, from the level's list (flow/LEVEL/eco_route.tcl). A swap from
 # RVT to LVT keeps the cell's footprint and pins and changes no wire. Hold buffers and resized cells
-# are placed with every other cell locked, and only the nets whose pins changed lose their wires and
-# are routed again. A level without a list is passed on unchanged.
+# are placed with every other cell locked, register clock pins may move to another net of their tree,
+# and only the nets whose pins changed lose their wires and are routed again. A level without a list
+# is passed on unchanged.
 set list_file $::env(GSR_ROOT)/flow/$::env(GSR_LEVEL)/eco_route.tcl
 if {![file exists $list_file]} {
   set build $::env(GSR_ROOT)/build/$::env(GSR_LEVEL)
@@ -40,6 +41,11 @@ foreach item $eco_route {
         error "GSR ECO: $master to $new is no threshold swap"
       }
     }
+    clock {
+      if {[$block findITerm $name] eq "NULL"} { error "GSR ECO: no pin $name" }
+      set net [$block findNet $master]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { error "GSR ECO: no clock net $master" }
+    }
     default { error "GSR ECO: unknown edit $kind" }
   }
 }
@@ -70,6 +76,15 @@ if {[llength $eco_route]} {
   set count 0
   foreach item $eco_route {
     lassign $item kind name master new
+    if {$kind eq "clock"} {
+      # a register's clock pin moves to another net of its tree
+      set iterm [$block findITerm $name]
+      lappend touched [[$iterm getNet] getName] $master
+      $iterm disconnect
+      $iterm connect [$block findNet $master]
+      puts "GSR ECO: $name on $master"
+      continue
+    }
     if {$kind eq "hold"} {
       set iterm [$block findITerm $name]
       lappend touched [[$iterm getNet] getName]
