@@ -311,3 +311,10 @@ endpoints missing hold     0          5
 The hold repair stopped at -20.0 ps with five endpoints left (RSZ-0064), the write ports'
 ``request_oldest`` registers, whose setup misses too: their input paths need the hold delay and
 have no setup room for it.
+
+T20's detailed route (10 threads) went 8,564, 1,979, 1,741, 84, 10, 7, 7 and 0 markers and stopped
+after eight rounds, in 23 minutes (T16: 33 rounds in 87 minutes; T19: 2,500 markers after twelve
+rounds, stopped). The flow's own report on the final database, both corners loaded and the scan
+enable left free: setup -6.1 ps on one endpoint (``g_port[0].u_port_in/wr_ready``), hold -35.0 ps
+on 21 (scan inputs in the launch queue and the register block, the slice's ``scan_in``, and
+``push_count`` in the launch queue). The final database went to GDS and into sign-off.
