@@ -41,3 +41,6 @@ T16,2026-12-24,gsr_top,GDS and sign-off (routing drc lvs),n/a,n/a,n/a,0,0,2851.0
 T17,2026-12-24,gsr_top,global route (stopped),-86.3,n/a,18.6,n/a,n/a,n/a,n/a,RTL of commit a636d70 (merge gates without take); placement density 0.40; the tree reached the registers from 300 to 631 ps; clock tree -86.3 ps at gate enables (clk group) and -389.9 ps on scan_en into hclk registers; the global route stage hung in its incremental route for 55 minutes and was stopped
 T18,2026-12-24,gsr_top,global route (failed),-27.5,n/a,20.0,31,n/a,n/a,n/a,RTL of commit a636d70; density 0.60; flow SDC leaves scan_en setup into hclk to shift; hold margin 20 ps; slew margin 25%; clock tree -50.1 ps on 26 endpoints (the output gate no longer among them; skid gate -25.6 ps from out_ready); global route repair to about -27 ps; its incremental route hung again; routed afresh in a session of its own it ended with 31 overflows (GRT-0116): the repair's 125 hold and 92 slew buffers crowd the north end
 T18b,2026-12-24,gsr_top,detailed route (stopped),-27.6,-0.165,7.7,0,n/a,n/a,n/a,T18 from its tree with hold margin 10 ps and no slew margin; 10 hold and 32 slew buffers; global route (own session after the repair) without overflow; 11 setup endpoints: slice inputs ro_ready/al_valid and gate enables; router 14301 then 2540 markers after 8 rounds, stopped
+T19,2026-12-24,gsr_top,detailed route (stopped),-41.2,-0.318,9.4,0,n/a,n/a,n/a,RTL of commit a636d70; M8 straps at 10.8 um; no hold repair at the tree stage; slew margin 25%; global route repair 3633 BUFx2 hold buffers (input ports); route of the whole repaired netlist needed about 30 extra rounds; router 14447 then 2500 markers after 12 rounds; stopped
+T19i,2026-12-25,gsr_top,detailed route (stopped),-40.8,-0.323,8.5,0,n/a,n/a,n/a,T19's tree with the incremental route after the repair; router 14571 then 8404 at 80% of round 2; stopped
+T20,2026-12-25,gsr_top,GDS and sign-off (partial),-98.8,-1.26,-10.6,0,0,2774.4,n/a,T19's tree; hold repair with HB1-HB4xp67 delay cells (1366 HB4xp67 for 3633 BUFx2) and incremental route after it; global route -33.1 ps; router 8564 then 0 markers after 8 rounds (23 min); signoff (no drc/lvs/function): setup -98.8 ps at SS (slice ro_valid to merge ro_ready), hold -10.6 ps at FF and -55.1 ps in shift at the reset synchroniser, port skew 62 ps, 63 slew pins, IR passes
