@@ -7,6 +7,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := $(GSR_ROOT)/build
 THREADS ?= 8
 OPENROAD ?= openroad
+# signoff reads the SDCs, which leave scan_en and test_mode free when GSR_TEST_FREE is set (exported
+# for the flow below): every signoff call runs without it, so that func holds them at 0.
+SIGNOFF := env -u GSR_TEST_FREE signoff
 
 export GSR_ROOT FLOW_HOME PLATFORM_DIR THREADS
 
@@ -214,16 +217,16 @@ ci: ci-flow ci-function ci-model-test ci-early
 # mutants at both levels; signoff exits non-zero on a failure that signoff/pending does not list
 .PHONY: ci-function ci-model-test ci-early
 ci-function:
-	signoff run signoff/gsr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/gsr_top_function
-	signoff run signoff/gsr_slice.toml --only lock,design,bench,mutants --out build/ci/gsr_slice_function
+	$(SIGNOFF) run signoff/gsr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/gsr_top_function
+	$(SIGNOFF) run signoff/gsr_slice.toml --only lock,design,bench,mutants --out build/ci/gsr_slice_function
 
 ci-model-test:
 	python3 -m pytest -q model/test_gsr_model.py
 
 # CI, constraints before routing: the slice on its global placement, the top on its netlist
 ci-early: build/gsr_slice/5_global.odb build/gsr_top/1_synth.v
-	signoff run signoff/gsr_slice.toml --early build/gsr_slice/5_global.odb --out build/ci/gsr_slice_early
-	signoff run signoff/gsr_top.toml --early build/gsr_top/1_synth.v --out build/ci/gsr_top_early
+	$(SIGNOFF) run signoff/gsr_slice.toml --early build/gsr_slice/5_global.odb --out build/ci/gsr_slice_early
+	$(SIGNOFF) run signoff/gsr_top.toml --early build/gsr_top/1_synth.v --out build/ci/gsr_top_early
 
 # sign-off
 # Every level to GDS, then signoff on the slice, then on the top with the slice as a hardened block,
@@ -234,10 +237,10 @@ signoff: signoff-slice signoff-top
 	$(MAKE) --no-print-directory own-checks IMPL_FINAL=1
 
 signoff-slice: build/gsr_slice/final.gds $(SLICE_VIEWS)
-	signoff run signoff/gsr_slice.toml
+	$(SIGNOFF) run signoff/gsr_slice.toml
 
 signoff-top: build/gsr_top/final.gds signoff-slice
-	signoff run signoff/gsr_top.toml
+	$(SIGNOFF) run signoff/gsr_top.toml
 
 own-checks: check-scan-shift check-scan-shift-fault check-four-state check-four-state-fault \
   check-slvt check-slvt-fault check-utilisation check-utilisation-fault check-idle-power check-idle-power-fault \

@@ -318,3 +318,28 @@ rounds, stopped). The flow's own report on the final database, both corners load
 enable left free: setup -6.1 ps on one endpoint (``g_port[0].u_port_in/wr_ready``), hold -35.0 ps
 on 21 (scan inputs in the launch queue and the register block, the slice's ``scan_in``, and
 ``push_count`` in the launch queue). The final database went to GDS and into sign-off.
+
+Sign-off run T20a (``signoff run`` on T20's final database and GDS, every item but drc, lvs, the
+gate-level simulation and the function items, which do not depend on the layout) passed structure,
+equiv, rtl, crossings, placement, macros, grid, routing, power, ir, constrained, exceptions, sdc,
+corners and parasitics. Static drop now passes on both rails (T15: 1.67% on VSS), with the M8
+straps at half T15's pitch. It missed:
+
+* setup at SS in func, -98.8 ps on 110 endpoints: from ``u_slice1``'s ``ro_valid`` pin to the
+  merge's ``ro_ready[3]`` register (the take and the skid's next state), the write ports'
+  ``request_oldest`` registers from ``wr*_producer`` (-27 to -54 ps, behind the input paths' hold
+  cells), and ``out_vtx_data`` of the merge (-37.7 ps);
+* hold at FF in func, -10.6 ps (scan inputs of ``g_entry[1].count`` in the launch queue;
+  ``request_oldest`` -7.7 and -5.3 ps), and in shift -55.1 ps from ``rst_n`` into the reset
+  synchroniser's first stage and ``core_in_reset``;
+* port skew, 62 ps against 44.45 ps (the merge's ``ro_ready[0]``, ``[2]`` and ``[3]``,
+  ``out_valid``, ``skid_valid`` and ``wr_ready[0]``): the ``ro_ready`` registers sit late on the
+  tree, which is what their setup needs, so moving them earlier trades one miss for the other;
+* slew, 63 pins over 320 ps at SS: the crossbar's INVx2 and BUFx2 drivers of ``wb_data`` towards
+  the slices, about 48 fF each.
+
+The ECO list flow/gsr_top/eco_route.tcl, written by scripts/eco_list.py from this run's reports,
+puts eight delay cells on the hold misses named above (each chosen by hand, with its reason in the
+generator), upsizes the 63 slew drivers (INVx2 to INVx4, BUFx2 to BUFx4f) and swaps 197 cells on the
+failing setup paths from RVT to LVT. On T20's routed database the router's second session went
+1,286, 44, 29 and 0 markers.
