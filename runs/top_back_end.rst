@@ -343,3 +343,60 @@ puts eight delay cells on the hold misses named above (each chosen by hand, with
 generator), upsizes the 63 slew drivers (INVx2 to INVx4, BUFx2 to BUFx4f) and swaps 197 cells on the
 failing setup paths from RVT to LVT. On T20's routed database the router's second session went
 1,286, 44, 29 and 0 markers.
+
+Run T20e: T20 rebuilt with the ECO list, whole sign-off
+-------------------------------------------------------
+
+Every build product of the earlier runs was lost with the machine, so both levels were rebuilt from
+the committed files (``make signoff`` at 8 threads, commit 7740c13). The slice came out as S23:
+the router's first round left 6,985 markers as before, and its sign-off gave the same setup
+(+3.9 ps) and hold (+4.3 ps) and ``SIGNOFF PASS gsr_slice``, with the ``record`` item matching
+runs/signoff.csv. The top came out as T20 up to the routed database: global route -33.06 ps on
+28 endpoints and hold -20.25 ps on 5, the detailed route 8,564, 1,979, 1,741, ... and 0 markers.
+The ECO list of T20a applied to it by name (71 cells placed, 197 swaps) and its route went 1,286,
+44, 29 and 0 markers, as on T20.
+
+The first ``make signoff`` stopped at the slice: the flow exports ``GSR_TEST_FREE``, so sign-off,
+called from make, read the SDCs with ``scan_en`` and ``test_mode`` free, and found 3 exceptions
+with 8,918 excepted endpoints and a port skew of 46.8 ps on the slice, which its direct run on
+S23 had not. Every signoff call in the Makefile now runs without the variable (commit 7740c13).
+
+The whole sign-off of T20e (every item, drc, lvs, the gate-level simulation and the function items
+included; build/signoff_t20e) passed 25 items and left:
+
+* setup at SS in func, -22.4 ps on 67 endpoints (T20a: -98.8 ps on 110): the round-1 swaps
+  cleared the merge's ``ro_ready`` and ``out_vtx_data`` paths, and what is left are the write
+  ports' input paths into ``next_data``, ``next_producer``, ``request_oldest`` and ``fill``
+  (``wr*_data`` to ``next_data``: the port, an HB4xp67 of 124 ps, the input buffer and a second
+  HB4xp67 of 154 ps), and ``ro_ready[3]`` from ``out_ready`` (-4.3 ps). At FF the same endpoints
+  have 71 to 86 ps of hold slack, a few 11 to 30 ps: the repair at global route put more delay on
+  them than sign-off's fast corner needs;
+* hold: met, +1.4 ps at FF (``push_count`` of the launch queue from ``ln_valid``), and in shift
+  after the round-1 delay cells at the reset synchroniser;
+* port skew, 62.2 ps at SS (54.9 at TT, 50.7 at FF) against 44.45 ps: ``ro_ready[0]``, ``[2]``,
+  ``[3]``, ``out_valid`` and ``skid_valid`` of the merge at 572 to 575 ps and ``wr_ready[0]`` at
+  568 ps, against a mean of 513 ps. The merge's registers hang on two leaf buffers at the south
+  end, each at the end of a long wire from its level-2 buffer (about 90 ps of wire and 66 ps of
+  leaf buffer at SS). No clock net of the same root within 150 um of them has its sinks 10 to
+  40 ps after the mean (scripts/eco_trial.tcl, step ``skew``), and a move to the level-2 net
+  would put them 13 ps before the mean, about 60 ps earlier, which ``ro_ready[3]`` (-4.3 ps) has
+  no setup for. It stays open for the tree;
+* slew, one pin: the crossbar's ``_3325_`` (INVx2) at 378 ps against 320 ps;
+* ir: passes, so its pending row had to go.
+
+The time of ``make signoff`` on this machine at 8 threads: 48.6 minutes in the first call
+(slice to GDS, views and sign-off, top to its tree) and 65.5 minutes in the second (slice
+sign-off again, top from its tree to GDS and its whole sign-off, 17 minutes of it in drc), about
+114 minutes in all; the project's own checks come on top.
+
+Run T20f: second ECO round
+--------------------------
+
+scripts/eco_trial.tcl tries edits in memory on sign-off's own database and SPEF, one corner and
+mode a session: at SS it makes the delay cells on each failing path one size smaller, largest delay
+first, until the endpoint has 5 ps of setup slack; at FF (func and shift) and TT it takes a size
+back wherever hold falls below 3 ps. On T20e it settled on 91 HB4xp67 to HB3xp67 and one BUFx3
+to LVT, with no setup miss left at SS in func and shift and no hold miss at FF and TT (worst
+grown endpoint +7.9 ps at SS); no size had to be taken back. scripts/eco_list.py keeps round 1's
+edits (``--keep``) and adds these and the upsized ``_3325_`` (commit a43b6a5). The route of the
+ECO went 1,755, 49, 29 and 0 markers.
