@@ -97,6 +97,15 @@ if {[info exists ::env(GSR_TRIAL_IN)] && [file exists $::env(GSR_TRIAL_IN)]} {
     } elseif {[regexp {^clock \{(\S+)\} (\S+) (\S+)$} $line -> pin old new]} {
       move_clock $pin $new
       dict set edits $pin [list clock $old $new]
+    } elseif {[regexp {^hold \{(\S+)\} (\S+)$} $line -> pin master]} {
+      # a buffer ahead of the pin, as the flow's hold edit puts it; its new net has no parasitics here
+      set iterm [$block findITerm [odb_name $pin]]
+      lassign [$iterm getAvgXY] - x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $master -load_pins [sta::find_pin $pin] -location [list [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}]] -buffer_name trial_$made -net_name trial_${made}_net
+      incr made
+      dict set edits "hold $pin" [list hold $pin $master]
     }
   }
   close $file
@@ -152,7 +161,7 @@ if {$step eq "skew"} {
     dict lappend by_net [$net getName] [lindex $corners 1]
   }
   set dbu [$block getDbUnitsPerMicron]
-  lassign [expr {[info exists ::env(GSR_TRIAL_WINDOW)] ? $::env(GSR_TRIAL_WINDOW) : "10 30"}] low high
+  lassign [expr {[info exists ::env(GSR_TRIAL_WINDOW)] && $::env(GSR_TRIAL_WINDOW) ne "" ? $::env(GSR_TRIAL_WINDOW) : "10 30"}] low high
   set low [expr {$low * 1e-12}]
   set high [expr {$high * 1e-12}]
   foreach pin $::env(GSR_TRIAL_SKEW) {
@@ -173,6 +182,14 @@ if {$step eq "skew"} {
         set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
         if {$distance < $best_distance} { set best $net; set best_distance $distance; set best_time $t }
       }
+    }
+    # GSR_TRIAL_UP: the register moves up its own branch instead, to the input net of its leaf buffer
+    if {[info exists ::env(GSR_TRIAL_UP)] && $::env(GSR_TRIAL_UP) ne ""} {
+      foreach driver [$own getITerms] {
+        if {[$driver isOutputSignal]} { set best [[[[$driver getInst] findITerm A] getNet] getName] }
+      }
+      set best_distance 0
+      set best_time 0
     }
     if {$best eq ""} { puts "GSR TRIAL: no net for $pin"; continue }
     move_clock $pin $best
@@ -238,6 +255,25 @@ if {$step eq "skew"} {
   }
 }
 
+# GSR_TRIAL_SHOW: endpoints whose worst path is printed, with the edits applied
+if {[info exists ::env(GSR_TRIAL_SHOW)]} {
+  foreach pin $::env(GSR_TRIAL_SHOW) {
+    report_checks -path_delay [expr {$corner eq "SS" ? "max" : "min"}] -to [sta::find_pin $pin] -fields {cap slew fanout} -digits 1
+  }
+}
+
+# GSR_TRIAL_SKEW in the report step: the clock arrival of each pin against the mean of all registers
+if {$step eq "report" && [info exists ::env(GSR_TRIAL_SKEW)] && $::env(GSR_TRIAL_SKEW) ne ""} {
+  source /opt/signoff/sdc.tcl
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [lindex $means 1]
+  foreach pin $::env(GSR_TRIAL_SKEW) {
+    set sta_pin [sta::find_pin $pin]
+    set arrival [expr {([get_property $sta_pin arrival_min_rise] + [get_property $sta_pin arrival_max_rise]) / 2}]
+    puts [format "GSR TRIAL arrival {%s} %.1f ps, mean %.1f ps" $pin $arrival [expr {$mean * 1e12}]]
+  }
+}
+
 # the result at this corner and mode
 foreach kind {max min} name {setup hold} {
   set paths [find_timing_paths -path_delay $kind -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
@@ -247,6 +283,11 @@ foreach kind {max min} name {setup hold} {
 set file [open $::env(GSR_TRIAL_OUT) w]
 dict for {name edit} $edits {
   lassign $edit kind original current
+  if {$kind eq "hold"} {
+    puts $file "hold {$original} $current"
+    puts "GSR TRIAL hold {$original} $current"
+    continue
+  }
   puts $file "$kind {$name} $original $current"
   puts "GSR TRIAL $kind {$name} $original $current"
 }
