@@ -782,3 +782,14 @@ younger producer's eviction of the oldest producer's entry while its last
 record leaves. The one-cycle write wait after a part-used segment (review
 finding R3) needs a third producer, which the models' sizes leave out; the
 testbench run ``partused`` covers it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a636d70, the last commit that changed ``rtl/``.
+The top's whole sign-off on that RTL (run T20f) passes every function item
+(bench, coverage, mutants, equivalence, RTL rules and the gate-level
+simulation), setup, hold, slew and static drop; what it leaves open, the
+port skew of six registers, lies in the clock tree and the placement of the
+output merge, not in the RTL. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded with it in ``runs/``.

@@ -348,6 +348,21 @@ top     28 of 30 caught   18 of 20 caught   4
 slice   29 of 30 caught   19 of 20 caught   2
 ======= ================= ================= ==========
 
+The top's whole sign-off of run T20f (RTL of commit a636d70) drew again on
+that RTL and gave 28 of 30 and 17 of 20 (93.3% and 85%, against 85% and
+70%), with five survivors: the coarse gate's registered activity stuck at 1,
+``select_write & end_take`` stuck at 0, the reset term of the beat register's
+clock gate, ``!last[tail]`` in the output queue's late-end mark (all four
+discussed below), and the merge's ``take`` stuck at 1 in the output
+register's vertex flag (``out_vtx_valid <= take && taken.vtx_valid``). The
+last one is new with the merge change of commit a636d70, which lets the
+output register load in a cycle without a record: out_valid then falls, and
+the flag takes the selected slice's ``ro_vtx_valid`` instead of 0. By the
+interface a record's fields count only while ``out_valid`` is high, and the
+event counters count vertices only on a handshake, so by reasoning (not by
+proof) no port shows it; the flags load take-qualified only so that they are
+0 between records. It stays, listed here.
+
 The slice bench changes the slice's figures as follows. "Before" is commit
 0e70ed5 with the top testbench alone, "after" is commit 104fd8c, and every
 figure comes from ``signoff run signoff/gsr_slice.toml --only mutants``
@@ -555,11 +570,14 @@ shown to fail once on a bad input before its result is trusted.
 Continuous integration
 ----------------------
 
-Every landing runs ``signoff run --only lock,design,bench``, with mutants once
-the bench passes and coverage from RTL freeze on. The bench check runs the
+Every landing runs ``signoff run --only lock,design,bench,coverage,mutants`` on
+the top and ``--only lock,design,bench,mutants`` on the slice; coverage joined
+CI before the RTL froze at commit a636d70 (*Sotkamo-GSR specification*,
+section RTL freeze). The bench check runs the
 top testbench alone, so the slice testbench runs within coverage and
 mutants. It also runs the flow of
 the slice through global placement, ``signoff run --early`` on each level,
 and the floorplan and scan check above. ``make signoff`` rebuilds both levels
 to GDS from a clean checkout and runs the command and our own checks. It
-takes hours and runs outside CI.
+runs outside CI: about 114 minutes at 8 threads to both levels' GDS and
+sign-off (runs T20e and S23 rebuilt, in two calls), with the own checks on top.

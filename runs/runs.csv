@@ -44,3 +44,5 @@ T18b,2026-12-24,gsr_top,detailed route (stopped),-27.6,-0.165,7.7,0,n/a,n/a,n/a,
 T19,2026-12-24,gsr_top,detailed route (stopped),-41.2,-0.318,9.4,0,n/a,n/a,n/a,RTL of commit a636d70; M8 straps at 10.8 um; no hold repair at the tree stage; slew margin 25%; global route repair 3633 BUFx2 hold buffers (input ports); route of the whole repaired netlist needed about 30 extra rounds; router 14447 then 2500 markers after 12 rounds; stopped
 T19i,2026-12-25,gsr_top,detailed route (stopped),-40.8,-0.323,8.5,0,n/a,n/a,n/a,T19's tree with the incremental route after the repair; router 14571 then 8404 at 80% of round 2; stopped
 T20,2026-12-25,gsr_top,GDS and sign-off (partial),-98.8,-1.26,-10.6,0,0,2774.4,n/a,T19's tree; hold repair with HB1-HB4xp67 delay cells (1366 HB4xp67 for 3633 BUFx2) and incremental route after it; global route -33.1 ps; router 8564 then 0 markers after 8 rounds (23 min); signoff (no drc/lvs/function): setup -98.8 ps at SS (slice ro_valid to merge ro_ready), hold -10.6 ps at FF and -55.1 ps in shift at the reset synchroniser, port skew 62 ps, 63 slew pins, IR passes
+T20e,2026-12-25,gsr_top,GDS and whole sign-off,-22.4,-0.477,1.4,0,0,2777,n/a,"T20 rebuilt from committed files (commit 7740c13; global route and router counts equal T20's) with the ECO list of T20a (8 delay cells, 63 slew drivers upsized, 197 LVT swaps); ECO route 1286, 44, 29, 0 markers; whole signoff: 25 items pass (drc, lvs, gatesim, function items included), setup -22.4 ps on 67 write-port input paths, port skew 62.2 ps, one slew pin (runs/excerpts/T20e_top_signoff.txt)"
+T20f,2026-12-25,gsr_top,GDS and whole sign-off,3.0,0.0,1.4,0,0,2775.7,n/a,"T20e's routed database with the round-2 list (91 delay cells HB4xp67 to HB3xp67, one LVT swap, one slew driver; scripts/eco_trial.tcl); ECO route 1755, 49, 29, 0 markers; whole signoff: setup +3.0 ps, hold +1.4 ps, slew and IR pass; port skew 62.1 ps stays open (runs/excerpts/T20f_top_signoff.txt)"
