@@ -400,3 +400,31 @@ to LVT, with no setup miss left at SS in func and shift and no hold miss at FF a
 grown endpoint +7.9 ps at SS); no size had to be taken back. scripts/eco_list.py keeps round 1's
 edits (``--keep``) and adds these and the upsized ``_3325_`` (commit a43b6a5). The route of the
 ECO went 1,755, 49, 29 and 0 markers.
+
+Port skew after T20f
+--------------------
+
+The clock arrival that sign-off measures for each register (the mean of the registers' arrivals,
+``::clock_arrival::measure``) can be read on the flow's own databases with its estimates. On
+T20's tree (placement estimate) the merge's registers arrive 133 to 152 ps after the mean, on its
+global route 83 to 89 ps after it, and in sign-off of T20f 55 to 62 ps after it, so the miss shows
+from the tree stage on.
+
+Runs T21a and T21b took T20's placement through the tree again with ``-distance_between_buffers
+60`` (T21a) and with that and ``-sink_clustering_max_diameter 30`` (T21b), to buffer the long
+level-2 wire to the merge's leaf buffers. At the tree stage the merge's registers still arrived 138
+to 157 ps (T21a) and 140 ps (T21b) after the mean, and setup was worse (-49.9 and -63.4 ps against
+-44.8 ps), so both were stopped before global route. The two in-memory trials on T20f's sign-off
+database (scripts/eco_trial.tcl, steps ``skew`` and ``report``) are in signoff/pending: no clock
+net of the same root lies near the merge's registers in the right window, and a move up to a
+level-2 net behind a buffer leaves ``ro_ready[3]`` short of setup, since its path from the
+slices' ``ro_valid`` crosses the merge's cells, which lie along the whole spine (picture of
+T20f). The next attempt is a placement one: the merge's cells held in the southern half of the
+spine, near the release pins of all four slices, so that ``ro_ready`` has setup to give up, then
+the registers moved to an earlier branch.
+
+Run T21c took T20's scan database through global placement with the merge's 3,120 cells held in
+one box of the spine (x 101 to 150 um, y 40 to 200 um, an odb region and group, in a work tree and
+not committed). Detailed placement stopped with DPL-0036: 74 cells, buffers that the placer's
+timing-driven repair had added in the merge and that joined no group, found no site. The box and
+the group's handling of new buffers need another pass; it was not pursued in this one.

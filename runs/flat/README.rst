@@ -18,3 +18,20 @@ merge's RTL change of commit a636d70 removes that path from the gates, and T15 p
 all slice ports positive in every context. The whole-design figures: func setup -53.0 ps at SS
 (g_port[2] request_oldest), func hold -5.2 ps at FF (launch queue scan inputs, as sign-off
 finds), shift hold -42.9 ps at SS at the reset synchroniser from rst_n.
+
+Run T20f
+--------
+
+``T20f_S23_ports.tsv`` and ``T20f_S23_flat_timing.txt`` are generated the same way by
+``make own-checks IMPL_FINAL=1`` on the top of run T20f (its sign-off run's netlist and SPEF) and
+the four copies of slice run S23, at commit a43b6a5 with the RTL of commit a636d70.
+
+What it shows (func, slow): one slice port is negative, ``wb_key`` of ``u_slice3`` at -27.2 ps,
+into the slice's tag store (T15: +4.3 ps at ``u_slice2``'s ``wb_key``, and +30.9 ps at
+``u_slice3``'s). ``ro_valid`` of the north pair, the baseline's two negative ports, is positive now,
+since the merge's gates no longer wait for the take (commit a636d70) and the round-1 ECO swapped
+that path to LVT. The whole design: func setup -27.2 ps at SS on that path, func hold +36.6 ps at
+SS and +4.3 ps at FF, shift met at both corners. The top alone passes setup in sign-off (+3.0
+ps), which times the slice by its Liberty view, while the flat run reads the slice's own netlist
+and wires; why the two differ on this path by some 30 ps was not examined in this pass, and the
+rebudget has not been made.

@@ -18,13 +18,23 @@ strip tracker brown; filler cells light grey.
 ## Status
 
 This is the first pass from RTL to GDS. The slice is signed off: run S23 passes a whole
-`signoff run` (`SIGNOFF PASS gsr_slice`, recorded with `--record` in runs/signoff.csv), after five
-cells on S22's worst paths were resized ahead of the detailed route. The top has been taken to GDS
-and through a whole `signoff` run (T15), which found every remaining miss; its detailed route is
-clean with 40 router rounds (T16: signoff routing, drc and lvs pass). The top is not signed off:
-setup, hold, port skew, slew and IR drop at the top stand in `signoff/pending` with their figures,
-and run T18 (the merge change that the T15 setup miss called for) reached global route, where the
-repair's buffers left 31 overflows at the north end, so it has no layout yet. `runs/` has the records of each run named below.
+`signoff run` (`SIGNOFF PASS gsr_slice`, recorded with `--record` in runs/signoff.csv), and a
+rebuild from the committed files on 2026-12-25 came out the same and passed again, the `record`
+item included. The top (run T20f: T20 rebuilt from the committed files, with two rounds of
+routed-database ECO) passes every item of a whole `signoff run` but one: setup, hold, slew, IR
+drop, routing, DRC, LVS, the gate-level simulation and every function item pass, and the port
+skew of six registers (62.1 ps against 44.45 ps at SS) stays open in `signoff/pending`, so the
+top is not signed off (`SIGNOFF FAIL`; with the pending rows as committed, `open: clocks,
+record`). The RTL is frozen at commit a636d70 (specification, section RTL freeze). `runs/` has
+the records of each run named below.
+
+![Routed top](runs/pictures/top_routed_T20f.png)
+
+The routed top (run T20f, drawn from its final DEF by scripts/layout_picture.py): the four slices
+(dark grey) around the spine; cells by unit: crossbar red, write ports blue, launch allocator
+green, sequencer purple, output merge orange, register block olive, reset brown; filler light grey.
+The merge's cells run along the whole spine between the slices' release pins, which is where the
+port-skew miss comes from (runs/top_back_end.rst, run T20e).
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -32,27 +42,29 @@ repair's buffers left 31 overflows at the north end, so it has no layout yet. `r
 | sustained output 968 triangles / 1,000 cycles | 968 | same run (`bench_tri_per_kcycle`) |
 | oldest producer's latency at most 12 cycles | 8 | bench `contention` and `workload` (`bench_oldest_latency_cycles`) |
 | placed timing within about 5% of 889 ps, slice | -0.8 ps at SS, ideal clocks | S18 placement, runs/runs.csv |
-| placed timing within about 5% of 889 ps, top | -1.8 ps at SS, ideal clocks, 4 endpoints | T12, runs/excerpts/T12_top_placed_timing.txt |
-| setup and hold met at 889 ps, slice, routed | setup +3.9 ps at SS, hold +4.3 ps at FF; `SIGNOFF PASS gsr_slice` (S22 missed setup by 7.9 ps on the `wb_key[3]`/`wb_key[4]` inputs) | S23, `signoff run --record`, runs/signoff.csv, runs/excerpts/S23_slice_signoff.txt |
-| setup and hold met, top and flat | not met: top setup -50.6 ps at SS (merge clock-gate enables from the slices' `ro_valid`), hold -5.2 ps at FF (12 scan inputs); flat timing the same (-53.0 ps, -5.2 ps), and -42.9 ps shift hold at the reset synchroniser | T15, runs/excerpts/T15_top_signoff.txt, runs/flat/ |
-| routing, DRC and LVS clean, slice | clean: no router marker, signoff routing, drc and lvs pass (S21 had 3,099 markers at SRAM pins off the track grid) | S23 (and S22), runs/slice_routing.rst |
-| slice about 1:1.6 at 53% | 100.6 x 168.2 um core, 1:1.67, 53.3% at the floorplan, 57.4% routed | S18, signoff placement |
-| channels at most 12 um | 10.8 um between the north and south pairs | T12, `make check-utilisation` |
-| SLVT at most 32% | 0% (RVT and LVT cells only) | every run |
-| static IR drop 1.5%, slice | 0.95% on VDD, 0.80% on VSS (S21: 2.12% at the tag ways) | S23 (and S22), signoff ir |
-| static IR drop 1.5%, top | VDD passes, VSS 1.67% in the northern 20 um of the spine: a miss | T15, signoff ir (build/signoff_t15b) |
-| routing, DRC and LVS clean, top | clean after 40 router rounds (T15's 20 left 15 markers beside the north-edge pins) | T16, signoff routing, drc, lvs |
-| port skew, slew, top | port skew 87 ps at SS (limit 44.45 ps), 86 crossbar pins over 320 ps slew: misses | T15, signoff clocks and electrical |
-| idle standard-cell power at most 15% of the workload's | 7.31% (2.213 of 30.265 mW at TT) on the routed slice S23 and top T15; the check fails on its planted fault (every clock gate stuck open in the idle window: 230.45%) | `make check-idle-power IMPL_FINAL=1`, `make check-idle-power-fault IMPL_FINAL=1`, scripts/impl_checks/README.rst |
-| cells ~24,000 a slice, ~14,000 top (estimates) | `PRODUCERS` = 8: slice 23,113, top 14,578 without the slices, at synthesis | S21, T12 |
-| mutants 26 of 30, 14 of 20 in control | PASS at both levels on the default draw; the slice's seed-2 draw reaches 27 of 30 with the slice bench (25 of 30 by the top bench alone, which is what a release counts) | signoff mutants, doc/verification.rst |
-| coverage 90% lines and branches | 99.3% and 99.0% at the top | signoff coverage |
+| placed timing within about 5% of 889 ps, top | -4.6 ps at SS, ideal clocks (T12: -1.8 ps) | T20e placement (build/gsr_top/6_placed_timing.rpt), runs/excerpts/T12_top_placed_timing.txt |
+| setup and hold met at 889 ps, slice, routed | setup +3.9 ps at SS, hold +4.3 ps at FF; `SIGNOFF PASS gsr_slice` | S23, `signoff run --record`, runs/signoff.csv, runs/excerpts/S23_slice_signoff.txt and S23_slice_signoff_rebuilt.txt |
+| setup and hold met, top | met: setup +3.0 ps at SS (a write-port input path), hold +1.4 ps at FF (T20a: -98.8 ps and -10.6 ps; T20e: -22.4 ps and +1.4 ps) | T20f, runs/excerpts/T20f_top_signoff.txt, runs/top_back_end.rst |
+| setup and hold met, flat | not met: func setup -27.2 ps at SS inside `u_slice3` (the tag store from the `wb_key` port, 1 of 25 slice ports in 4 contexts negative; the slice alone has +3.9 ps there), hold +36.6 ps at SS and +4.3 ps at FF; shift met | T20f with S23, `make check-flat-timing IMPL_FINAL=1` (build/checks_impl/flat_timing.txt; T20e: -46.8 ps at a write-port input) |
+| routing, DRC and LVS clean, slice | clean: no router marker, signoff routing, drc and lvs pass | S23, runs/slice_routing.rst |
+| routing, DRC and LVS clean, top | clean: the router ends with no marker after the ECO (1,755, 49, 29, 0), signoff routing, drc and lvs pass | T20f |
+| slice about 1:1.6 at 53% | 100.6 x 168.2 um core, 1:1.67, 53.3% at the floorplan, 57.4% routed | S18 and S23, `make check-utilisation` |
+| channels at most 12 um | 10.8 um between the north and south pairs | T20f, `make check-utilisation` |
+| SLVT at most 32% | 0% (RVT and LVT cells only) | S23 and T20f, `make check-slvt` |
+| static IR drop 1.5%, slice | 0.95% on VDD, 0.80% on VSS | S23, signoff ir |
+| static IR drop 1.5%, top | 0.79% on VDD, 0.55% on VSS (T15: 1.67% on VSS, before the M8 straps at half pitch) | T20f, signoff ir |
+| port skew, top | not met: 62.1 ps at SS against 44.45 ps, six registers of the merge and one write port at the end of long level-2 clock wires | T20f, signoff clocks, signoff/pending |
+| slew, top | met: worst 319.8 ps against 320 ps at SS (T20e: one pin at 378 ps; T15: 86 pins) | T20f, signoff electrical |
+| idle standard-cell power at most 15% of the workload's | 7.42% (2.204 of 29.684 mW at TT) on the routed slice S23 and top T20f; the check fails on its planted fault (every clock gate stuck open in the idle window: 234.69%) | `make check-idle-power IMPL_FINAL=1` and its fault, scripts/impl_checks/README.rst |
+| cells ~24,000 a slice, ~14,000 top (estimates) | `PRODUCERS` = 8: slice 23,113, top 14,598 without the slices, at synthesis | S23 and T20f, signoff figures `synth_cells` |
+| mutants 26 of 30, 14 of 20 in control | PASS at both levels on the default draw (top 28 of 30 and 17 of 20 in T20f); the slice's seed-2 draw reaches 27 of 30 with the slice bench (25 of 30 by the top bench alone, which is what a release counts) | signoff mutants, doc/verification.rst |
+| coverage 90% lines and branches | 99.3% and 99.0% at the top | signoff coverage (an earlier run; T20f's coverage item passes) |
 
-Open: the top's setup, hold, port skew, slew and IR drop (above), its whole sign-off on the
-merge change (T18), and the RTL freeze, which is not declared: the merge changed in this pass
-(commit a636d70) and the top has not yet been signed off on it. The slice's second mutant draw
-passes only with the slice bench, which a release does not count. runs/slice_routing.rst
-and runs/top_back_end.rst give the causes found.
+Open: the top's port skew (above), so the top is not signed off and no top run is recorded in
+runs/signoff.csv; its fix lies in the clock tree or the merge's placement, and runs after T20f
+try it. The slice's second mutant draw passes only with the slice bench, which a release does not
+count. `make signoff` has run through in two calls, not one (below). runs/slice_routing.rst and
+runs/top_back_end.rst give the causes found.
 
 ## Layout of the repository
 
@@ -82,11 +94,11 @@ rumur (Debian package) and Python 3 with pytest.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | the test command: function checks at both levels, reference-model tests, the slice through global placement with its constraint, floorplan and scan checks, and `signoff --early` on both levels | about 25 min on 8 threads |
+| `make ci` | the test command: function checks at both levels, reference-model tests, the slice through global placement with its constraint, floorplan and scan checks, and `signoff --early` on both levels | about 14 min (a fresh clone with an empty HOME, 2026-12-25) |
 | `make model` | the rumur protocol models (outside CI) | about 5 min |
-| `make slice-place`, `make top-place` | synthesis and the placement stages of each level | about 10 and 8 min |
-| `make slice-gds slice-abstract` | the slice's clock tree, route, final database, GDS and views | about 60 min on 10 threads, 40 of them in the detailed route |
-| `make signoff` | every level to GDS, `signoff` on the slice and the top, and the project's own checks | not yet run through in one go; the stages ran one by one in this pass (slice about 60 min, top about 100 min with 40 router rounds, each sign-off run 7 to 25 min) |
+| `make slice-place`, `make top-place` | synthesis and the placement stages of each level | about 4 and 5 min at 8 threads (2026-12-25) |
+| `make slice-gds slice-abstract` | the slice's clock tree, route, final database, GDS and views | about 36 min at 8 threads, 28 of them in the detailed route (2026-12-25) |
+| `make signoff` | every level to GDS, `signoff` on the slice and the top, and the project's own checks | about 114 min at 8 threads to both GDS and both sign-off runs (runs S23 rebuilt and T20e, in two calls: the first stopped at a Makefile fault, commit 7740c13); the own checks take about 30 min more. It ends non-zero while the top's port skew is open |
 | `make sizing` | slice cell counts at several `PRODUCERS` settings | about 15 min |
 
 `build/` holds every product. It may be a link to a folder elsewhere; a clean checkout rebuilds
