@@ -55,6 +55,8 @@ def main():
     parser.add_argument("--picks", nargs="*", default=[], help="eco_pick.tcl logs of the slow corner")
     parser.add_argument("--keep", help="the list of the earlier round, whose edits stay")
     parser.add_argument("--trial", help="edits written by eco_trial.tcl (resize, swap, clock lines)")
+    parser.add_argument("--trial-note", default="settled by scripts/eco_trial.tcl (SS grow, FF and TT hold check)",
+                        help="how the trial edits were chosen and checked, for the list's comment")
     parser.add_argument("--slew", required=True, help="sign-off's max_slew.rpt at the slow corner")
     parser.add_argument("--netlist", required=True, help="sign-off's layout/final.v")
     parser.add_argument("--source", required=True, help="what the inputs came from, for the header")
@@ -77,6 +79,7 @@ def main():
                 kept_names.add(match.group(2).replace("\\[", "[").replace("\\]", "]"))
 
     trial = []
+    superseded = []
     if args.trial:
         for line in open(args.trial):
             if not line.strip():
@@ -86,7 +89,18 @@ def main():
                 sys.exit(f"eco_list: unparsed line in {args.trial}: {line.strip()}")
             kind, name, old, new = match.groups()
             if name in kept_names:
-                sys.exit(f"eco_list: {name} is edited in both rounds")
+                # a later round supersedes an earlier edit of the same cell: the earlier line goes,
+                # and the edit starts from the master that the routed database has
+                pattern = re.compile(r"^lappend eco_route \{(?:resize|swap) \{" + re.escape(odb_name(name)) +
+                                     r"\} (\S+) (\S+)\}$")
+                lines = [line for line in kept_body if pattern.match(line)]
+                if len(lines) != 1 or pattern.match(lines[0]).group(2) != old:
+                    sys.exit(f"eco_list: {name} is edited in both rounds, and {old} is not what the first made")
+                old = pattern.match(lines[0]).group(1)
+                kept_body.remove(lines[0])
+                kept_names.discard(name)
+                kind = "resize"
+                superseded.append(name)
             trial.append((kind, name, old, new))
 
     def master_of(instance):
@@ -131,7 +145,9 @@ def main():
             out.write("\n".join(kept_body).rstrip("\n") + "\n")
             out.write(f"\n# round of run {args.run}\n")
         if trial:
-            out.write(f"\n# setup: {len(trial)} edits settled by scripts/eco_trial.tcl (SS grow, FF and TT hold check)\n")
+            out.write(f"\n# setup: {len(trial)} edits {args.trial_note}\n")
+            if superseded:
+                out.write(f"# superseding the earlier round's edit of {', '.join(superseded)}\n")
             for kind, name, old, new in trial:
                 if kind == "clock":
                     out.write(f"lappend eco_route {{clock {{{odb_name(name)}}} {new}}}\n")
