@@ -791,5 +791,6 @@ The top's whole sign-off on that RTL (run T20f) passes every function item
 (bench, coverage, mutants, equivalence, RTL rules and the gate-level
 simulation), setup, hold, slew and static drop; what it leaves open, the
 port skew of six registers, lies in the clock tree and the placement of the
-output merge, not in the RTL. A later RTL change needs a reason from a
+output merge, and the flat timing miss inside one slice copy lies in the
+drivers of its ``wb_key`` port, neither in the RTL. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded with it in ``runs/``.
