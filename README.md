@@ -98,7 +98,7 @@ rumur (Debian package) and Python 3 with pytest.
 | `make model` | the rumur protocol models (outside CI) | about 5 min |
 | `make slice-place`, `make top-place` | synthesis and the placement stages of each level | about 4 and 5 min at 8 threads (2026-12-25) |
 | `make slice-gds slice-abstract` | the slice's clock tree, route, final database, GDS and views | about 36 min at 8 threads, 28 of them in the detailed route (2026-12-25) |
-| `make signoff` | every level to GDS, `signoff` on the slice and the top, and the project's own checks | about 114 min at 8 threads to both GDS and both sign-off runs (runs S23 rebuilt and T20e, in two calls: the first stopped at a Makefile fault, commit 7740c13); the own checks take about 30 min more. It ends non-zero while the top's port skew is open |
+| `make signoff` | every level to GDS, `signoff` on the slice and the top, and the project's own checks | about 114 min at 8 threads to both GDS and both sign-off runs (runs S23 rebuilt and T20e, in two calls: the first stopped at a Makefile fault, commit 7740c13); the own checks took about 45 min more beside other runs (T20f). It ends non-zero while the top's port skew is open |
 | `make sizing` | slice cell counts at several `PRODUCERS` settings | about 15 min |
 
 `build/` holds every product. It may be a link to a folder elsewhere; a clean checkout rebuilds
