@@ -428,3 +428,26 @@ one box of the spine (x 101 to 150 um, y 40 to 200 um, an odb region and group, 
 not committed). Detailed placement stopped with DPL-0036: 74 cells, buffers that the placer's
 timing-driven repair had added in the merge and that joined no group, found no site. The box and
 the group's handling of new buffers need another pass; it was not pursued in this one.
+
+Run T20g: the flat miss at a slice's wb_key
+-------------------------------------------
+
+Flat timing of T20f with S23 (runs/flat) missed setup by 27.2 ps inside ``u_slice3``, from the
+crossbar's ``key_q[3]`` to ``[5]`` registers through ``wb_key`` into the tag store, where the top
+alone, timed by the slice's Liberty view, had +15.7 to +24.4 ps. The top's side of those three bits
+was a BUFx2, a BUFx3 driving a 22 fF wire and an INVx1 before the pin (120 ps in the INVx1 stage
+alone). Round 3 makes them BUFx4f, BUFx6f and INVx3, all LVT (scripts/eco_trial.tcl, step report:
++86.5 to +96.9 ps at the pins; step check: no hold change at FF). The route of the ECO went 1,944,
+49, 29 and 0 markers. The whole sign-off of T20g (runs/excerpts/T20g_top_signoff.txt) passes 28
+items, setup +3.8 ps at SS and hold +1.4 ps at FF, and leaves only the port skew (62.1 ps) and the
+record open: ``SIGNOFF OPEN gsr_top``. Flat timing of T20g with S23 has every slice port positive in
+all four contexts and both corners, and misses func setup by 21.7 ps at SS on the write ports'
+input paths into ``next_data`` (1,106 ps in all), which sign-off of the top alone passes with
++3.8 ps: the flat run takes its port budgets from the mean clock arrival of every register of the
+flat design, slices included, which lies about 25 ps from the top's own.
+
+Run T20h: round 4 asks scripts/eco_trial.tcl for 30 ps of setup at SS on T20g's sign-off database
+(the grow step with a target of 30 ps), with the same hold checks at FF func, FF shift and TT func:
+183 delay cells one size smaller (33 of them HB4xp67 to HB2xp67 over two rounds) and 16 cells to LVT,
+with no hold below 3 ps. Some clock-gate enables cannot reach the target (the crossbar's
+``g_slice[3]`` gate at +6.8 ps, a port's head gate at +10.3 ps), having no delay cell on their paths.
