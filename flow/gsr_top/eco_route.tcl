@@ -376,9 +376,8 @@ lappend eco_route {resize {u_crossbar/_1569_} INVx1_ASAP7_75t_R INVx3_ASAP7_75t_
 
 # round of run T20g
 
-# setup: 199 edits settled by scripts/eco_trial.tcl with a setup target of 30 ps at SS (grow at SS func; hold check at FF func, FF shift and TT func), for the flat run's 25 ps on the write ports' input paths (T20g with S23: -21.7 ps)
+# setup: 198 edits settled by scripts/eco_trial.tcl with a setup target of 30 ps at SS (grow at SS func; hold check at FF func, FF shift and TT func), for the flat run's 25 ps on the write ports' input paths (T20g with S23: -21.7 ps); the trial's downsize of eco_hold_06293, a delay cell that this list itself inserts at the reset synchroniser, is left out, since its name exists only once the flow has placed it
 # superseding the earlier round's edit of hold5915, hold5635, hold5897, hold5862, hold5820, hold5644, hold5911, hold5868, hold5827, hold5903, hold6067, hold5834, hold5838, hold5880, hold5627, hold5800, hold5784, hold5695, hold5576, hold5787, hold5553, hold5758, hold5895, hold5512, hold5621, hold5796, hold5583, hold5885, hold5845, hold5560, hold5642, hold5856, hold5603
-lappend eco_route {resize {eco_hold_06293} HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 lappend eco_route {resize {hold5808} HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 lappend eco_route {resize {hold5482} HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 lappend eco_route {resize {hold5755} HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
