@@ -123,7 +123,10 @@ proc path_cells {path} {
       set cell [get_full_name [get_cells -of_objects $pin]]
       set master [master_of $cell]
       set port [get_property $pin lib_pin_name]
-      if {[string match HB*xp67_* $master]} {
+      if {[string match eco_hold_* [file tail $cell]]} {
+        # the list's own delay cells are named only once the flow places them, so no later edit can
+        # name them
+      } elseif {[string match HB*xp67_* $master]} {
         lappend cells [list $cell [expr {$arrival - $last}] resize]
       } elseif {[info exists ::env(GSR_TRIAL_SWAP)] && [string match *_ASAP7_75t_R $master] && $port in {Y CON SN}
                 && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
