@@ -443,11 +443,16 @@ items, setup +3.8 ps at SS and hold +1.4 ps at FF, and leaves only the port skew
 record open: ``SIGNOFF OPEN gsr_top``. Flat timing of T20g with S23 has every slice port positive in
 all four contexts and both corners, and misses func setup by 21.7 ps at SS on the write ports'
 input paths into ``next_data`` (1,106 ps in all), which sign-off of the top alone passes with
-+3.8 ps: the flat run takes its port budgets from the mean clock arrival of every register of the
-flat design, slices included, which lies about 25 ps from the top's own.
++3.8 ps. The difference is on paths from the top's input ports alone (``rst_n`` into the reset
+synchroniser too: -9.7 ps flat, +15.9 ps in sign-off), which points at the port budgets'
+reference: the flat run takes it from the mean clock arrival of every register of the flat
+design, slices included, and sign-off from the top with the slices as views. This was not checked
+further.
 
 Run T20h: round 4 asks scripts/eco_trial.tcl for 30 ps of setup at SS on T20g's sign-off database
 (the grow step with a target of 30 ps), with the same hold checks at FF func, FF shift and TT func:
 183 delay cells one size smaller (33 of them HB4xp67 to HB2xp67 over two rounds) and 16 cells to LVT,
-with no hold below 3 ps. Some clock-gate enables cannot reach the target (the crossbar's
+with no hold below 3 ps. One of the 183, a delay cell that round 1 inserts at the reset synchroniser
+(``eco_hold_06293``), stopped the ECO stage at its name check, since the list can name it only
+after the flow has placed it; it was left out, and eco_trial.tcl no longer offers such cells. Some clock-gate enables cannot reach the target (the crossbar's
 ``g_slice[3]`` gate at +6.8 ps, a port's head gate at +10.3 ps), having no delay cell on their paths.
