@@ -32,6 +32,16 @@ HOLD = {
     ],
 }
 
+# Changes to a kept round's delay cells, which a later round cannot name (the flow names them when it
+# places them): run -> (load pin, which of the pin's hold lines, 1 first, old cell, new cell, reason).
+HOLD_CHANGES = {
+    "T20h": [
+        ("u_reset/u_sync/stage$_DFF_P_/D", 2, "HB4xp67_ASAP7_75t_R", "HB3xp67_ASAP7_75t_R",
+         "flat timing of T20h with S23: func setup -9.3 ps at SS from rst_n; sign-off +14.9 ps at SS "
+         "and shift hold +36.6 ps at FF; with HB3xp67 in eco_trial.tcl +43.0 ps and +27.6 ps"),
+    ],
+}
+
 # drivers of slew misses: a stronger cell of the same function
 UPSIZE = {
     "INVx1_ASAP7_75t_R": "INVx3_ASAP7_75t_R",
@@ -77,6 +87,13 @@ def main():
             match = re.match(r"^lappend eco_route \{(resize|swap) \{(\S+)\}", line)
             if match:
                 kept_names.add(match.group(2).replace("\\[", "[").replace("\\]", "]"))
+
+    for pin, which, old_cell, new_cell, reason in HOLD_CHANGES.get(args.run, []):
+        line = f"lappend eco_route {{hold {{{odb_name(pin)}}} {old_cell}}}"
+        places = [k for k, text in enumerate(kept_body) if text == line]
+        if len(places) < which:
+            sys.exit(f"eco_list: no hold line {which} of {pin} with {old_cell} in {args.keep}")
+        kept_body[places[which - 1]] = f"# {reason}\nlappend eco_route {{hold {{{odb_name(pin)}}} {new_cell}}}"
 
     trial = []
     superseded = []

@@ -3,12 +3,14 @@
 # from sign-off run T20e: scripts/eco_trial.tcl (grow at SS func; hold check at FF func, FF shift, TT func), max_slew.rpt at SS
 # from sign-off run T20f and its flat timing with S23: the wb_key drivers of u_slice3
 # from sign-off run T20g and its flat timing with S23: scripts/eco_trial.tcl with a 30 ps target
+# from sign-off run T20h and its flat timing with S23
 set eco_route {}
 
 # hold: 8 delay cells
 # rst_n to the synchroniser, -55.1 ps at SS and -53.5 ps at FF in shift; two cells
 lappend eco_route {hold {u_reset/u_sync/stage$_DFF_P_/D} HB4xp67_ASAP7_75t_R}
-lappend eco_route {hold {u_reset/u_sync/stage$_DFF_P_/D} HB4xp67_ASAP7_75t_R}
+# flat timing of T20h with S23: func setup -9.3 ps at SS from rst_n; sign-off +14.9 ps at SS and shift hold +36.6 ps at FF; with HB3xp67 in eco_trial.tcl +43.0 ps and +27.6 ps
+lappend eco_route {hold {u_reset/u_sync/stage$_DFF_P_/D} HB3xp67_ASAP7_75t_R}
 # -45.9 ps at FF in shift; setup over 200 ps at SS
 lappend eco_route {hold {u_reset/core_in_reset$_DFF_P_/D} HB4xp67_ASAP7_75t_R}
 lappend eco_route {hold {u_reset/core_in_reset$_DFF_P_/D} HB2xp67_ASAP7_75t_R}
@@ -576,6 +578,19 @@ lappend eco_route {resize {hold5114} HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 lappend eco_route {resize {hold5683} HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 lappend eco_route {resize {hold5522} HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 lappend eco_route {resize {hold5603} HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
+# hold: 0 delay cells
+
+# slew: 0 drivers of long nets
+
+# setup: 0 cells on the paths that miss setup at SS, to LVT
+
+# round of run T20h
+
+# setup: 3 edits chosen by hand on the flat misses of T20h with S23 (the merge's output-gate enable -1.2 ps and ro_ready[3] -0.1 ps at SS, both from u_slice1's ro_valid): a stronger buffer and OR5 on the enable's path and the ro_ready[3] register to LVT (setup +17.8 to +22.9 ps and +19.5 to +36.4 ps at SS in scripts/eco_trial.tcl, step report; hold checked at FF func and shift and TT func, no endpoint below 3 ps)
+lappend eco_route {resize {u_merge/place3616} BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+lappend eco_route {resize {u_merge/_4785_} OR5x1_ASAP7_75t_L OR5x2_ASAP7_75t_L}
+lappend eco_route {swap {u_merge/ro_ready\[3\]$_SDFF_PN0_} SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L}
 
 # hold: 0 delay cells
 
