@@ -46,3 +46,5 @@ T19i,2026-12-25,gsr_top,detailed route (stopped),-40.8,-0.323,8.5,0,n/a,n/a,n/a,
 T20,2026-12-25,gsr_top,GDS and sign-off (partial),-98.8,-1.26,-10.6,0,0,2774.4,n/a,T19's tree; hold repair with HB1-HB4xp67 delay cells (1366 HB4xp67 for 3633 BUFx2) and incremental route after it; global route -33.1 ps; router 8564 then 0 markers after 8 rounds (23 min); signoff (no drc/lvs/function): setup -98.8 ps at SS (slice ro_valid to merge ro_ready), hold -10.6 ps at FF and -55.1 ps in shift at the reset synchroniser, port skew 62 ps, 63 slew pins, IR passes
 T20e,2026-12-25,gsr_top,GDS and whole sign-off,-22.4,-0.477,1.4,0,0,2777,n/a,"T20 rebuilt from committed files (commit 7740c13; global route and router counts equal T20's) with the ECO list of T20a (8 delay cells, 63 slew drivers upsized, 197 LVT swaps); ECO route 1286, 44, 29, 0 markers; whole signoff: 25 items pass (drc, lvs, gatesim, function items included), setup -22.4 ps on 67 write-port input paths, port skew 62.2 ps, one slew pin (runs/excerpts/T20e_top_signoff.txt)"
 T20f,2026-12-25,gsr_top,GDS and whole sign-off,3.0,0.0,1.4,0,0,2775.7,n/a,"T20e's routed database with the round-2 list (91 delay cells HB4xp67 to HB3xp67, one LVT swap, one slew driver; scripts/eco_trial.tcl); ECO route 1755, 49, 29, 0 markers; whole signoff: setup +3.0 ps, hold +1.4 ps, slew and IR pass; port skew 62.1 ps stays open (runs/excerpts/T20f_top_signoff.txt)"
+T20g,2026-12-25,gsr_top,GDS and whole sign-off,3.8,0.0,1.4,0,0,2776.1,n/a,"T20f's routed database with round 3 (the drivers of u_slice3's wb_key[3:5] stronger and LVT, for flat timing's -27.2 ps); ECO route 1944, 49, 29, 0 markers; SIGNOFF OPEN gsr_top: 28 passed, port skew 62.1 ps and record open; flat timing -21.7 ps on write-port input paths (runs/excerpts/T20g_top_signoff.txt)"
+T20h,2026-12-25,gsr_top,GDS and whole sign-off,7.5,0.0,1.9,0,0,2773.5,n/a,"round 4 (scripts/eco_trial.tcl with a 30 ps setup target: 182 delay cells one size smaller, 16 cells LVT); ECO route ended with 0 markers; SIGNOFF OPEN gsr_top; flat timing -9.3 ps at the reset synchroniser from rst_n, -1.2 and -0.1 ps at the merge from u_slice1's ro_valid (runs/excerpts/T20h_top_signoff.txt)"
