@@ -787,10 +787,11 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit a636d70, the last commit that changed ``rtl/``.
-The top's whole sign-off on that RTL (run T20f) passes every function item
-(bench, coverage, mutants, equivalence, RTL rules and the gate-level
-simulation), setup, hold, slew and static drop; what it leaves open, the
-port skew of six registers, lies in the clock tree and the placement of the
-output merge, and the flat timing miss inside one slice copy lies in the
-drivers of its ``wb_key`` port, neither in the RTL. A later RTL change needs a reason from a
+The top's whole sign-off on that RTL (runs T20f to T20i) passes every
+function item (bench, coverage, mutants, equivalence, RTL rules and the
+gate-level simulation), setup, hold, slew and static drop. What it leaves
+open, the port skew of six registers, lies in the clock tree and the
+placement of the output merge, and flat timing's last miss (1.2 ps at the
+merge's output-gate enable) on the path from the slices to the merge;
+neither is in the RTL. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded with it in ``runs/``.

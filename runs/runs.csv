@@ -48,3 +48,4 @@ T20e,2026-12-25,gsr_top,GDS and whole sign-off,-22.4,-0.477,1.4,0,0,2777,n/a,"T2
 T20f,2026-12-25,gsr_top,GDS and whole sign-off,3.0,0.0,1.4,0,0,2775.7,n/a,"T20e's routed database with the round-2 list (91 delay cells HB4xp67 to HB3xp67, one LVT swap, one slew driver; scripts/eco_trial.tcl); ECO route 1755, 49, 29, 0 markers; whole signoff: setup +3.0 ps, hold +1.4 ps, slew and IR pass; port skew 62.1 ps stays open (runs/excerpts/T20f_top_signoff.txt)"
 T20g,2026-12-25,gsr_top,GDS and whole sign-off,3.8,0.0,1.4,0,0,2776.1,n/a,"T20f's routed database with round 3 (the drivers of u_slice3's wb_key[3:5] stronger and LVT, for flat timing's -27.2 ps); ECO route 1944, 49, 29, 0 markers; SIGNOFF OPEN gsr_top: 28 passed, port skew 62.1 ps and record open; flat timing -21.7 ps on write-port input paths (runs/excerpts/T20g_top_signoff.txt)"
 T20h,2026-12-25,gsr_top,GDS and whole sign-off,7.5,0.0,1.9,0,0,2773.5,n/a,"round 4 (scripts/eco_trial.tcl with a 30 ps setup target: 182 delay cells one size smaller, 16 cells LVT); ECO route ended with 0 markers; SIGNOFF OPEN gsr_top; flat timing -9.3 ps at the reset synchroniser from rst_n, -1.2 and -0.1 ps at the merge from u_slice1's ro_valid (runs/excerpts/T20h_top_signoff.txt)"
+T20i,2026-12-25,gsr_top,GDS and whole sign-off,7.5,0.0,1.9,0,0,2773.5,n/a,"round 5 (round 1's second synchroniser delay cell HB4xp67 to HB3xp67, a stronger buffer and OR5 on the merge's output-gate enable path, ro_ready[3] to LVT); ECO route 2601, 106, 59, 3, 2, 2, 0 markers; SIGNOFF OPEN gsr_top: 28 passed, port skew 62.1 ps and record open; flat timing -1.2 ps on one endpoint (runs/excerpts/T20i_top_signoff.txt, runs/flat)"

@@ -456,3 +456,22 @@ with no hold below 3 ps. One of the 183, a delay cell that round 1 inserts at th
 (``eco_hold_06293``), stopped the ECO stage at its name check, since the list can name it only
 after the flow has placed it; it was left out, and eco_trial.tcl no longer offers such cells. Some clock-gate enables cannot reach the target (the crossbar's
 ``g_slice[3]`` gate at +6.8 ps, a port's head gate at +10.3 ps), having no delay cell on their paths.
+
+T20h (round 4) routed clean and signed off as T20g did (setup +7.5 ps, hold +1.9 ps; ``SIGNOFF
+OPEN gsr_top``). Its flat run with S23 missed func setup at SS on three endpoints: the reset
+synchroniser's first stage from ``rst_n`` (-9.3 ps; +14.9 ps in sign-off), the merge's output-gate
+enable (-1.2 ps) and ``ro_ready[3]`` (-0.1 ps), both from ``u_slice1``'s ``ro_valid``.
+
+Run T20i: round 5 (scripts/eco_list.py, ``HOLD_CHANGES`` and a hand-chosen trial list, each checked
+in scripts/eco_trial.tcl at SS and at FF func and shift and TT): the second of round 1's two delay
+cells at the synchroniser HB4xp67 to HB3xp67 (sign-off setup +14.9 to +43.0 ps, shift hold at FF
++36.6 to +27.6 ps in the trial), a BUFx6f and an OR5x2 on the gate enable's path (+17.8 to
++22.9 ps in the trial), and the ``ro_ready[3]`` register to LVT (+19.5 to +36.4 ps; its D pin sees
+a 137 ps slew at the end of a long wire, where the LVT flop's setup time is much shorter). A
+stronger OR3 or buffers on ``ro_ready[3]``'s path made it slower in the trial, since the path is
+wire-bound. The ECO's route went 2,601, 106, 59, 3, 2, 2 and 0 markers. The whole sign-off
+(runs/excerpts/T20i_top_signoff.txt): ``SIGNOFF OPEN gsr_top``, 28 items pass, setup +7.5 ps at SS
+(the crossbar's clock-gate enable of ``u_slice3``), hold +1.9 ps at FF, slew and IR as T20f,
+port skew 62.1 ps open. Flat timing of T20i with S23: the synchroniser and ``ro_ready[3]`` pass;
+the gate enable stays at -1.2 ps in the flat run (+22.9 ps in sign-off of the top alone), the
+design's only flat miss (runs/flat).

@@ -35,3 +35,17 @@ SS and +4.3 ps at FF, shift met at both corners. The top alone passes setup in s
 ps), which times the slice by its Liberty view, while the flat run reads the slice's own netlist
 and wires; why the two differ on this path by some 30 ps was not examined in this pass, and the
 rebudget has not been made.
+
+Runs T20g to T20i
+-----------------
+
+``T20i_S23_ports.tsv`` and ``T20i_S23_flat_timing.txt`` come from ``make check-flat-timing
+IMPL_FINAL=1`` on run T20i (the top after five ECO rounds) with S23. Every slice port is positive
+in every context, mode and corner. The whole design misses func setup at SS on one endpoint by
+1.2 ps, the output merge's clock-gate enable from ``u_slice1``'s ``ro_valid`` (sign-off of the top
+alone: +22.9 ps); hold is met (+36.6 ps at SS, +4.3 ps at FF inside a slice), and shift mode
+passes at both corners. On the way: T20g (round 3, the ``wb_key`` drivers) cleared the
+``wb_key`` miss and left -21.7 ps on the write ports' input paths; T20h (round 4) left -9.3 ps at
+the reset synchroniser from ``rst_n`` and -1.2 and -0.1 ps at the merge; T20i (round 5) cleared
+the synchroniser and ``ro_ready[3]``, while the enable, with a stronger buffer and OR5 on its
+path, stayed at -1.2 ps in the flat run.
