@@ -120,3 +120,33 @@ untouched. The new fault finds each gate's output and its clock fan-out in OpenS
 pins) and gives them the rate and duty of the gate's clock.
 
 =============== ============ =====
+Own checks on the rebuilt design (slice S23, top T20f and T20i)
+---------------------------------------------------------------
+
+``make -k own-checks IMPL_FINAL=1`` on the slice of run S23 rebuilt and the top of run T20f (its
+sign-off run's netlist and SPEF); then ``make check-flat-timing IMPL_FINAL=1`` on T20g, T20h and
+T20i. The own checks took about 45 minutes beside other runs. Lines as the checks printed them,
+shortened.
+
+=========================== ======== ================================================================
+check                       result   figure
+=========================== ======== ================================================================
+scan shift, slice and top   pass     4,341 slice flops; top 3,509 flops and 1 lockup latch
+scan shift faults           pass     both planted faults reported
+four-state, netlists and    pass     11 control outputs known from 4.05 ns (netlist) and 3.11 ns
+RTL views                            (RTL views) on
+four-state faults           pass     out_valid's reset removed: reported in netlist and RTL view
+SLVT share                  pass     0% at both levels (top 1,642 LVT of 17,989 standard cells)
+SLVT fault                  pass     47.39% reported
+slice shape, top channels   pass     1:1.67, 53.3% at the floorplan; 10.81 um between the pairs
+shape and channel faults    pass     all five planted faults reported
+idle power                  pass     7.42%: idle 2.204 mW of 29.684 mW at TT
+idle power fault            pass     every clock gate stuck open: 234.69% reported
+flat timing, T20f           FAIL     func SS setup -27.2 ps inside u_slice3 from wb_key
+flat timing, T20g           FAIL     func SS setup -21.7 ps on the write ports' input paths
+flat timing, T20h           FAIL     func SS setup -9.3 ps at the reset synchroniser from rst_n
+flat timing, T20i           FAIL     func SS setup -1.2 ps at the merge's output-gate enable, one
+                                     endpoint; hold and shift met; runs/flat/
+flat timing fault           pass     u_tag's nets left out of each slice copy (31,068 drivers
+                                     without parasitics) and a missing SPEF: both reported
+=========================== ======== ================================================================
