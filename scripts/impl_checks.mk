@@ -147,7 +147,7 @@ check-idle-power-fault:
 impl_flat = env -u GSR_TEST_FREE $(IMPL_ENV) GSR_MODE=$(1) GSR_CORNER=$(2) GSR_SDC=$(3) \
 	GSR_TOP_NETLIST=$(IMPL_TOP_NETLIST) GSR_SLICE_NETLIST=$(IMPL_SLICE_NETLIST) \
 	GSR_TOP_SPEF=$(call impl_spef,TOP,$(2)) GSR_SLICE_SPEF=$(4) GSR_CLOCKS=$(IMPL_CLOCKS) \
-	GSR_UNANNOTATED_MAX=$(IMPL_UNANNOTATED_MAX) GSR_REPORT_DIR=$(5) GSR_PORT_TABLE=$(5)/$(1)_$(2)_ports.tsv \
+	GSR_UNANNOTATED_MAX=$(IMPL_UNANNOTATED_MAX) GSR_REPORT_DIR=$(5) GSR_PORT_TABLE=$(5)/$(1)_$(2)_ports.tsv GSR_SPLIT_TABLE=$(5)/$(1)_$(2)_split.tsv \
 	sta -no_init -exit scripts/impl_checks/flat_timing.tcl > $(5)/$(1)_$(2).log 2>&1; \
 	grep -E '^(PASS|FAIL) flat/' $(5)/$(1)_$(2).log > $(5)/$(1)_$(2).txt; \
 	grep -q '^[0-9]* failed$$' $(5)/$(1)_$(2).log || echo "FAIL flat/$(1)/$(2): the session ended early ($(5)/$(1)_$(2).log)" >> $(5)/$(1)_$(2).txt
@@ -163,6 +163,7 @@ check-flat-timing: impl-views
 	cat $(IMPL)/flat/func_slow.txt $(IMPL)/flat/func_fast.txt $(IMPL)/flat/shift_slow.txt $(IMPL)/flat/shift_fast.txt \
 	  | tee $(IMPL)/flat_timing.txt
 	{ head -1 $(IMPL)/flat/func_slow_ports.tsv; tail -q -n +2 $(IMPL)/flat/*_ports.tsv; } > $(IMPL)/flat_ports.tsv
+	{ head -1 $(IMPL)/flat/func_slow_split.tsv; tail -q -n +2 $(IMPL)/flat/*_split.tsv; } > $(IMPL)/flat_split.tsv
 	test $$(grep -c '^PASS' $(IMPL)/flat_timing.txt) -eq 16 && ! grep -q '^FAIL' $(IMPL)/flat_timing.txt
 
 check-flat-timing-fault: impl-views

@@ -19,45 +19,100 @@ sdc = ["flow/gsr_slice/shift.sdc"]
 # Port budgets of the one partition constraint set, derived in the document
 # "Slice port budgets" (section Budgets); the top's flat timing checks them.
 [[timing.port]]
-name = "wb_*"
+name = "wb_key*"
+modes = ["func"]
+input_ns = [0.02, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "wb_kind*"
+modes = ["func"]
+input_ns = [0.02, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "wb_valid"
+modes = ["func"]
+input_ns = [0.02, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "wb_data*"
+modes = ["func"]
+input_ns = [0.02, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "wb_context*"
+modes = ["func"]
+input_ns = [0.02, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "al_count*"
+modes = ["func"]
+input_ns = [0.02, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "al_context*"
+modes = ["func"]
+input_ns = [0.02, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "al_valid"
 modes = ["func"]
 input_ns = [0.02, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "al_*"
+name = "rl_valid"
 modes = ["func"]
-input_ns = [0.02, 0.3]
+input_ns = [0.02, 0.38]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "rl_*"
+name = "rl_context*"
 modes = ["func"]
-input_ns = [0.02, 0.2]
+input_ns = [0.02, 0.54]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ro_ready"
+modes = ["func"]
+input_ns = [0.02, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "ro_*"
 modes = ["func"]
-input_ns = [0.02, 0.3]
-output_ns = [0.0, 0.3]
+output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "st_*"
 modes = ["func"]
-output_ns = [0.0, 0.2]
+output_ns = [0.0, 0.26]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.02, 0.3]
+input_ns = [0.02, 0.52]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

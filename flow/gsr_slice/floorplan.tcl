@@ -1,4 +1,4 @@
-# gsr_slice floorplan: core from the synthesized area, ring banks on the outer edge, pins on the spine edge
+# gsr_slice floorplan: fixed outline, ring banks on the outer edge, pins on the spine edge
 source $::env(GSR_ROOT)/flow/common/open.tcl
 
 read_verilog $build/1_synth.v
@@ -10,24 +10,23 @@ set row_height 0.270
 set site_width 0.054
 
 # core size
-# The core holds the synthesized cells and macros at 53%. Its height is at least two ring banks,
-# which stand flush with the core's top and bottom edges in each column.
+# The outline is fixed at RTL freeze: the synthesized cells and macros of run S23 at 53%, a core of
+# 100.602 x 168.210 um. A netlist that no longer fits at 53% is reported, never given a larger core.
+set width 100.602
+set height 168.210
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set utilisation 0.53
-set aspect 1.6
-set core_area [expr {$area / $utilisation}]
-
 set ring_master [[ord::get_db] findMaster fakeram_256x128]
 set ring_width [expr {[$ring_master getWidth] / double($dbu)}]
 set ring_height [expr {[$ring_master getHeight] / double($dbu)}]
-set height [expr {max(sqrt($core_area * $aspect), 2 * $ring_height)}]
-set height [expr {ceil($height / $row_height) * $row_height}]
-set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
-puts [format "GSR: cell and macro area %.1f um2, core %.3f x %.3f um (1:%.2f)" $area $width $height [expr {$height / $width}]]
+puts [format "GSR: cell and macro area %.1f um2, core %.3f x %.3f um (1:%.2f), %.1f%% of the core" \
+  $area $width $height [expr {$height / $width}] [expr {100 * $area / ($width * $height)}]]
+if {$area > 0.535 * $width * $height} {
+  puts "GSR: the netlist takes more than 53% of the fixed core"
+}
 
 # The die stands 2 rows above and below the core, so that the outer supply rails keep their vias.
 set edge [expr {2 * $row_height}]

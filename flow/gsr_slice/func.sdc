@@ -33,26 +33,32 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 
-# port budgets against the mean clock arrival, derived in Slice port budgets
+# port budgets against the mean clock arrival, derived in Slice port budgets (the rebudget)
 set outside [at_mean_arrival clk]
 
-# write, allocation and release requests from the north end and the middle of the spine
-set_input_delay {*}$outside -max 300 [get_ports {wb_* al_*}]
-set_input_delay {*}$outside -max 200 [get_ports {rl_*}]
-set_input_delay {*}$outside -min 20 [get_ports {wb_* al_* rl_*}]
+# write and allocation requests from the north end of the spine
+set_input_delay {*}$outside -max 380 [get_ports {wb_key* wb_kind* wb_valid}]
+set_input_delay {*}$outside -max 420 [get_ports {wb_data* wb_context* al_count* al_context*}]
+set_input_delay {*}$outside -max 300 [get_ports al_valid]
+set_input_delay {*}$outside -min 20 [get_ports {wb_* al_*}]
+
+# release requests from the sequencer
+set_input_delay {*}$outside -max 380 [get_ports rl_valid]
+set_input_delay {*}$outside -max 540 [get_ports rl_context*]
+set_input_delay {*}$outside -min 20 [get_ports {rl_*}]
 
 # release stream to the merge at the south end
-set_output_delay {*}$outside -max 300 [get_ports {ro_valid ro_last ro_tri_* ro_vtx_*}]
+set_output_delay {*}$outside -max 600 [get_ports {ro_valid ro_last ro_tri_* ro_vtx_*}]
 set_output_delay {*}$outside -min 0 [get_ports {ro_valid ro_last ro_tri_* ro_vtx_*}]
 set_input_delay {*}$outside -max 300 [get_ports ro_ready]
 set_input_delay {*}$outside -min 20 [get_ports ro_ready]
 
 # events to the counters at the north end
-set_output_delay {*}$outside -max 200 [get_ports {st_*}]
+set_output_delay {*}$outside -max 260 [get_ports {st_*}]
 set_output_delay {*}$outside -min 0 [get_ports {st_*}]
 
 # synchronised reset from its distribution register
-set_input_delay {*}$outside -max 300 [get_ports rst_n]
+set_input_delay {*}$outside -max 520 [get_ports rst_n]
 set_input_delay {*}$outside -min 20 [get_ports rst_n]
 
 # test ports

@@ -190,6 +190,59 @@ foreach port [lsort $ports] {
   }
 }
 close $table
+
+# Where each slice port's time is spent (setup, the worst bit of the port), counted from that slice's
+# mean register clock arrival in its context, which is what the slice's budgets count from: an input
+# reaches the pin at 'arrival' and is needed there by 'required'; an output leaves at 'arrival' and
+# is needed by 'required'. The top's share of an input is its arrival, the slice's share of an output
+# is its arrival; the other side's share is the period less the setup uncertainty less 'required'.
+if {[info exists ::env(GSR_SPLIT_TABLE)]} {
+  set split [open $::env(GSR_SPLIT_TABLE) w]
+  puts $split "mode\tcorner\tport\tcontext\tdirection\tmean_clock_ps\tarrival_ps\trequired_ps\tslack_ps\tpin"
+  foreach slice $slices {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+      if {[string match "$slice/*" [get_full_name $pin]]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    if {![llength $arrivals]} {
+      item $mode/$corner/split 0 "no register clock pins found under $slice"
+      break
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach port [lsort $ports] {
+      set pins [get_pins -quiet [list $slice/$port $slice/$port\[*\]]]
+      set ends [find_timing_paths -through $pins -path_delay max -group_path_count 1]
+      if {![llength $ends]} continue
+      # A slice pin is hierarchical here and holds no arrival: the leaf pin next to it on the worst
+      # path stands in. A path lists its pins from the endpoint back, the launch clock included, so
+      # that is the last pin inside the slice for an input and the first one for an output.
+      set direction [get_property [lindex $pins 0] direction]
+      set inside [lmap pin [[[lindex $ends 0] path] pins] {
+        expr {[string match "$slice/*" [get_full_name $pin]] ? $pin : [continue]}
+      }]
+      set leaf [expr {$direction eq "input" ? [lindex $inside end] : [lindex $inside 0]}]
+      set worst ""
+      foreach edge {rise fall} {
+        set slack [get_property $leaf slack_max_$edge]
+        set arrival [get_property $leaf arrival_max_$edge]
+        if {![string is double -strict $slack] || ![string is double -strict $arrival]} continue
+        if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack $arrival] }
+      }
+      if {$worst eq ""} {
+        item $mode/$corner/split 0 "no arrival at [get_full_name $leaf] for $slice/$port"
+        continue
+      }
+      lassign $worst slack arrival
+      puts $split [join [list $mode $corner $port $slice $direction [format %.1f $mean] \
+        [format %.1f [expr {$arrival - $mean}]] [format %.1f [expr {$arrival + $slack - $mean}]] \
+        [format %.1f $slack] [get_full_name $leaf]] "\t"]
+    }
+  }
+  close $split
+}
+
 item $mode/$corner/ports [expr {$port_failures == 0}] \
   "[llength $ports] slice ports in 4 contexts, $port_failures negative setup or hold slacks, table $::env(GSR_PORT_TABLE)"
 
