@@ -5,32 +5,54 @@ Sotkamo-GSR is delivered as the hardened block ``gsr_top``, which contains
 the four placed instances of the hardened ring slice ``gsr_slice``. The chip
 places one ``gsr_top`` in each geometry engine, between the shader arrays'
 write buses and primitive setup. These notes give what chip integration needs
-to place, connect, constrain and test the block. The ports, registers and
-protocols are specified in *Sotkamo-GSR interface*, and the design itself in
-*Sotkamo-GSR specification*.
+to place, connect, constrain and test the block, and what the top needs from
+the slice where it places it. The ports, registers and protocols are
+specified in *Sotkamo-GSR interface*, and the design itself in *Sotkamo-GSR
+specification*.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout with the installed
-tools, and none of them is committed. None has been built for hand-off
-yet.
+``make handoff`` gathers the views of both levels from the final databases
+into ``build/handoff``, and none of them is committed. The release passes the
+names of the runs, for example ``make handoff HANDOFF_SLICE_RUN=S23
+HANDOFF_TOP_RUN=T20i``. Without them the manifest says ``unnamed``.
 
-=============== ========================== ====================================
-view            levels                     corners and modes
-=============== ========================== ====================================
-GDS             ``gsr_top`` (slices        one layout
-                merged), ``gsr_slice``
-LEF abstract    ``gsr_top``, ``gsr_slice`` one abstract for each level
-Liberty         ``gsr_top``, ``gsr_slice`` SS (0.63 V, 100 C), FF (0.77 V,
-                                           0 C), TT (0.7 V, 25 C)
-netlist         ``gsr_top``, ``gsr_slice`` Verilog, scan inserted, final
-SPEF            ``gsr_top``, ``gsr_slice`` maximum and minimum RC, from the
-                                           final layout
-SDC             ``gsr_top``, ``gsr_slice`` ``func`` and ``shift``, one slice
-                                           constraint set for all four
-                                           placements
-=============== ========================== ====================================
+=============================== ============= ==================================
+file                            level         source
+=============================== ============= ==================================
+``gsr_slice.gds``               slice         the flow's final GDS
+``gsr_slice.lef``               slice         abstract of the routed slice
+``gsr_slice_CORNER.lib``        slice         timing model of the routed slice,
+                                              one session a corner
+``gsr_slice.v``                 slice         sign-off's final netlist
+``gsr_slice_CORNER.spef``       slice         sign-off's extraction
+``gsr_slice_MODE.sdc``          slice         the one constraint set for all four
+                                              placements
+``gsr_top.gds``                 top           the flow's final GDS, slices merged
+``gsr_top.v``                   top           sign-off's final netlist
+``gsr_top_CORNER.spef``         top           sign-off's extraction
+``gsr_top_MODE.sdc``            top           constraints of each mode
+``manifest.tsv``                both          size and SHA-256 of each file, its
+                                              source, run and commit
+=============================== ============= ==================================
+
+CORNER is ``slow``, ``fast`` or ``typical`` (SS at 0.63 V and 100 C, FF at
+0.77 V and 0 C, TT at 0.7 V and 25 C), and MODE is ``func`` or ``shift``.
+The netlists and the SPEF come from the sign-off run of each level, which
+extracts afresh from the final database, so that the netlist and its SPEF
+name the same nets. The slice's views are written by the
+Makefile's own rules when missing, and never rebuild the flow.
+
+The target fails, and writes no folder, when an input is missing or empty,
+when a view is older than the slice's final database, when a sign-off run
+read other files than those handed off or any file it read has changed
+since, when its verdict is neither PASS nor OPEN, or when the slice in the
+top's GDS is not the slice's own GDS. ``make handoff-faults`` plants each of
+these faults and passes only when each is reported. The manifest records
+``git rev-parse HEAD`` and whether the working tree had changes.
+
+The top's own LEF abstract and Liberty views are not built yet.
 
 Clocks
 ------
@@ -68,9 +90,10 @@ it answers every access with ERROR while the core is in reset.
 Port timing budgets
 -------------------
 
-The budgets are the external delays, outside the block, relative to the
-clock at the block's clock pin. The minimum
-external delay is 0 ns for every group.
+The budgets are the external delays outside the block. They count from the
+mean clock arrival at the block's registers, not from the clock pin, so a
+chip clock that meets the block at its registers' mean keeps them as given.
+The minimum external delay is 0 ns for every group.
 
 =================== ============== ======== ========== ============ =========
 group               prefix         clock    in and out driver       load
@@ -83,41 +106,154 @@ register port       ``ahb_``       ``hclk`` 1.25 ns    BUFx4        10 fF
 =================== ============== ======== ========== ============ =========
 
 The write ports get the most because the shader arrays are across the die,
-and the output port the least because primitive setup adjoins the block. The
-shift-mode budgets are the shift SDC's. ``scan_en`` and ``test_mode`` must be
-held low in functional operation, and the functional SDC sets them to 0.
+and the output port the least because primitive setup adjoins the block.
+``rst_n`` enters a synchroniser and is bounded at one core period without
+clock latency. The shift-mode budgets are the shift SDC's. ``scan_en`` and
+``test_mode`` must be held low in functional operation, and the functional
+SDC sets them to 0.
+
+The SDC files read ``/opt/signoff/sdc.tcl`` of the sign-off installation for
+``at_mean_arrival``, which measures the registers' mean arrival once the
+clock tree is built. A tool without it needs the budgets given against the
+clock pin plus that mean. Read them with ``GSR_TEST_FREE`` and ``GSR_VIEWS``
+unset, since the flow sets both for its own purposes.
 
 Pins and placement
 ------------------
 
-The block is a rectangle with a north-south spine, about 262.4 x 345.6 um
-by the derivation in the section Floorplan of *Sotkamo-GSR specification*.
-Every pin is at the spine.
+The block is 251.262 x 350.730 um (run T20i), with the four slices against
+its east and west edges and a 50 um spine between them. Every pin is at the
+spine's ends.
 
 ========== ======================================================== ===========
 edge       pins                                                     layers
 ========== ======================================================== ===========
-north      ``wr0_`` to ``wr3_``, ``ln_``, ``ahb_``, ``clk``,        M5 and M7
-           ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``,
-           ``test_mode``, ``scan_in``, ``scan_out`` (757 pins)
-south      ``out_`` (311 pins)                                      M5 and M7
+north      ``wr0_`` to ``wr3_``, ``ln_``, ``ahb_``, ``clk``,        M5 (431)
+           ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``,           and M7
+           ``test_mode``, ``scan_in``, ``scan_out`` (752 pins)      (321)
+south      ``out_`` (310 pins)                                      M5
 ========== ======================================================== ===========
 
 The block should be placed with its north edge toward the shader arrays'
 write buses and its south edge against primitive setup, since the port
-budgets assume those flight times. Inside the block, signals use M1 to M7 and
-the power grid uses M8 and M9.
+budgets assume those flight times. Signals route on M1 to M7, and M8 and M9
+carry only the power grid.
 
-Power
------
+Placing the slice
+-----------------
 
-The block has one supply pair, VDD and VSS. Its power grid has straps on M8
-and M9 at the top level, and the chip grid connects to the M9 straps. The
-slices take their supply from the top grid through their own grid up to M6.
-The static IR-drop limit of 3% per rail is shared as 1.5% in the slice and
-1.5% in the top, and the chip's own drop to the block's M9 straps comes on
-top of it. The macros are assumed at 3.0 mW per 256x128 ring bank and 0.6 mW
-per 64x28 tag way at full rate, 57.6 mW for the 32 macros.
+The slice is 100.602 x 169.290 um (run S23). Its 481 signal pins are on
+its west edge, on M4, each 0.24 um long on a track of the 48 nm grid (offset
+12 nm). The events,
+write, allocation and release requests, ``rst_n`` and the test inputs take
+the north half (89.5 to 167.7 um from the slice's origin), ``clk`` is at
+84.672 um, and the release stream and ``scan_out`` take the south half
+(13.2 to 84.4 um).
+
+The top places the east pair R0 and the west pair MY, so that every slice
+has its pins on the spine. Each slice's origin, in x and in y, stands on the
+48 nm grid of the M4 and M5 tracks, so that the slice's M4 pins lie on the
+top's M4 tracks. Off that grid the router found no access point on some pins
+(run T13). The run T20i placements are:
+
+============ ============= ==================== ==============
+instance     orientation   origin (um)          quarter
+============ ============= ==================== ==============
+``u_slice0`` MY            (0, 180.672)         north-west
+``u_slice1`` R0            (150.624, 180.672)   north-east
+``u_slice2`` MY            (0, 0.576)           south-west
+``u_slice3`` R0            (150.624, 0.576)     south-east
+============ ============= ==================== ==============
+
+The slice blocks M1 to M6 over its whole area. The top routes over it on M7
+and runs its M7 to M9 straps across it. The top's rows stop 2 um short of
+every slice, and the channels between the slices and the die edges and the
+10.8 um channel between the north and south pairs have no rows, so they
+carry wires only.
+
+The slice's supply pins are its M6 straps: 31 for VDD and 32 for VSS,
+0.288 um wide at a 5.4 um pitch, across its whole width. Inside, they feed
+M5 straps at 2.7 um and the M1 and M2 rails of the rows. The top joins them
+from its M7 straps (0.544 um wide, 10.8 um pitch) with M6 to M7 vias at a
+cut pitch of 0.34 x 0.08 um. The grid generator's default vias there stand
+34 nm apart, under the 45 nm that the kit's deck asks for, and the deck
+flags them only at sign-off.
+
+Slice clock
+-----------
+
+The slice has one clock pin, ``clk``, on M4 in the middle of its spine edge.
+Its coarse clock gate stands at the pin, and the tree behind it reaches the
+registers after the insertion delays below, from the session that writes
+each corner's view. These are run S23 figures and will be refreshed once the
+slice is rebuilt.
+
+========= ============ ========== ========== ============================
+corner    registers'   earliest   latest     Liberty clock tree path
+          mean (ps)    (ps)       (ps)       min / max (ps)
+========= ============ ========== ========== ============================
+SS        339.04       244.97     375.31     257.86 / 357.43
+FF        195.99       142.80     221.97     150.32 / 211.40
+TT        247.45       179.43     273.10     188.88 / 260.09
+========= ============ ========== ========== ============================
+
+The Liberty view gives only the earliest and latest register, so the mean
+is written beside it (``gsr_slice_latency_CORNER.txt``). The slice's port
+budgets count from that mean. The top's trunk must therefore bring the
+slice pins' arrival plus the slice's mean to the top's own registers' mean
+arrival, or every slice budget moves by the difference. The top drives the
+two pins of a pair from one trunk buffer at their height, and puts delay
+buffers ahead of its own tree until its registers' mean reaches the slices'
+(run T15: top's registers 565 ps, slices' registers 574 ps, estimated at
+SS). Sign-off holds the registers on port paths within 5% of the period
+(44.45 ps) of the mean at every corner.
+
+Slice port budgets
+------------------
+
+Each slice port's budget is the time that the top may take on its side of
+the slice edge, counted from the mean clock arrival at the registers. They
+are derived, and about to be set again from the flat timing's slacks, in
+*Slice port budgets* (section Budgets), and they stand in the slice's
+functional SDC. That document and the SDC in the hand-off are the reference,
+and these notes do not repeat the figures.
+
+Power and IR drop
+-----------------
+
+The block has one supply pair, VDD and VSS. The chip grid connects to the
+top's M9 straps (1.6 um wide at a 21.6 um pitch), which come down through M8
+and M7 to the spine's M5 and M6 straps and to the slices' M6 pins. The
+static IR-drop limit of 3% (21 mV at 0.7 V) is shared as 1.5% in the slice
+and 1.5% in the top, since the drops add, and the chip's own drop to the
+M9 straps comes on top of it.
+
+========== ========= ======== ======== ==============================
+level      limit     VDD      VSS      run
+========== ========= ======== ======== ==============================
+slice      1.5%      0.95%    0.80%    S23, at the tag ways
+top        1.5%      0.79%    0.55%    T20i, at ``u_slice1`` and
+                                       ``u_slice3``
+========== ========= ======== ======== ==============================
+
+Each level is measured from ideal supplies at its own pins (the slice's M6
+straps, the top's M9 straps). The two levels' worst drops add to 1.74% on
+VDD.
+
+=================================== ============ ==============================
+power at TT on the workload         figure       run
+=================================== ============ ==============================
+whole block                         188.7 mW     T20i sign-off, each slice at
+                                                 its own run's figure
+one slice                           44.27 mW     S23 sign-off
+standard cells, whole block         29.684 mW    own checks, S23 with T20f
+standard cells, whole block, idle   2.204 mW     same run, 7.42% of the
+                                                 workload (limit 15%)
+=================================== ============ ==============================
+
+The rest of the block's figure is the 32 SRAM macros as their models state
+it, an estimate. The activity comes from a zero-delay simulation, so glitch
+power is left out.
 
 Scan
 ----
@@ -135,31 +271,36 @@ port             dir   use
 
 The modes are ``func`` and ``shift``, with scan shift at 100 MHz on both
 clocks. The block has one chain from ``scan_in`` to ``scan_out``, through the
-top's flops and the four slices' chains. Its length is the block's flop
-count, which is known only after synthesis. The SRAM macros are not on the
+top's 3,509 flops and one lockup latch and the four slices' chains of 4,341
+flops each (own checks on S23 and T20f). The SRAM macros are not on the
 chain, and the block has no memory self-test.
+
+What the views leave out
+------------------------
+
+* The SRAMs' Liberty views are typical-only (218 ps clock to output, 50 ps
+  setup). Every SDC derates them by 10% early and late at every corner, and
+  every timing figure that rests on them, the slice's Liberty arcs included,
+  is an estimate.
+* The SRAMs have no layout in the kit. Both GDS files hold them as empty
+  cells, which DRC and LVS take as black boxes.
+* ASAP7 has one extraction rule set, so the three SPEF files of a level hold
+  the same parasitics, and the corners differ only in their Liberty.
+* The slice's Liberty is a timing model of the routed slice, written without
+  input drivers, since the top drives the slice with cells of its own. The
+  sign-off command does not compare it with the layout. The project's flat
+  timing of both netlists does (run T20i with S23: func setup -1.2 ps at SS
+  on one endpoint, hold met).
+* The netlists have no supply pins and no physical-only cells (taps and
+  fillers), which only the GDS holds.
 
 Sign-off status
 ---------------
 
-Sign-off has not been run yet. No view listed here has passed the sign-off
-checks, and the block is not signed off. None of the following has been
-shown:
-
-* setup and hold flat across both levels with extracted parasitics, in all
-  four slice placements, at the slow and fast corners, in both modes
-* the port budgets above against the final layout, and the one rebudget of
-  the slice constraint set
-* DRC, LVS, antennas and routing of the final layout
-* static IR drop within 1.5% per level, and idle power at most 15% of the
-  workload power
-* the SLVT share, at most 32% of the cells at each level
-* equivalence of the final netlist to the synthesised one and to the RTL,
-  and the clock-domain crossings
-* the scan shift simulation through the chain
-
-Every timing figure that rests on the SRAM macros will be an estimate,
-because their Liberty views are typical-only. The sizes in these notes are
-derived from the planned cell count and are replaced by the figures of the
-first floorplan run. The state of each check is kept in *Sotkamo-GSR test
-plan*.
+The slice is signed off: run S23 gives ``SIGNOFF PASS gsr_slice``. The top,
+run T20i, passes every sign-off check but the port skew of six registers,
+62.1 ps against 44.45 ps at SS, which stays on the pending list, so the top
+is not signed off (``SIGNOFF OPEN``). Flat timing
+misses by 1.2 ps on one endpoint. Both levels will be rebuilt after the slice
+rebudget, and the hand-off of the release comes from that rebuild. The state
+of each check is kept in *Sotkamo-GSR test plan*.

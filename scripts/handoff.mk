@@ -1,0 +1,60 @@
+# Hand-off of both levels from the final databases and sign-off's outputs, with a manifest:
+#   make handoff HANDOFF_SLICE_RUN=S23 HANDOFF_TOP_RUN=T20i
+# Nothing here is committed. The databases are only read, and never named as prerequisites, so that
+# the hand-off never starts the flow.
+
+HANDOFF_OUT ?= build/handoff
+HANDOFF_SLICE_RUN ?= unnamed
+HANDOFF_TOP_RUN ?= unnamed
+HANDOFF_SLICE_BUILD ?= build/gsr_slice
+HANDOFF_TOP_BUILD ?= build/gsr_top
+HANDOFF_SLICE_SIGNOFF ?= build/signoff/gsr_slice
+HANDOFF_TOP_SIGNOFF ?= build/signoff/gsr_top
+HANDOFF_VERDICTS ?= PASS OPEN
+HANDOFF_FAULTS ?= build/handoff_faults
+PYTHON_EXE ?= python3
+
+# handoff_gather OUT SLICE_BUILD TOP_BUILD SLICE_SIGNOFF TOP_SIGNOFF [OPTIONS]
+handoff_gather = $(PYTHON_EXE) scripts/handoff/gather.py --out $(1) --slice-build $(2) --top-build $(3) \
+	--slice-signoff $(4) --top-signoff $(5) --slice-run $(HANDOFF_SLICE_RUN) --top-run $(HANDOFF_TOP_RUN) \
+	--verdicts $(HANDOFF_VERDICTS) $(6)
+
+.PHONY: handoff handoff-views handoff-faults
+
+# The slice's views come from the Makefile's own rules, one corner a session. The sub-make takes the
+# slice's final database and the view script as they are, so that only a missing view is written and
+# nothing ahead of it is rebuilt: a fresh checkout dates every script after the databases. A view
+# older than the database, or not the one that the top's sign-off read, fails in gather.py.
+handoff:
+	@$(call handoff_gather,$(HANDOFF_OUT),$(HANDOFF_SLICE_BUILD),$(HANDOFF_TOP_BUILD),$(HANDOFF_SLICE_SIGNOFF),$(HANDOFF_TOP_SIGNOFF),\
+	  --inputs-only)
+ifeq ($(HANDOFF_SLICE_BUILD),build/gsr_slice)
+	$(MAKE) --no-print-directory -o build/gsr_slice/final.odb -o flow/gsr_slice/abstract.tcl handoff-views
+endif
+	@$(call handoff_gather,$(HANDOFF_OUT),$(HANDOFF_SLICE_BUILD),$(HANDOFF_TOP_BUILD),$(HANDOFF_SLICE_SIGNOFF),$(HANDOFF_TOP_SIGNOFF))
+
+handoff-views: $(SLICE_VIEWS)
+
+# Four planted faults, each must fail and be named: a sign-off folder with no SPEF and an empty
+# netlist, a partial sign-off run of another top database, a top GDS whose slice cell is empty, and
+# slice views older than the database.
+handoff-faults:
+	rm -rf $(HANDOFF_FAULTS)
+	$(PYTHON_EXE) scripts/handoff/faults.py --out $(HANDOFF_FAULTS) --slice-build $(HANDOFF_SLICE_BUILD) \
+	  --top-build $(HANDOFF_TOP_BUILD) --top-signoff $(HANDOFF_TOP_SIGNOFF)
+	@! $(call handoff_gather,$(HANDOFF_FAULTS)/out_missing,$(HANDOFF_SLICE_BUILD),$(HANDOFF_TOP_BUILD),\
+	  $(HANDOFF_FAULTS)/signoff_missing,$(HANDOFF_TOP_SIGNOFF)) > $(HANDOFF_FAULTS)/missing.txt
+	grep '^FAIL handoff/input: .*/signoff_missing/layout/final.v is empty' $(HANDOFF_FAULTS)/missing.txt
+	grep '^FAIL handoff/input: .*/signoff_missing/parasitics/SS.spef is missing' $(HANDOFF_FAULTS)/missing.txt
+	@! $(call handoff_gather,$(HANDOFF_FAULTS)/out_other,$(HANDOFF_SLICE_BUILD),$(HANDOFF_TOP_BUILD),\
+	  $(HANDOFF_SLICE_SIGNOFF),$(HANDOFF_FAULTS)/signoff_other) > $(HANDOFF_FAULTS)/other.txt
+	grep '^FAIL handoff/signoff/gsr_top: .*/final.odb is not the file that the sign-off run read' $(HANDOFF_FAULTS)/other.txt
+	grep '^FAIL handoff/signoff/gsr_top: verdict PARTIAL' $(HANDOFF_FAULTS)/other.txt
+	@! $(call handoff_gather,$(HANDOFF_FAULTS)/out_unmerged,$(HANDOFF_SLICE_BUILD),$(HANDOFF_FAULTS)/top_unmerged,\
+	  $(HANDOFF_SLICE_SIGNOFF),$(HANDOFF_TOP_SIGNOFF)) > $(HANDOFF_FAULTS)/unmerged.txt
+	grep '^FAIL handoff/gds: gsr_slice in .*/top_unmerged/final.gds is not the layout of' $(HANDOFF_FAULTS)/unmerged.txt
+	@! $(call handoff_gather,$(HANDOFF_FAULTS)/out_stale,$(HANDOFF_FAULTS)/slice_stale,$(HANDOFF_TOP_BUILD),\
+	  $(HANDOFF_SLICE_SIGNOFF),$(HANDOFF_TOP_SIGNOFF)) > $(HANDOFF_FAULTS)/stale.txt
+	grep '^FAIL handoff/views: .*/slice_stale/gsr_slice_fast.lib is older than' $(HANDOFF_FAULTS)/stale.txt
+	test ! -e $(HANDOFF_FAULTS)/out_missing && test ! -e $(HANDOFF_FAULTS)/out_other && \
+	  test ! -e $(HANDOFF_FAULTS)/out_unmerged && test ! -e $(HANDOFF_FAULTS)/out_stale
