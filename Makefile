@@ -85,15 +85,24 @@ build/gsr_slice/gsr_slice_typical.lib: build/gsr_slice/final.odb flow/gsr_slice/
 	cd build/gsr_slice && GSR_LEVEL=gsr_slice GSR_CORNERS=typical GSR_VIEWS=1 $(OPENROAD) -no_init -threads $(THREADS) \
 	  -exit $(GSR_ROOT)/flow/gsr_slice/abstract.tcl > 12_views_typical.log 2>&1
 
+# port_report LEVEL STAGE: the port registers' clock arrival against the mean at each corner, on the
+# stage's estimates (the top only, whose port registers sign-off holds to the mean)
+port_report = $(if $(filter gsr_top,$(1)),rm -f build/$(1)/$(2)_port_registers.txt; for corner in slow typical fast; do \
+	(cd build/$(1) && GSR_LEVEL=$(1) GSR_STAGE=$(2) GSR_CORNERS=$$corner $(OPENROAD) -no_init -threads $(THREADS) \
+	-exit $(GSR_ROOT)/flow/common/port_register_report.tcl > $(2)_port_registers_$$corner.log 2>&1) || exit 1; done; \
+	cat build/$(1)/$(2)_port_registers.txt,true)
+
 # clock tree, routing, final database and GDS, at either level
 define back_end
 build/$(1)/7_cts.odb: build/$(1)/6_placed.odb flow/common/cts.tcl flow/common/clock.tcl flow/$(1)/settings.tcl \
-  flow/$(1)/func.sdc
+  flow/$(1)/func.sdc flow/common/port_registers.tcl flow/common/port_register_report.tcl
 	$$(call stage,$(1),common/cts.tcl,7_cts)
+	$$(call port_report,$(1),7_cts)
 
 build/$(1)/8_grt.odb: build/$(1)/7_cts.odb flow/common/global_route.tcl flow/common/global_route_again.tcl \
   flow/common/global_route_end.tcl
 	$$(call stage,$(1),common/global_route.tcl,8_grt)
+	$$(call port_report,$(1),8_grt)
 
 # A level's listed resizes (flow/LEVEL/eco_resize.tcl), if any, after global route
 build/$(1)/8_eco.odb: build/$(1)/8_grt.odb flow/common/eco.tcl $$(wildcard flow/$(1)/eco_resize.tcl)
@@ -144,7 +153,7 @@ build/gsr_top/4_scan.odb: build/gsr_top/3_pdn.odb flow/common/scan.tcl scripts/s
 	$(call stage,gsr_top,common/scan.tcl,4_scan)
 
 build/gsr_top/5_global.odb: build/gsr_top/4_scan.odb flow/common/global_place.tcl scripts/scan.tcl \
-  flow/gsr_top/func.sdc flow/gsr_top/settings.tcl flow/gsr_top/latency.tcl
+  flow/gsr_top/func.sdc flow/gsr_top/settings.tcl flow/gsr_top/latency.tcl flow/gsr_top/merge_region.tcl
 	$(call stage,gsr_top,common/global_place.tcl,5_global)
 
 build/gsr_top/6_placed.odb: build/gsr_top/5_global.odb flow/common/detail_place.tcl flow/gsr_top/func.sdc \
@@ -297,3 +306,4 @@ include scripts/sim_checks.mk
 
 # the project's own implementation checks: SLVT share, slice shape and top channels, idle power, flat timing
 include scripts/impl_checks.mk
+include scripts/handoff.mk

@@ -103,7 +103,7 @@ proc sram_clock_pins_attach {pairs} {
 # left as they are.
 proc delay_chains_trim {} {
   set arrivals {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -354,5 +354,82 @@ proc top_clock_trunk {pairs slice_latency} {
   }
   puts [format "GSR: %d delay buffers ahead of the top's tree; top's registers at %.0f ps, slices' at %.0f ps" \
     $count $top_mean $slice_mean]
+  trunk_taps
+  set top_mean [clock_register_mean clk]
+  puts [format "GSR: after the taps the top's registers at %.0f ps" $top_mean]
   return $top_mean
+}
+
+# Registers below a clock net, through buffers, inverters and clock gates
+proc clock_sinks_below {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend queue [[$load findITerm Y] getNet]
+      } elseif {[regexp {^ICG} $master]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} { lappend queue [[$load findITerm GCLK] getNet] }
+      } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
+        lappend sinks [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Taps on the trunk's delay chain
+# The tree builder hangs the top's free registers and its clock gates on separate subtrees, and it
+# balances them only coarsely: after the trunk the free registers, which include most port registers
+# of the write ports, the launch and the merge, came 25 to 65 ps after the gated ones (run T22 at the
+# tree stage). Each subtree on the chain's end is moved to the tap of the chain (its input, or the
+# output of any chain buffer, all beside one another at the die's middle) that brings its registers'
+# mean nearest the mean of every register on the clock.
+proc trunk_taps {} {
+  set block [ord::get_db_block]
+  set taps {}
+  set net [$block findNet clktrunk_middle_net]
+  while {$net ne "NULL"} {
+    lappend taps $net
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [string match clktrunk_delay_* [[$iterm getInst] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  set end [lindex $taps end]
+  set loads {}
+  foreach iterm [$end getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![string match clktrunk_* [[$iterm getInst] getName]]} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    set output [expr {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]] ? "GCLK" : "Y"}]
+    set sinks [clock_sinks_below [[[$iterm getInst] findITerm $output] getNet]]
+    if {![llength $sinks]} continue
+    set best ""
+    foreach tap [lreverse $taps] {
+      $iterm disconnect
+      $iterm connect $tap
+      estimate_parasitics -placement
+      set target [clock_register_mean clk]
+      set late [expr {[tcl::mathop::+ {*}[lmap p $sinks {get_property $p arrival_max_rise}]] / [llength $sinks] - $target}]
+      if {$best eq "" || abs($late) < abs($best_late)} {
+        set best $tap
+        set best_late $late
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "GSR: subtree of %s (%d registers) on %s, %.0f ps from the mean" \
+      [[$iterm getInst] getName] [llength $sinks] [$best getName] $best_late]
+  }
+  estimate_parasitics -placement
 }

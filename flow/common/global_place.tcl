@@ -16,7 +16,14 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 
 # target density: a level's settings may set place_density (default 0.60)
 if {![info exists place_density]} { set place_density 0.60 }
+set regions $::env(GSR_ROOT)/flow/$level/merge_region.tcl
+if {[file exists $regions]} { source $regions }
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
 
 # chain
 # The synthesized netlist names each synchroniser's module after its instance, and its first flop is
