@@ -5,8 +5,9 @@ The slice is hardened once and placed four times, so one constraint set has to h
 place. Each port's budget is the time that the top takes on its side of the slice edge, counted
 from the mean clock arrival at the registers. It is set for the worse of the north and the south
 pair at that port, since the two pairs sit at different distances from the spine's ends. The
-budgets below are in the slice's functional constraints (``flow/gsr_slice/func.sdc``) and are
-estimates until the first flat run, after which they are set once more from its slacks.
+budgets are in the slice's functional constraints (``flow/gsr_slice/func.sdc``) and in the
+slice's ``[[timing.port]]`` entries. The first budgets below were estimates from the floorplan.
+They were set once more from the flat runs (section Rebudget), and those are the budgets in force.
 
 Geometry
 --------
@@ -28,8 +29,8 @@ BUFx4 about every 60 um takes about 0.6 ps/um at the slow corner with the 5% der
 the spread of clock arrival between the top's registers and the slice's, which is the skew that
 sign-off allows at port registers.
 
-Budgets
--------
+First budgets
+-------------
 
 The period is 889 ps with 27 ps of setup uncertainty, so 862 ps are split across the edge. All
 ports are registered on the top's side except where noted.
@@ -60,10 +61,63 @@ leaves the slice more than 560 ps, which its own input and output stages need fa
 because every slice output comes from a register.
 
 The vertex key's set bits ``wb_key[5:0]`` go through the address select straight to the four
-tag ways, which sample them at the same edge as a register would. Inside the slice this path is
-the input buffering, about 30 um of wire to the ways stacked beside the key pins, the select and
-the macros' setup of 50 ps with its 10% derate, about 150 ps in all. With the 300 ps budget the
-path has some 400 ps to spare, which leaves room for the hold buffers that the SRAM inputs need.
+tag ways, which sample them at the same edge as a register would. We estimated that path at
+about 150 ps inside the slice. The flat runs showed that this estimate was wrong, because the key
+also feeds the tag compare of the "near" owner registers and the tag set clock gates (see below).
+
+Rebudget
+--------
+
+The budgets were set once more from the flat runs, which time both levels' netlists with each
+slice copy's own parasitics. The baseline is the first flat run, top run T15 with slice run S23
+(``runs/flat/T15_S23_ports.tsv``). To see where each port's time goes we used the later run
+T20i with S23, whose top had met its own sign-off after five ECO rounds. For each slice port its
+split table (``runs/flat/T20i_S23_split_func_slow.tsv``) gives the arrival and the required time
+at the pin, counted from that slice's own mean register clock arrival, so the top's share and the
+slice's share of the 862 ps add up to the period less the setup uncertainty less the flat slack.
+
+The table below is the state before the rebudget. The four context columns are T15's worst flat
+setup slack at SS through the port, "slice alone" is S23's worst slack at SS against the first
+budgets (``scripts/impl_checks/slice_ports.tcl`` on S23's final database and parasitics), and the
+last two columns are the largest top and slice shares over the four contexts in T20i. The tables
+come from ``scripts/budget_tables.py`` on the committed files in ``runs/budgets`` and ``runs/flat``.
+
+.. include:: ../runs/budgets/before.rst
+
+Three things stand out. First, the slice's inputs into logic and clock-gate enables
+(``wb_key``, ``wb_kind``, ``wb_valid``, ``al_valid``, ``ro_ready``) take 550 to 570 ps inside the
+slice, not the 150 ps we estimated. ``wb_key`` goes through four levels of fanout buffers into the
+near-owner compare (about 490 ps at SS), and the enables are needed at the clock gates, which are
+clocked up to 230 ps ahead of the registers' mean. These paths stopped exactly at the budget, since
+the slice's repair has no reason to go further. Second, the top spends more than its budget on the
+requests from the middle of the spine (``rl_context`` 479 ps against 200, ``rst_n`` 438 against 300),
+where the slice had 400 ps to spare. Third, the release stream from the north pair takes 530 to
+590 ps on the top's side, because the merge lies at the south end, and the slice spends 250 to
+270 ps before its pins although every one of these outputs comes from a register.
+
+The new budgets move time to the side that needs it. Each one leaves the top at least 40 ps over
+its worst T20i share, and asks the slice for at most 60 ps more than S23 delivered.
+
+=============================================== ============ ============ ===========================
+ports                                           first budget new budget   reason
+=============================================== ============ ============ ===========================
+``wb_key``, ``wb_kind``, ``wb_valid``           300 in       380 in       top 319 ps to the south pair
+``wb_data``, ``wb_context``, ``al_count``,      300 in       420 in       top 378 ps, slice 290 ps
+``al_context``
+``al_valid``                                    300 in       300 in       root gate enable, top 245 ps
+``rl_valid``                                    200 in       380 in       top 298 ps
+``rl_context``                                  200 in       540 in       top 479 ps, slice 259 ps
+``ro_ready``                                    300 in       300 in       top 271 ps, slice 563 ps
+``rst_n``                                       300 in       520 in       top 438 ps, slice 214 ps
+``ro_`` outputs                                 300 out      600 out      top 530 to 590 ps
+``st_`` outputs                                 200 out      260 out      top 218 ps
+test ports                                      300          300          shift mode binds
+=============================================== ============ ============ ===========================
+
+For the release stream the new budget is less than T20i's worst top share for ``ro_vtx_slot``
+(590 ps). That top held its merge registers' clock late and spread the merge along the spine; the
+top's placement now holds the merge in the south part of the spine (``flow/gsr_top/merge_region.tcl``),
+which shortens those paths.
 
 Hold
 ----
