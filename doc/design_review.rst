@@ -51,9 +51,16 @@ cases are S1 to S4. The runs named below are the testbench runs listed in
        slips a cycle. A write never waits longer.
      - The slice bench's ``partused``: in an instrumented copy of the RTL it
        made 7 release reads slip behind a waiting write, and every record
-       was checked. The top bench's ``partused`` does not reach the
-       collision, since round robin puts consecutive launches in different
-       slices and the sequencer requests only the four oldest producers.
+       was checked. The collision cannot occur in ``gsr_top`` while its
+       inputs keep to the interface, so the top bench's ``partused`` cannot
+       reach it. With 8 contexts the four oldest
+       live producers are always in four different slices, so a slice gets
+       its next release request only after its previous context's last
+       record has left, and the release never reads one pair in two cycles
+       running (the argument is in *Sotkamo-GSR test plan*, section
+       Survivors that only the slice bench reaches). With counters bound into
+       a separate build (not committed), the top bench's 12 runs gave 2,828
+       ordinary collisions, 70 of them in ``partused``, and no slipped read.
    * - R4
      - Cut and end were flags on the previous vertex. A wave that cuts or
        ends after its last vertex has left cannot flag it, so the next strip

@@ -93,11 +93,15 @@ Runs
        contexts taken and 32 with all rings full.
      - passes
    * - ``partused``
-     - Back-to-back releases of part-used segments in one slice while another
-       producer writes that slice every cycle.
-     - No record lost when a write waits a cycle and the release read slips.
-     - passes, but does not reach that case; the slice bench's ``partused``
-       does (see Slice testbench)
+     - Part-used segments (8 slots declared, 1 to 7 used) and producers of
+       64 emissions in one slice, released while a younger producer writes
+       that slice every cycle, and producers of one or two emissions in the
+       other slices.
+     - No record lost or changed where a release read and a record write
+       meet on one bank pair.
+     - passes; the collision of review finding R3 cannot occur in
+       ``gsr_top`` (see Survivors that only the slice bench reaches), and
+       the slice bench's ``partused`` reaches it
    * - ``short``
      - Producers of one and three emissions stored ahead with ``out_ready``
        low and then taken, followed by a younger producer that spaces its
@@ -334,19 +338,37 @@ passes every run from all four starts, and so do the slice's synthesised
 netlist and its S21 final netlist. The top has no final netlist yet, since
 it is not routed.
 
-With ``PRODUCERS`` = 8 the first mutant draw passes both bars at both
-levels; at 16 contexts draws 1 to 3 passed at the top as well. On the
-present benches the mutant runs of both levels (``signoff run --only
-mutants``, the default draw) give these figures. The slice's row is from
-commit 104fd8c and counts the slice bench. The top's row is from an earlier
-run and was not repeated, since nothing at the top changed.
+With ``PRODUCERS`` = 8 the default draw passes both bars at both levels, and
+at 16 contexts draws 1 to 3 passed at the top as well. The present figures
+come from ``signoff run signoff/gsr_slice.toml --only mutants`` and
+``signoff run signoff/gsr_top.toml --only mutants``, each also with
+``--seed 2``, on the working tree on top of commit 7242001, whose RTL and
+benches are those of that commit. At the slice the command counts both
+benches and notes the share that the top testbench catches alone, which is
+what binds at a release. The rows for the top testbench alone are those
+shares (96.7% and 90.0%, 83.3% and 80.0%) as counts. At the top the top
+testbench is the only bench.
 
-======= ================= ================= ==========
-level   all modules       control logic     survivors
-======= ================= ================= ==========
-top     28 of 30 caught   18 of 20 caught   4
-slice   29 of 30 caught   19 of 20 caught   2
-======= ================= ================= ==========
+======= ====== ============== ============= ==============
+level   draw   benches        all modules   control logic
+======= ====== ============== ============= ==============
+slice   1      both           29 of 30      19 of 20
+slice   1      top alone      29 of 30      18 of 20
+slice   2      both           27 of 30      16 of 20
+slice   2      top alone      25 of 30      16 of 20
+top     1      top            28 of 30      17 of 20
+top     2      top            27 of 30      19 of 20
+======= ====== ============== ============= ==============
+
+At a release the slice therefore meets both bars on the default draw, which
+sign-off uses, while the second draw misses the bar of 26 of 30 by one. No
+test at the top can close that gap. Of the five survivors that the top
+testbench leaves in that draw, two need two release requests in one slice
+(see Survivors that only the slice bench reaches) and three change no
+specified output (the context entry's gate with its reset term inverted, the
+loss of a pending cut at an end marker, and a flag group clocked on the
+other edge, all in the list below). The top's default draw leaves the five
+survivors of run T20f described next.
 
 The top's whole sign-off of run T20f (RTL of commit a636d70) drew again on
 that RTL and gave 28 of 30 and 17 of 20 (93.3% and 85%, against 85% and
@@ -418,47 +440,102 @@ catches both, and the draw now gives 27 of 30 and 16 of 20 (the same command
 on commit 104fd8c), which meets the bar outside a release. Sign-off uses the
 default draw.
 
-Three survivors of the top testbench are caught by the slice bench alone.
-Two of them need a slice that holds the requests or the records of two
-producers at once, and by the reasoning below, not by proof, ``gsr_top``
-never gives a slice that. The sequencer requests only the four oldest live
-producers, so two producers of one slice would have to be among four
-consecutive launches. The launch
-choice goes round robin over the slices with a free context, a slice is
-passed over only while all its contexts are live, and contexts come back in
-launch order. With ``PRODUCERS`` = 8 a slice with a free context also has 64
-free slots, because seven live segments hold at most 448, so the live
-producers in launch order run through the slices in turn (0, 1, 2, 3, 0 and
-so on). The slice after the last launch holds the fewest live contexts, so it
-is a candidate unless all 32 contexts are live, and releases leave from the
-front. The four oldest producers are then in four different slices, and a
-slice gets its next request only after its last record has left. This holds
-for 8 contexts only, since at 16 the slots run out first. The collision of
-review finding R3 needs the same, since the release read takes one bank pair
-in two cycles running only when it moves from one producer straight to the
-next one of its slice. On a copy of the RTL with counters, no run of the top
-testbench read one pair in two consecutive cycles or slipped a read,
-``partused`` included.
+Survivors that only the slice bench reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three survivors of the top testbench are caught by the slice bench alone:
+the release queue's entry select and the output queue's tail select in the
+second draw, and the ring's write grant stuck at 1 in the default draw. Each
+shows only in a slice that holds the release requests of two producers at
+once, and ``gsr_top`` never gives a slice that while its inputs keep to
+*Sotkamo-GSR interface*. The argument runs in three steps.
+
+1. The live producers in launch order go through the slices in turn and end
+   at the slice of the last launch. A launch goes to the first candidate
+   after that slice, and the next slice in turn holds the fewest live
+   contexts. While fewer than 32 producers are live it holds at most 7, so it
+   has a free context, and because no declared count exceeds 64 it also has
+   at least 512 - 7 x 64 = 64 free slots. It is therefore a candidate, and
+   the launch keeps the turn. Releases take producers from the front only,
+   since the merge completes them in launch order, and a core reset empties
+   the slices and sends the next launch to slice 0. The allocator sees a
+   release a few cycles late, which only holds ``ln_ready`` low for longer.
+2. Any four consecutive live producers are then in four different slices.
+   The sequencer keeps at most four producers requested and not yet
+   complete, and these are the oldest live ones. It issues a fifth only in
+   the cycle in which the merge reports the oldest one complete, one cycle
+   after that producer's record marked last left its slice. The fifth
+   belongs to the same slice, and its ``rl_`` request arrives two cycles
+   after the slice's previous context sent its last record.
+3. A slice therefore holds at most one release request, its release engine
+   is idle when the request comes, and its output queue holds records of one
+   context only. The engine never starts a context in the cycle in which it
+   finishes one. Within a context it reads slots base + *i* in order, which
+   alternate between the two bank pairs (slot 511 is followed by slot 0), so
+   the release never reads one pair in two cycles running.
+
+The argument does not depend on the pattern of launches and end markers, on
+producers that stay live for a long time, on ``out_ready`` (back-pressure
+only changes which records wait, not which requests are issued), on
+``LAUNCH_ENABLE`` or on either reset. Only inputs outside the interface break
+it: a declared count above 64, which can leave a slice with a free context
+and fewer than 64 free slots, or ``scan_en`` high in functional operation,
+which opens every clock gate. Step 1 is also checked at the ports in every
+run, since the bench predicts ``ln_producer`` in every cycle.
 
 - The release queue's entry select (second draw) writes a request into
   entry 1 as well when the write pointer is 0, which loses a request only
-  with four queued behind the context under release. The slice bench's
-  ``queue`` run catches it: records of another context come where the lost
-  request's records are predicted, and their slots and reuse outcomes
-  differ.
+  with four queued behind the context under release. At the top, entry 1 is
+  always written again before it is read. The slice bench's ``queue`` run
+  catches it: records of another context come where the lost request's
+  records are predicted, and their slots and reuse outcomes differ.
 - The output queue's tail select (second draw) takes the context of the head
   record for the second place, which differs only when the queue holds
   records of two contexts. ``late_end`` catches it: a final record that waits
   behind another context's record when its end marker comes leaves without
   ``ro_last``.
-- The ring's write grant stuck at 1 (default draw, control logic) is caught
-  by the slice bench's ``partused`` run. The earlier reading of this mutant,
-  that it shows only in the collision of R3, does not hold at the slice's
-  ports. On a copy of the RTL with that change and a probe (not committed),
-  the first wrong record in ``partused`` follows ordinary collisions of a
-  release read and a record write on one pair, where the pair had not been
-  read in the cycle before: the write goes to the row being read. Why the top
-  testbench does not show it was not examined here.
+- The ring's write grant stuck at 1 (default draw, control logic) needs the
+  collision of review finding R3. With the grant always high, a record write
+  that meets a release read on its pair goes to the row being read, after
+  the read has taken the old word (the RAM returns the old word on a write).
+  Because the write register now writes in every cycle, it writes the record
+  into its own slot in the next cycle. The record is lost only if its pair is
+  read again in that next cycle, or if the engine reads that slot in that
+  cycle where it would have taken the record from the write register. Both
+  are two reads of one pair in two cycles running, which step 3 rules out.
+  The only other change is to ``out_vtx_data`` of a record without a new
+  vertex, which the interface leaves open. The slice bench's ``partused``
+  run catches it.
+
+We checked these steps with counters bound into the slice's release engine
+and output queue in a separate build of each testbench (kept in the build
+folder and not committed, because a bench may not reach inside the design).
+Over the 12 runs of the top testbench no slice held more than one release
+request or got one while its engine was busy, no output queue held records
+of two contexts, no pair was read in two cycles running and no read slipped.
+Ordinary collisions of a release read and a record write on one pair did
+occur, 2,828 of them, 70 in ``partused``. In the slice bench's ``partused``
+the same counters gave 80 requests queued behind a busy engine, 36 reads of
+one pair in two cycles running, 139 collisions and 7 slipped reads. With the
+write grant stuck at 1 in a copy of the RTL, every wrong record in that run
+came 7 to 19 cycles after one of the 7 cycles in which a read of a pair
+followed a collision on that pair, and none followed the other 132
+collisions. The earlier reading of this mutant, that ordinary collisions
+alone show it, does not hold.
+
+The argument needs 8 contexts. In a copy of the package with ``PRODUCERS`` =
+16, where a slice can run out of slots with contexts free, the top
+testbench's ``ring`` and ``short`` runs queued 81 and 28 requests behind a
+busy engine and read one pair in two cycles running 22 and 8 times, with one
+slipped read. Its ``workload``, ``contention``, ``markers``, ``partused``
+and ``random`` runs queued none, and ``reuse``, whose sweeps expect 8
+contexts, stopped with an error there. Sign-off and a release judge the
+design with 8 contexts, and a bench may not change the package, so this is
+no way for the top testbench to reach these mutants. They stay listed
+survivors of the top testbench alone, and the slice bench catches all three.
+
+Other survivors
+~~~~~~~~~~~~~~~
 
 These survivors of both draws stay, each for the reason given.
 
@@ -491,7 +568,9 @@ These survivors of both draws stay, each for the reason given.
   (the design check ``bench/inside``), and the netlists of the gate-level
   runs keep no such nets. A gate left open shows in the idle-power check.
   The second draw adds more of this kind: context-entry gates without the
-  reset term (a stale live bit after a reset keeps the slice clock running),
+  reset term or with it inverted (the entry then keeps its live and open
+  bits through a reset; the stale live bit keeps the slice clock running, and
+  the allocation rewrites the open bit before any beat of that context),
   the reset term of the coarse gate's registered activity, the request queue
   term of the release engine's busy flag, tag reads in cycles without a
   beat, and a tag way or flag group clocked on the other edge. A flag group
