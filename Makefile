@@ -253,7 +253,7 @@ signoff-top: build/gsr_top/final.gds signoff-slice
 
 own-checks: check-scan-shift check-scan-shift-fault check-four-state check-four-state-fault \
   check-slvt check-slvt-fault check-utilisation check-utilisation-fault check-idle-power check-idle-power-fault \
-  check-flat-timing check-flat-timing-fault
+  check-flat-timing check-flat-timing-fault check-abstract
 
 # sizing
 # Slice cell counts at several PRODUCERS settings, each synthesized from a copy of the RTL with the

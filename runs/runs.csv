@@ -49,3 +49,5 @@ T20f,2026-12-25,gsr_top,GDS and whole sign-off,3.0,0.0,1.4,0,0,2775.7,n/a,"T20e'
 T20g,2026-12-25,gsr_top,GDS and whole sign-off,3.8,0.0,1.4,0,0,2776.1,n/a,"T20f's routed database with round 3 (the drivers of u_slice3's wb_key[3:5] stronger and LVT, for flat timing's -27.2 ps); ECO route 1944, 49, 29, 0 markers; SIGNOFF OPEN gsr_top: 28 passed, port skew 62.1 ps and record open; flat timing -21.7 ps on write-port input paths (runs/excerpts/T20g_top_signoff.txt)"
 T20h,2026-12-25,gsr_top,GDS and whole sign-off,7.5,0.0,1.9,0,0,2773.5,n/a,"round 4 (scripts/eco_trial.tcl with a 30 ps setup target: 182 delay cells one size smaller, 16 cells LVT); ECO route ended with 0 markers; SIGNOFF OPEN gsr_top; flat timing -9.3 ps at the reset synchroniser from rst_n, -1.2 and -0.1 ps at the merge from u_slice1's ro_valid (runs/excerpts/T20h_top_signoff.txt)"
 T20i,2026-12-25,gsr_top,GDS and whole sign-off,7.5,0.0,1.9,0,0,2773.5,n/a,"round 5 (round 1's second synchroniser delay cell HB4xp67 to HB3xp67, a stronger buffer and OR5 on the merge's output-gate enable path, ro_ready[3] to LVT); ECO route 2601, 106, 59, 3, 2, 2, 0 markers; SIGNOFF OPEN gsr_top: 28 passed, port skew 62.1 ps and record open; flat timing -1.2 ps on one endpoint (runs/excerpts/T20i_top_signoff.txt, runs/flat)"
+S24,2026-12-25,gsr_slice,GDS and sign-off,-7.6,-0.062,5.5,0,0,3694.3,n/a,"rebudgeted functional constraints (commit a29f144), outline fixed at S23's core; synthesis unchanged; tree +3.8 ps, global route +0.9 ps, router 0 markers; sign-off FAIL on slack: -7.6 ps at SS on 23 endpoints from wb_key[3:4] into the near-owner compare (runs/excerpts/S24_slice_signoff.txt)"
+S24e,2026-12-25,gsr_slice,GDS and sign-off,8.0,0.0,5.5,0,0,3694.3,n/a,"S24's routed database with flow/gsr_slice/eco_route.tcl (85 RVT cells to LVT, scripts/eco_trial.tcl grow at SS func, hold check at FF func and shift); SIGNOFF PASS gsr_slice, 29 passed (runs/excerpts/S24e_slice_signoff.txt)"

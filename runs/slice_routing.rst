@@ -182,3 +182,38 @@ IR drop, port skew  see S22      pass
 
 The whole sign-off run of S23 passes every check (``runs/excerpts/S23_slice_signoff.txt``); its
 figures are the slice's row in ``runs/signoff.csv``.
+
+Run S24: the rebudgeted slice
+-----------------------------
+
+S24 is the slice of the rebudget (document *Slice port budgets*, section Rebudget) on the frozen RTL
+and the outline fixed at S23's core, 100.602 x 168.210 um (synthesis unchanged, 53.0% of the core at
+the floorplan). Only the functional constraints changed, so the run starts at global placement.
+The new input budgets ask up to 80 ps more of the slice's paths from ``wb_key``, ``wb_kind`` and
+``wb_valid``, and the release stream's outputs must leave 300 ps earlier than before. The flow's
+repair met all of it at placement (+3.8 ps after the tree, +0.9 ps at global route, hold met), and
+the router ended with no marker.
+
+Sign-off on S24 missed setup at SS by 7.6 ps on 23 endpoints, all from ``wb_key[3]`` and ``[4]``
+through the tag store's near-owner compare (four RVT cells of OA211, OR3, OA21 and AO21 after two
+fanout buffers), the same class of path as S22's miss. The routed-database ECO stage
+(``flow/common/route_eco.tcl``) takes the list ``flow/gsr_slice/eco_route.tcl``: 85 RVT cells on the
+paths below 8 ps at SS swapped to LVT, chosen by ``scripts/eco_trial.tcl`` (step grow) on S24's own
+sign-off database and parasitics and checked for hold at FF in both modes. A swap keeps footprint
+and pins, so no wire changed. The result is run S24e.
+
+=================== ============ ============ ============
+figure              S23          S24          S24e
+=================== ============ ============ ============
+setup (SS)          +3.9 ps      -7.6 ps      +8.0 ps
+hold (FF)           +4.3 ps      +5.5 ps      +5.5 ps
+router markers      0            0            0
+cell area           3,691.0 um2  3,694.3 um2  3,694.3 um2
+power               44.27 mW     44.22 mW     44.22 mW
+verdict             PASS         FAIL (slack) PASS
+=================== ============ ============ ============
+
+Each port group's slack in the slice alone against the new budgets (``runs/budgets/S24e_slice_ports_slow.tsv``,
+from ``scripts/impl_checks/slice_ports.tcl`` on the flow's final database and SPEF) is positive, the
+smallest +14.4 ps at ``ro_last``, +16.0 ps at ``ro_vtx_data`` and +22.7 ps at ``wb_key``. The sign-off
+excerpts are ``runs/excerpts/S24_slice_signoff.txt`` and ``runs/excerpts/S24e_slice_signoff.txt``.

@@ -175,3 +175,19 @@ check-flat-timing-fault: impl-views
 	grep '^FAIL flat/func/slow/parasitics: [0-9]* unannotated.* most in u_slice[0-3]/u_tag ' $(IMPL)/faults/flat/func_slow.txt
 	grep '^FAIL flat/func/slow/setup: worst slack -' $(IMPL)/faults/flat/func_slow.txt
 	grep '^FAIL flat/func/fast/parasitics: cannot read .*missing.spef' $(IMPL)/faults/flat/func_fast.txt
+
+# slice views against flat timing
+# The top alone, with the slices as their Liberty views, must be at most 3 ps more optimistic than
+# check-flat-timing's port table for every slice port group: setup at the slow corner, hold at the fast.
+IMPL_SLICE_VIEWS ?= build/gsr_slice
+impl_abstract = env -u GSR_TEST_FREE $(IMPL_ENV) GSR_MODE=func GSR_CORNER=$(1) GSR_SDC=flow/gsr_top/func.sdc \
+	GSR_TOP_NETLIST=$(IMPL_TOP_NETLIST) GSR_TOP_SPEF=$(call impl_spef,TOP,$(1)) GSR_CLOCKS=$(IMPL_CLOCKS) \
+	GSR_SLICE_LIB=$(IMPL_SLICE_VIEWS)/gsr_slice_$(1).lib GSR_PORT_TABLE=$(IMPL)/abstract/func_$(1)_ports.tsv \
+	GSR_FLAT_TABLE=$(IMPL)/flat/func_$(1)_ports.tsv GSR_COMPARE_TABLE=$(IMPL)/abstract/func_$(1)_compare.tsv \
+	sta -no_init -exit scripts/impl_checks/top_alone_ports.tcl > $(IMPL)/abstract/func_$(1).log 2>&1; \
+	grep -E '^(PASS|FAIL) abstract/' $(IMPL)/abstract/func_$(1).log; grep -q '^0 failed$$' $(IMPL)/abstract/func_$(1).log
+
+.PHONY: check-abstract
+check-abstract:
+	mkdir -p $(IMPL)/abstract
+	@status=0; { $(call impl_abstract,slow); } || status=1; { $(call impl_abstract,fast); } || status=1; exit $$status

@@ -125,7 +125,18 @@ if {[llength $missing_files]} {
 # With propagated clocks the port budgets' reference (the registers' mean arrival) is measured on the
 # built trees, as sign-off does; without this flag it was taken as zero (ports 400 to 500 ps off).
 if {$::env(GSR_CLOCKS) eq "propagated"} { set ::clock_tree_built 1 }
+# The top's port budgets count from the mean clock arrival of the top's own registers, as sign-off of
+# the top measures it. Flat, the slices' registers would join that mean and move the reference by
+# some 25 ps (run T20i with S23), so they are hidden while the constraints are read.
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  return [lsearch -all -inline -not -exact [lmap pin [::sta::all_registers_flat {*}$args] {
+    expr {[string match {u_slice[0-3]/*} [get_full_name $pin]] ? "slice" : $pin}
+  }] slice]
+}
 read_sdc $::env(GSR_SDC)
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
 if {$::env(GSR_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
