@@ -185,8 +185,9 @@ Slice clock
 The slice has one clock pin, ``clk``, on M4 in the middle of its spine edge.
 Its coarse clock gate stands at the pin, and the tree behind it reaches the
 registers after the insertion delays below, from the session that writes
-each corner's view. These are run S23 figures and will be refreshed once the
-slice is rebuilt.
+each corner's view. The figures are those of run S23. The rebudgeted slice,
+run S24e, is signed off, and its figures will replace these once its views
+and latency files are written again.
 
 ========= ============ ========== ========== ============================
 corner    registers'   earliest   latest     Liberty clock tree path
@@ -197,25 +198,119 @@ FF        195.99       142.80     221.97     150.32 / 211.40
 TT        247.45       179.43     273.10     188.88 / 260.09
 ========= ============ ========== ========== ============================
 
+The last column comes from S23's first views, which were written at zero
+clock slew. The views are now tabled over the clock's slew at the pin
+(section Slice timing model), so that column has no single value any more.
+
 The Liberty view gives only the earliest and latest register, so the mean
 is written beside it (``gsr_slice_latency_CORNER.txt``). The slice's port
 budgets count from that mean. The top's trunk must therefore bring the
 slice pins' arrival plus the slice's mean to the top's own registers' mean
-arrival, or every slice budget moves by the difference. The top drives the
-two pins of a pair from one trunk buffer at their height, and puts delay
-buffers ahead of its own tree until its registers' mean reaches the slices'
-(run T15: top's registers 565 ps, slices' registers 574 ps, estimated at
-SS). Sign-off holds the registers on port paths within 5% of the period
-(44.45 ps) of the mean at every corner.
+arrival, or every slice budget moves by the difference. Until its tree is
+built, the top takes the slice's mean at SS as its ideal clock latency.
+
+The trunk runs down the spine. A buffer at the clock port drives one at the
+middle of the die, and that one drives a buffer between each pair of slices
+at the height of their clock pins, which clocks both slices of the pair.
+The top's own tree hangs on the trunk's middle behind a chain of delay
+buffers, added one at a time until its registers' mean reaches the slices'.
+The tree builder puts the top's free registers and its clock gates on
+separate subtrees and balances them only coarsely. Each subtree at the end
+of the chain is therefore moved to the tap of the chain (its input or the
+output of one of its buffers) that brings the subtree's registers nearest
+the mean of every register on ``clk``. Run T22, the top on the rebudgeted
+slice, gave these estimates at the tree stage (SS, placement parasitics):
+
+==================================== ============
+figure                               T22 (ps)
+==================================== ============
+slice clock pins                     222 to 244
+slices' registers' mean              572
+top's registers' mean, no chain      472
+top's registers' mean, 4 buffers     582
+top's registers' mean, after taps    563
+==================================== ============
+
+The taps aim at the top's own mean, which they moved 19 ps earlier, so at
+this stage the top's registers come 9 ps before the slices' and every slice
+budget moves by that much.
+
+Sign-off holds the registers on port paths within 5% of the period
+(44.45 ps) of the mean at every corner. The flow reports the port
+registers' clock arrival against the mean on its own placement estimates
+after the tree and after global route. At
+T22's tree stage every port register lay between 24.0 ps before and 20.9 ps
+after the mean over SS, TT and FF. On T20i's tree the same report had the
+merge's ready, select and output-valid registers 90 to 96 ps and one launch
+register 115 ps after the mean at SS, and T20i's sign-off measured a port
+skew of 62.1 ps. The merge is now held in the south part of the spine
+during global placement, between the south pair's release pins and the
+channel under the north pair. T22 has no sign-off figure yet.
+
+Slice timing model
+------------------
+
+The slice's Liberty view is written by ``flow/gsr_slice/abstract.tcl`` from
+the routed slice and its extracted parasitics, one session a corner.
+OpenROAD's model writer takes the port slews as they are set and leaves the
+SDC's derates out. The script therefore writes the model at every point of a
+grid of clock slews (10, 25, 40, 60 and 100 ps) and input slews (ten points
+from 10 to 700 ps) and merges the grid into one view with these arcs:
+
+============================ ======================== =============================
+arc                          table index              content
+============================ ======================== =============================
+setup and hold of an input   clock slew, input slew   the check inside the slice,
+                                                      moved by what the derates
+                                                      take from the input's
+                                                      required time
+clock to output, late        clock slew, output load  latest path to the pin
+clock to output, early       clock slew, output load  earliest path to the pin,
+                                                      marked ``sdf_cond : "early"``
+min and max clock tree path  clock slew               earliest and latest
+                                                      register's clock arrival
+============================ ======================== =============================
+
+The top derates the view's delay arcs with its own SDC (0.95 early and 1.05
+late) but never its checks. The checks therefore carry the slice's own
+derates on its data paths and tree, 5% on cells and wires and 10% on the
+SRAMs, and the delay arcs carry none. The outputs are unloaded before the
+parasitics are read, so the clock-to-output tables count only the load that
+the top puts on the pin. With the slice SDC's 10 fF kept in the reduced nets,
+the top had counted that load twice.
+
+For hold, each output has the second, early arc. It is the late arc's tables
+less the spread between the output's latest and earliest arrival at no load.
+OpenSTA, and OpenROAD with it, times max paths on the late arc and min paths
+on the early one, and ``sdf_cond`` only keeps the reader from merging the two
+groups as duplicates. The view was not tried in other tools. A tool that
+takes only the first arc times hold on the latest path, which in S23 was 10
+to 16 ps later than the earliest at FF. The early arc keeps the late arc's
+load tables, so the driver's slope at the earliest path's slew is not
+modelled.
+
+In run T20i the clock reached the slice pins with a slew of 34 to 36 ps at
+SS, and some inputs with up to 480 ps at the end of long top wires. Slews beyond
+the grid were not studied. One view session takes about 4 minutes a corner
+at 3 threads.
+
+``make check-abstract`` times the top alone on the views, as sign-off does,
+and compares each group of slice ports with flat timing of both netlists.
+It fails where the top alone is more than 3 ps more optimistic than flat,
+for setup at SS and hold at FF. On T20i with S23's database, views written
+this way came within 2.3 ps of flat, where S23's first views had been up to
+107 ps optimistic (*Slice abstract against flat timing*). The views of S24e
+have not been compared yet.
 
 Slice port budgets
 ------------------
 
 Each slice port's budget is the time that the top may take on its side of
-the slice edge, counted from the mean clock arrival at the registers. They
-are derived, and about to be set again from the flat timing's slacks, in
-*Slice port budgets* (section Budgets), and they stand in the slice's
-functional SDC. That document and the SDC in the hand-off are the reference,
+the slice edge, counted from the mean clock arrival at the registers. The
+first budgets were estimates from the floorplan. They were set again from
+the time split of the flat runs, as *Slice port budgets* derives in its
+section Rebudget, and they stand in the slice's functional SDC from run S24
+on. That document and the SDC in the hand-off are the reference,
 and these notes do not repeat the figures.
 
 Power and IR drop
@@ -246,6 +341,7 @@ power at TT on the workload         figure       run
 whole block                         188.7 mW     T20i sign-off, each slice at
                                                  its own run's figure
 one slice                           44.27 mW     S23 sign-off
+one slice, rebudgeted               44.22 mW     S24e sign-off
 standard cells, whole block         29.684 mW    own checks, S23 with T20f
 standard cells, whole block, idle   2.204 mW     same run, 7.42% of the
                                                  workload (limit 15%)
@@ -287,20 +383,27 @@ What the views leave out
 * ASAP7 has one extraction rule set, so the three SPEF files of a level hold
   the same parasitics, and the corners differ only in their Liberty.
 * The slice's Liberty is a timing model of the routed slice, written without
-  input drivers, since the top drives the slice with cells of its own. The
-  sign-off command does not compare it with the layout. The project's flat
-  timing of both netlists does (run T20i with S23: func setup -1.2 ps at SS
-  on one endpoint, hold met).
+  input drivers, since the top drives the slice with cells of its own. Its
+  tables take the input slew instead (section Slice timing model). The
+  sign-off command does not compare it with the layout. The project's own
+  checks do, with flat timing of both netlists and ``make check-abstract``
+  against it. That comparison covers func mode at SS and FF and leaves out
+  the typical corner, shift mode and the scan ports.
 * The netlists have no supply pins and no physical-only cells (taps and
   fillers), which only the GDS holds.
 
 Sign-off status
 ---------------
 
-The slice is signed off: run S23 gives ``SIGNOFF PASS gsr_slice``. The top,
-run T20i, passes every sign-off check but the port skew of six registers,
-62.1 ps against 44.45 ps at SS, which stays on the pending list, so the top
-is not signed off (``SIGNOFF OPEN``). Flat timing
-misses by 1.2 ps on one endpoint. Both levels will be rebuilt after the slice
-rebudget, and the hand-off of the release comes from that rebuild. The state
+The slice is signed off. Run S23 gave ``SIGNOFF PASS gsr_slice`` on the
+first budgets, and run S24e, the rebudgeted slice, gives it as well (setup
++8.0 ps at SS, hold +5.5 ps at FF). The top, run T20i on S23, passes every
+sign-off check but the port skew of six registers, 62.1 ps against 44.45 ps
+at SS, which stays on the pending list, so the top is not signed off
+(``SIGNOFF OPEN``). Flat timing of T20i with S23 missed by 1.2 ps on one
+endpoint, a path from the top's input ``out_ready`` whose budget it counted
+from the mean of every register, the slices' included. Flat timing now
+counts the top's budgets from the top's own registers, as sign-off does.
+Run T22, the top on the rebudgeted slice, has no sign-off yet, and the
+hand-off of the release comes from that rebuild. The state
 of each check is kept in *Sotkamo-GSR test plan*.

@@ -67,3 +67,52 @@ C5    +5.2      +8.6      314            382-389 ps   registered activity, LVT t
 
 Global route on C5's tree reached +4.2 ps setup and +10.0 ps hold with no overflow (M3 the
 fullest layer at 37%).
+
+Top: trunk taps and port registers
+----------------------------------
+
+Level ``gsr_top``, stage ``7_cts``, run T22: the top rebuilt on the rebudgeted slice, with the
+merge's cells held in the south part of the spine during global placement. The top's tree hangs on
+the trunk's middle behind a chain of delay buffers that brings its registers' mean to the slices'.
+Below the chain's end the tree builder puts the free registers and the clock gates on separate
+subtrees and balances them only coarsely. The stage now tries each of those subtrees on every tap of
+the chain (its input or the output of one of its buffers, all beside one another at the die's
+middle) and keeps the tap that brings the subtree's registers' mean nearest the mean of every
+register on ``clk`` (``trunk_taps`` in ``flow/common/clock.tcl``). In T22 the larger subtree stayed
+at the chain's end and the smaller one moved up three buffers, which took the top's mean from 582
+to 563 ps, 9 ps ahead of the slices' registers. From the stage's log::
+
+    GSR: slice clock pins at 244/244/222/222 ps, slices' registers at 572 ps, top's registers at 472 ps
+    GSR: 4 delay buffers ahead of the top's tree; top's registers at 582 ps, slices' at 572 ps
+    GSR: subtree of clkbuf_0_clk (3125 registers) on clktrunk_delay_3_net, -4 ps from the mean
+    GSR: subtree of delaybuf_18_clk (328 registers) on clktrunk_delay_0_net, -8 ps from the mean
+    GSR: after the taps the top's registers at 563 ps
+
+Sign-off holds the registers on port paths within 44.45 ps (5% of the period) of the mean at every
+corner. The flow now reads the same figure on its own estimates after the tree and after global
+route (``flow/common/port_register_report.tcl``, one corner a session, written to
+``build/gsr_top/7_cts_port_registers.txt`` and ``8_grt_port_registers.txt``). It takes the
+registers reached from the top's ports and the slices' pins through combinational cells, scan inputs
+and enables left out, and gives each one's clock arrival against the mean of every register on
+``clk``. The report has no limit and fails nothing. The T22 figures below are placement estimates
+at the tree stage. T20i's row comes from the same report run on T20i's tree-stage database, at SS
+only.
+
+======== ======= =============== ========== ========== ==========================================
+run      corner  port registers  mean (ps)  earliest   latest
+======== ======= =============== ========== ========== ==========================================
+T22      SS      2,634           564.1      -24.0 ps   +15.3 ps (the merge's ``out_vtx_data``)
+T22      TT      2,634           427.6      -12.5 ps   +17.3 ps (``g_port[0]``'s ``wr_ready``)
+T22      FF      2,634           348.8      -10.2 ps   +20.9 ps (``g_port[0]``'s ``wr_ready``)
+T20i     SS      2,634           568.8      -18.9 ps   +115.4 ps (``u_launch/al_valid[3]``)
+======== ======= =============== ========== ========== ==========================================
+
+In T20i the merge's ``ro_ready``, ``select``, ``skid_valid`` and ``out_valid`` registers came +90
+to +96 ps after the mean and ``u_launch/al_valid[3]`` +115 ps. In T22 the earliest at SS are the
+sequencer's ``issue_producer`` and ``rl_valid[2]`` registers (-24.0 to -23.8 ps), and at TT and FF
+the crossbar's ``g_slice[2].data_q``. The report after global route gives the same figures line for
+line, and it also estimates the wires from the placement. On T20 the tree-stage estimate had put
+the merge's registers 133 to 152 ps after the mean, against 55 to 62 ps in sign-off of T20f
+(*Top placement, clock tree and global route*, section Port skew after T20f), so these figures say
+where a register lies on the tree rather than what sign-off will measure. Routed and sign-off
+figures of T22 are not part of this note.
