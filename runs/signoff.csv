@@ -7,15 +7,15 @@ gsr_slice,bench_tri_per_kcycle,968
 gsr_slice,bench_vtx_per_kcycle,1000
 gsr_slice,bench_workload_end_ns,3810
 gsr_slice,bench_workload_start_ns,168
-gsr_slice,cell_area_um2,3690.97
+gsr_slice,cell_area_um2,3694.29
 gsr_slice,core_area_um2,16922.3
 gsr_slice,die_area_um2,17030.9
 gsr_slice,excepted_endpoints,0
 gsr_slice,exceptions,2
-gsr_slice,hold_slack_ns,0.00434
+gsr_slice,hold_slack_ns,0.005515
 gsr_slice,period_ns,0.889
-gsr_slice,power_mw,44.269
-gsr_slice,setup_slack_ns,0.003944
+gsr_slice,power_mw,44.2218
+gsr_slice,setup_slack_ns,0.008036
 gsr_slice,synth_cells,23113
 gsr_slice,timed_endpoints,19591
-gsr_slice,wire_length_um,183772
+gsr_slice,wire_length_um,184467
