@@ -75,7 +75,7 @@ build/gsr_slice/6_placed.odb: build/gsr_slice/5_global.odb flow/common/detail_pl
 # slice views for the top from the routed slice, one session a corner
 SLICE_VIEWS := build/gsr_slice/gsr_slice.lef build/gsr_slice/gsr_slice_slow.lib build/gsr_slice/gsr_slice_fast.lib \
   build/gsr_slice/gsr_slice_typical.lib
-build/gsr_slice/gsr_slice.lef build/gsr_slice/gsr_slice_slow.lib: build/gsr_slice/final.odb flow/gsr_slice/abstract.tcl
+build/gsr_slice/gsr_slice.lef build/gsr_slice/gsr_slice_slow.lib &: build/gsr_slice/final.odb flow/gsr_slice/abstract.tcl
 	cd build/gsr_slice && GSR_LEVEL=gsr_slice GSR_CORNERS=slow GSR_VIEWS=1 $(OPENROAD) -no_init -threads $(THREADS) \
 	  -exit $(GSR_ROOT)/flow/gsr_slice/abstract.tcl > 12_views_slow.log 2>&1
 build/gsr_slice/gsr_slice_fast.lib: build/gsr_slice/final.odb flow/gsr_slice/abstract.tcl

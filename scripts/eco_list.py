@@ -32,6 +32,15 @@ HOLD = {
     ],
 }
 
+HOLD["T22"] = [
+    ("u_reset/u_sync/stage$_DFF_P_/D", "HB4xp67_ASAP7_75t_R",
+     "rst_n to the synchroniser, -47.1 ps at FF in shift; two cells, as T20's final pair"),
+    ("u_reset/u_sync/stage$_DFF_P_/D", "HB3xp67_ASAP7_75t_R", ""),
+    ("u_reset/core_in_reset$_DFF_P_/D", "HB4xp67_ASAP7_75t_R",
+     "-30.5 ps at FF in shift; setup over 200 ps at SS"),
+    ("u_reset/core_in_reset$_DFF_P_/D", "HB2xp67_ASAP7_75t_R", ""),
+]
+
 # Changes to a kept round's delay cells, which a later round cannot name (the flow names them when it
 # places them): run -> (load pin, which of the pin's hold lines, 1 first, old cell, new cell, reason).
 HOLD_CHANGES = {
