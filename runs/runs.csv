@@ -51,3 +51,4 @@ T20h,2026-12-25,gsr_top,GDS and whole sign-off,7.5,0.0,1.9,0,0,2773.5,n/a,"round
 T20i,2026-12-25,gsr_top,GDS and whole sign-off,7.5,0.0,1.9,0,0,2773.5,n/a,"round 5 (round 1's second synchroniser delay cell HB4xp67 to HB3xp67, a stronger buffer and OR5 on the merge's output-gate enable path, ro_ready[3] to LVT); ECO route 2601, 106, 59, 3, 2, 2, 0 markers; SIGNOFF OPEN gsr_top: 28 passed, port skew 62.1 ps and record open; flat timing -1.2 ps on one endpoint (runs/excerpts/T20i_top_signoff.txt, runs/flat)"
 S24,2026-12-25,gsr_slice,GDS and sign-off,-7.6,-0.062,5.5,0,0,3694.3,n/a,"rebudgeted functional constraints (commit a29f144), outline fixed at S23's core; synthesis unchanged; tree +3.8 ps, global route +0.9 ps, router 0 markers; sign-off FAIL on slack: -7.6 ps at SS on 23 endpoints from wb_key[3:4] into the near-owner compare (runs/excerpts/S24_slice_signoff.txt)"
 S24e,2026-12-25,gsr_slice,GDS and sign-off,8.0,0.0,5.5,0,0,3694.3,n/a,"S24's routed database with flow/gsr_slice/eco_route.tcl (85 RVT cells to LVT, scripts/eco_trial.tcl grow at SS func, hold check at FF func and shift); SIGNOFF PASS gsr_slice, 29 passed (runs/excerpts/S24e_slice_signoff.txt)"
+T22,2026-12-25,gsr_top,GDS and whole sign-off,-33.2,-0.061,-47.6,0,0,2751.7,n/a,"top on the rebudgeted slice (views of an intermediate view script, so not rebuildable): merge held in the spine's south part during global placement, trunk taps; tree stage port registers -24.0 to +20.9 ps; global route -43.7 ps; router 0 markers; sign-off with S24e's views: port skew 18.7 ps (T20i 62.1), setup -33.2 ps (ln_count to launch_room), shift hold -47.6 ps (rst_n to the synchroniser), 85 slew pins; no ECO (runs/excerpts/T22_top_signoff.txt)"

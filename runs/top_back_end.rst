@@ -475,3 +475,34 @@ wire-bound. The ECO's route went 2,601, 106, 59, 3, 2, 2 and 0 markers. The whol
 port skew 62.1 ps open. Flat timing of T20i with S23: the synchroniser and ``ro_ready[3]`` pass;
 the gate enable stays at -1.2 ps in the flat run (+22.9 ps in sign-off of the top alone), the
 design's only flat miss (runs/flat).
+
+Run T22: the top on the rebudgeted slice
+----------------------------------------
+
+T22 rebuilds the top from its floorplan on slice run S24 (the rebudget) with two changes at the
+cause of T20's port-skew miss. The output merge's 3,120 cells are held in a box of the spine's south
+part during global placement (``flow/gsr_top/merge_region.tcl``: x 105.6 to 145.6 um, y 15 to 140 um,
+5 um lanes beside the slices), and the group is taken off before the repair's buffers are legalised,
+which removes the cause of T21c's DPL-0036. After the trunk, each subtree on the trunk's delay chain
+is moved to the chain tap that brings its registers nearest the registers' mean (``trunk_taps`` in
+``flow/common/clock.tcl``). The tree builder had left the free registers (most of the write ports',
+the launch's and the merge's port registers) 31 to 65 ps after the gated ones; the gated subtree
+stays on the chain's end and the free one goes to the first tap.
+
+T22's placement, tree and global route read slice views written by an intermediate version of the
+view script, so T22 cannot be rebuilt from the committed files; it served to judge the two changes,
+and run T23 repeats it on S24e's final views. At the tree stage the port registers arrived -24.0 to
++20.9 ps from the mean at SS, TT and FF (``build/gsr_top/7_cts_port_registers.txt``, placement
+estimate; T20i's tree: the merge's registers +90 to +96 ps, ``u_launch``'s ``al_valid[3]`` +115 ps).
+Global route had setup -43.7 ps on five endpoints from the top's input ports, no overflow and hold
+met; the router ended with no marker after 30 minutes.
+
+Sign-off of T22 with S24e's views (``runs/excerpts/T22_top_signoff.txt``) passes the port skew at
+every corner and mode: 18.7 ps against 44.45 ps (T20i: 62.1 ps), so the pending row is gone. What
+fails is the class of T20's first round, before any ECO: setup -33.2 ps at SS on ``ln_count[1]`` to
+``u_launch/launch_room`` and three more endpoints (-13.5, -9.0 and -5.3 ps), hold in shift mode
+-47.1 ps from ``rst_n`` to the reset synchroniser and -30.5 ps to ``core_in_reset``, and 85 slew pins
+over 320 ps on the crossbar's long nets (worst 405.9 ps). Every function item, DRC, LVS, routing, IR
+drop and power pass. ``launch_room``'s path spends about 60 ps on a 130 um wire from the ``ln_count``
+input buffer at the north edge to the launch allocator at y = 218 um, which the flow placed between
+the ports and the slices' allocation pins.

@@ -41,6 +41,9 @@ HOLD["T22"] = [
     ("u_reset/core_in_reset$_DFF_P_/D", "HB2xp67_ASAP7_75t_R", ""),
 ]
 
+# Repeaters halfway along long nets: run -> (driver pin, buffer cell, reason)
+REPEATERS = {}
+
 # Changes to a kept round's delay cells, which a later round cannot name (the flow names them when it
 # places them): run -> (load pin, which of the pin's hold lines, 1 first, old cell, new cell, reason).
 HOLD_CHANGES = {
@@ -185,6 +188,13 @@ def main():
             if reason:
                 out.write(f"# {reason}\n")
             out.write(f"lappend eco_route {{hold {{{odb_name(pin)}}} {cell}}}\n")
+        repeaters = REPEATERS.get(args.run, [])
+        if repeaters:
+            out.write(f"\n# repeaters: {len(repeaters)} long nets\n")
+        for pin, cell, reason in repeaters:
+            if reason:
+                out.write(f"# {reason}\n")
+            out.write(f"lappend eco_route {{repeater {{{odb_name(pin)}}} {cell}}}\n")
         out.write(f"\n# slew: {len(resizes)} drivers of long nets\n")
         for name, (old, new) in sorted(resizes.items()):
             out.write(f"lappend eco_route {{resize {{{odb_name(name)}}} {old} {new}}}\n")

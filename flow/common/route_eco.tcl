@@ -1,6 +1,6 @@
 # Timing ECO on the routed database, from the level's list (flow/LEVEL/eco_route.tcl). A swap from
-# RVT to LVT keeps the cell's footprint and pins and changes no wire. Hold buffers and resized cells
-# are placed with every other cell locked, register clock pins may move to another net of their tree,
+# RVT to LVT keeps the cell's footprint and pins and changes no wire. Hold buffers, repeaters and
+# resized cells are placed with every other cell locked, register clock pins may move to another net of their tree,
 # and only the nets whose pins changed lose their wires and are routed again. A level without a list
 # is passed on unchanged.
 set list_file $::env(GSR_ROOT)/flow/$::env(GSR_LEVEL)/eco_route.tcl
@@ -40,6 +40,11 @@ foreach item $eco_route {
       if {$kind eq "swap" && [string map {_ASAP7_75t_R _ASAP7_75t_L} $master] ne $new} {
         error "GSR ECO: $master to $new is no threshold swap"
       }
+    }
+    repeater {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} { error "GSR ECO: no output pin $name" }
+      if {[$db findMaster $master] eq "NULL"} { error "GSR ECO: no master $master" }
     }
     clock {
       if {[$block findITerm $name] eq "NULL"} { error "GSR ECO: no pin $name" }
@@ -83,6 +88,32 @@ if {[llength $eco_route]} {
       $iterm disconnect
       $iterm connect [$block findNet $master]
       puts "GSR ECO: $name on $master"
+      continue
+    }
+    if {$kind eq "repeater"} {
+      # a buffer halfway between a driver and the centre of its loads, which it then drives
+      set iterm [$block findITerm $name]
+      set net [$iterm getNet]
+      lappend touched [$net getName]
+      set loads {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] - lx ly
+        set sum_x [expr {$sum_x + $lx}]
+        set sum_y [expr {$sum_y + $ly}]
+        lappend loads [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+      lassign [$iterm getAvgXY] - dx dy
+      set x [expr {($dx + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+      set y [expr {($dy + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+      set made [insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] \
+        -buffer_name eco_repeater_$count -net_name eco_repeater_${count}_net]
+      if {$made eq ""} { error "GSR ECO: no repeater placed on $name" }
+      lappend changed [[sta::sta_to_db_inst $made] getName]
+      incr count
+      puts [format "GSR ECO: %s repeats %s at %.1f %.1f um for %d loads" $master $name $x $y [llength $loads]]
       continue
     }
     if {$kind eq "hold"} {
