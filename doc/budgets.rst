@@ -95,8 +95,10 @@ where the slice had 400 ps to spare. Third, the release stream from the north pa
 590 ps on the top's side, because the merge lies at the south end, and the slice spends 250 to
 270 ps before its pins although every one of these outputs comes from a register.
 
-The new budgets move time to the side that needs it. Each one leaves the top at least 40 ps over
-its worst T20i share, and asks the slice for at most 60 ps more than S23 delivered.
+The new budgets move time to the side that needs it. Most of them leave the top at least 40 ps
+over its worst T20i share. The exceptions are ``ro_ready``, which stays at 300 ps (29 ps over), and
+the release stream (10 ps over ``ro_vtx_slot``, see below). The most they ask of the slice is on
+``wb_key``, which had 25 ps of slack at 300 ps in S23 and so needs 55 ps more at 380 ps.
 
 =============================================== ============ ============ ===========================
 ports                                           first budget new budget   reason

@@ -409,14 +409,80 @@ builder balances the gated branches against each other and against the
 coarse-gated registers. The SRAMs' clock pins are left out of the build, since
 the builder would clock them on a macro tree of their own, and each then gets
 a buffer at its pin fed from the net of its branch that brings it nearest to
-the registers' mean arrival. In the slice this mean is about 385 ps at the
-slow corner.
+the registers' mean arrival. In the routed slice of run S23 this mean lies
+339 ps after the clock pin at SS, 247 ps at TT and 196 ps at FF.
 
-The top's tree runs from ``clk`` along the spine to the four slices' clock
-pins and its own registers. The slices' timing views carry their insertion
-delay, which the tree builder takes as each pin's own latency, so that the
-top's registers meet the slices' registers near the same arrival. ``hclk``
-has a tree of its own for the fabric registers.
+The slice's port budgets count from the slice's registers' mean clock
+arrival, and the top's constraints count from the top's own registers' mean.
+The top's tree must therefore bring its registers' mean to the slices'
+registers' mean, or every slice budget moves by the difference. Until its
+tree is built, the top's clock is ideal, with the slice's mean insertion at
+SS as its latency. That figure is written beside the slice's slow view, from
+the routed slice.
+
+The tree builder would take the slices' clock pins as macro sinks and put
+delay chains of up to 24 buffers ahead of the top's registers (run T13), so
+the slices' pins are taken off while it builds the top's own tree. A trunk
+then runs down the spine. A buffer at the ``clk`` port drives one at the
+middle of the die, and that one drives a buffer between the two slices of
+each pair at the height of their clock pins, which clocks both slices of the
+pair. The north and the south pair are therefore clocked together. The top's
+own tree hangs on the trunk's middle, so that its paths to the slices share
+the trunk down to there and the derating of that part cancels. A chain of
+delay buffers, added one at a time, holds the top's tree back until the top's
+registers' mean reaches the slices' registers' mean, which is the slice pins'
+arrival plus the slice's mean insertion.
+
+The tree builder puts the top's free registers and its clock gates on separate
+subtrees and balances them only coarsely. In run T22 the free registers, which
+include most port registers of the write ports, the launch allocator and the
+merge, came up to 65 ps after the gated ones. Each subtree at the end of the
+chain is therefore moved to the tap of the chain (its input or the output of
+one of its buffers, all beside one another at the die's middle) that brings
+the subtree's registers nearest the mean of the top's registers on ``clk``. In
+T22 four delay buffers took the top's registers' mean from 472 to 582 ps at SS
+against the slices' 572 ps, and the taps brought it to 563 ps. The figures at
+this stage are placement estimates (*Sotkamo-GSR integration notes*, section
+Slice clock).
+
+Sign-off holds every register on a port path within 5% of the period
+(44.45 ps) of the mean at every corner. The flow reports each port register's
+clock arrival against the mean after the tree and after global route, on its
+own placement estimates. The report fails nothing and shows where a register
+lies on the tree rather than what sign-off will measure. At T22's tree stage
+every port register lay between 24.0 ps before and 20.9 ps after the mean over
+SS, TT and FF, and T22's sign-off measured a port skew of 18.7 ps, where T20i,
+before the merge box and the taps, had 62.1 ps.
+
+``hclk`` has a tree of its own for the fabric registers.
+
+Slice timing views
+------------------
+
+Sign-off times the top with each slice as its Liberty view, one for each
+corner, written from the routed slice and its extracted parasitics. The model
+writer takes the port slews as they are set and leaves the SDC's derates out.
+S23's first views were written that way, at ideal slews, with the output load
+counted twice and one path for both checks, and they were up to 107 ps
+optimistic against flat timing of both netlists (run T20i with S23). The views
+are now written at the slews and loads that the top brings to the slice pins.
+The model is written over a grid of clock slews (10 to 100 ps) and input slews
+(10 to 700 ps), and the grid is merged into one view. An input's setup and
+hold checks are tables over the clock's and the input's slew, each moved by
+what the slice's derates take from the input's required time. The delay arcs
+carry no derate, since the top applies its own. The outputs are unloaded
+before the parasitics are read, so that the clock-to-output tables count only
+the load that the top puts on the pin. Each output also has an early arc from
+its earliest path, which OpenSTA and OpenROAD take for hold. The views were
+not tried in other tools. The arcs are listed in *Sotkamo-GSR integration
+notes*, section Slice timing model.
+
+The project's own abstract check times the top alone on the views and fails
+where a slice port is more than 3 ps more optimistic than flat timing, for
+setup at SS and hold at FF. On T20i with S23's database the views written
+this way came within 2.3 ps of flat (*Slice abstract against flat timing*).
+The views of the rebudgeted slice have not been compared yet, and the check
+leaves out the typical corner, shift mode and the scan ports.
 
 Scan
 ----
@@ -481,17 +547,17 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a rectangle of about 1:1.6 at 53% starting utilisation, with all
-pins on the long edge that faces the spine. The four ring banks stand in two
-columns of two against the outer edge, flush with the core edges, with their
-pin edges facing the spine. The tag ways are stacked beside the write input
-pins. Write, allocation and release-request pins are in the north half of the
-pin edge, release-stream pins in the south half, and ``clk`` near the middle.
-The slice routes on M1 to M6.
+The slice is a rectangle of 1:1.67 at 53% starting utilisation, with all pins
+on the long edge that faces the spine. Its outline is fixed, as given below.
+The four ring banks stand in two columns of two against the outer edge, flush
+with the core edges, with their pin edges facing the spine. The tag ways are
+stacked beside the write input pins. Write, allocation and release-request
+pins are in the north half of the pin edge, release-stream pins in the south
+half, and ``clk`` near the middle. The slice routes on M1 to M6.
 
-The size follows from the cell and macro areas. The cell area comes from
-synthesis. Until then we plan with 0.15 um² a cell on average, which lies
-between a NAND2xp5 (0.058 um²) and a scan flop SDFHx1 (0.365 um²).
+The plan derived the size from the cell and macro areas, with the cell area to
+come from synthesis. Until then we planned with 0.15 um² a cell on average,
+which lies between a NAND2xp5 (0.058 um²) and a scan flop SDFHx1 (0.365 um²).
 
 ============================== ==================================== ===========
 quantity                       arithmetic                           result
@@ -512,13 +578,21 @@ of cells, the columns set the height instead. It stays at 623 rows
 (168.21 um) and the width alone shrinks to keep 53%, so the aspect rises a
 little above 1.6.
 
-As built (run S15, ``PRODUCERS`` = 8), synthesis gives 2,995 um² of cells
-and 5,969 um² of macros, so the columns set the height: the core is
+As built (run S15, ``PRODUCERS`` = 8), synthesis gave 2,995 um² of cells
+and 5,969 um² of macros, so the columns set the height: the core came out at
 100.60 x 168.21 um (1:1.67) at 53.3%. The flow widened the channel between
 the bank columns to 8.0 um and keeps it free of rows, because placement
 filled a narrower channel with the outer banks' buffers (the run record of
 the slice floorplan gives the numbers). With 8 contexts ``CTX_W`` is 3, so the
 context ports are one bit narrower than in the table below, 481 pins in all.
+
+The outline is now fixed at the core of run S23, 100.602 x 168.210 um, and no
+longer follows each synthesis. The die stands two rows above and below the
+core, so it is 100.602 x 169.290 um (17,030.9 um²). The floorplan reports a
+netlist that takes more than 53% of this core and never gives it a larger
+one. The rebudgeted slice (run S24) filled 53.0% of it at the floorplan with
+the same synthesis. The slice's locked limits hold the die area at most
+17,100 um² as a goal, which is S23's die with rounding only.
 
 The derivation that follows was made before synthesis, with 16 contexts.
 Across the width, the two bank columns take 2 x 16.72 = 33.44 um and the
@@ -569,6 +643,18 @@ nearer the write ports and the south pair nearer the output, so the slice's
 port budgets are set for the worse of the two at each port. The top routes
 on M1 to M7, and M8 and M9 carry its power grid.
 
+The merge takes the release streams of all four slices and drives the output
+port. Placed freely, its cells spread along the whole spine (run T20i), and
+the paths from the north pair's ``ro_valid`` and the clock branch of the
+merge's ready registers ran the length of the die. Global placement therefore
+holds the merge's cells in a box in the south part of the spine (x 105.6 to
+145.6 um, y 15 to 140 um in run T22, 3,120 cells), which leaves a lane of 5 um
+beside each slice for the repeaters of the write and release requests to the
+south pair (``flow/gsr_top/merge_region.tcl``). The box is taken off again at
+the end of global placement, before the timing repair's buffers are legalised.
+Those buffers join no group, and with the box in place legalisation found no
+site for 74 of them (run T21c, DPL-0036).
+
 The spine width is set by the north-edge pins and by the wires that run
 along it.
 
@@ -601,8 +687,9 @@ fill only about 12% of its area, so the cells do not set its width.
 The channel between the north and the south slice of each side carries no
 signal, because every slice pin faces the spine, and the power straps on M8
 and M9 pass over the slices. Its width is therefore not set by routing. We
-make it 20 rows (5.40 um), which holds the top's tap and filler cells between
-the two abstracts and is within the limit of 12 um.
+planned 20 rows (5.40 um) for the top's tap and filler cells. The flow keeps
+this channel free of rows, as it keeps every channel around the slices, and
+makes it 40 rows (10.8 um), within the limit of 12 um.
 
 ============================== ===================================== ===========
 quantity                       arithmetic                            result
@@ -612,8 +699,9 @@ die height                     2 x 170.10 + 5.40                     345.6 um
 die area                       262.4 x 345.6                         90,700 um²
 ============================== ===================================== ===========
 
-These sizes rest on the planned cell area and are replaced by the figures of
-the first synthesis.
+These sizes rest on the planned slice and channel. As built, with the
+slice's fixed outline and the 10.8 um channel, the top is
+251.262 x 350.730 um (88,125 um², runs T20f to T22).
 
 Budgets
 -------
@@ -714,10 +802,23 @@ port budgets                                0.444 ns write and launch ports,
                                             register port on ``hclk``
 =========================================== ===================================
 
-The slice's own port budgets are derived with the physical design budgets,
-in their section Slice port budgets. The partition constraint set is
-rebudgeted once, from the first flat run, and each port's budget and flat
-slack are recorded before and after.
+The slice's own port budgets are derived in *Slice port budgets*. The first
+budgets were estimates from the floorplan, and the partition constraint set
+has been rebudgeted once, from the flat runs (section Rebudget). The first
+flat run, top run T15 with slice run S23, is the baseline. The time split of
+run T20i with S23 gives each slice port's arrival and required time from its
+own slice's mean clock, and so the top's and the slice's share of the 862 ps
+(the period less the setup uncertainty). The new budgets move time to the
+side that needed it. The release stream's outputs, for example, go from 300
+to 600 ps, since the top took up to 590 ps on them in T20i, and the top now
+holds the merge in the south part of the spine to shorten those paths
+(section Floorplan). That section of the budgets keeps the before table
+(flat slack in each context, the slice alone against the first budgets and
+both shares) and the new budgets with their reasons. They stand in the
+slice's functional constraints and sign-off port entries from run S24 on.
+The rebuilt slice meets every new budget alone (run S24e, smallest margin
++14.4 ps at ``ro_last``). No flat run has been made on the rebudgeted slice
+yet, so the flat slacks after the rebudget are not recorded.
 
 Decisions from the second review
 --------------------------------
@@ -787,11 +888,34 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit a636d70, the last commit that changed ``rtl/``.
-The top's whole sign-off on that RTL (runs T20f to T20i) passes every
+The top's whole sign-off on that RTL (runs T20f to T20i) passed every
 function item (bench, coverage, mutants, equivalence, RTL rules and the
-gate-level simulation), setup, hold, slew and static drop. What it leaves
-open, the port skew of six registers, lies in the clock tree and the
-placement of the output merge, and flat timing's last miss (1.2 ps at the
-merge's output-gate enable) on the path from the slices to the merge;
-neither is in the RTL. A later RTL change needs a reason from a
-report, a review or a failing test, and is recorded with it in ``runs/``.
+gate-level simulation), setup, hold, slew and static drop. It left open the
+port skew of six registers, 62.1 ps against 44.45 ps, which lay in the clock
+tree and the placement of the output merge. Run T22 rebuilt the top on the
+same RTL with the merge box and the trunk taps (sections Floorplan and Clock
+trees), and its sign-off measures a port skew of 18.7 ps. Flat timing's last
+miss in T20i, 1.2 ps at the merge's output-gate enable, starts at the top's
+input ``out_ready``. That run counted the top's budgets from the mean of every
+register, the slices' included. Counted from the top's own registers, as
+sign-off does, the same flat run meets setup (+3.9 ps at SS, inside a slice),
+as *Slice abstract against flat timing* gives in its section The gate enable.
+Neither miss was in the RTL.
+
+The slice has since been rebudgeted and rebuilt on the same RTL. Run S24
+missed setup at SS by 7.6 ps, and its routed-database ECO, run S24e (85 cells
+swapped to LVT), gives ``SIGNOFF PASS gsr_slice``. T22 is the first top on
+that slice, and its sign-off run read S24e's views. Its sign-off fails setup
+at SS by 33.2 ps (``ln_count[1]`` to ``u_launch/launch_room``), hold in shift
+mode by up to 47.6 ps at the reset synchroniser from ``rst_n``, and slew on 85
+pins of the crossbar's long nets, the class of misses that T20 had before its
+first ECO round (*Top placement, clock tree and global route*, section Run
+T22). T22's placement and tree read slice views from an intermediate version
+of the view script, so it cannot be rebuilt from the committed files, and it
+is to be repeated as run T23 on S24e's views.
+
+The slice's outline at the freeze has joined its locked limits as a goal on
+its die area (section Floorplan).
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and is recorded with it in ``runs/``.
