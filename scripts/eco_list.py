@@ -41,8 +41,29 @@ HOLD["T22"] = [
     ("u_reset/core_in_reset$_DFF_P_/D", "HB2xp67_ASAP7_75t_R", ""),
 ]
 
+HOLD["T23"] = HOLD["T22"][:2] + [
+    ("u_reset/core_in_reset$_DFF_P_/D", "HB4xp67_ASAP7_75t_R", "setup over 200 ps at SS"),
+    ("u_reset/core_in_reset$_DFF_P_/D", "HB2xp67_ASAP7_75t_R", ""),
+] + [
+    (f"g_port[0].u_port_in/next_producer[{bit}]$_DFF_P_/D", cell,
+     f"wr0_producer[{bit}], -40.6 to -48.3 ps at SS and -33.3 to -37.4 ps at FF in func; setup +264 ps at SS"
+     if bit == 0 and cell.startswith("HB4") else "")
+    for bit in range(5) for cell in ("HB4xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R")
+] + [
+    ("u_launch/launch_room$_DFF_P_/CLK", "HB3xp67_ASAP7_75t_R",
+     "launch_room's clock, 44 ps before the mean at SS: a delay cell takes ln_count[1] from -51.2 to +1.1 ps "
+     "at SS on sign-off's wires (its register 27 ps after the mean), hold at D +13.6 ps at FF"),
+    ("u_launch/launch_room$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R",
+     "its scan input's hold at FF in shift falls to +5.2 ps with the clock delay"),
+    ("u_slice0/scan_in", "HB2xp67_ASAP7_75t_R", "the chain into u_slice0, -8.1 ps at FF"),
+    ("u_launch_fifo/g_entry[20].producer[2]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", "scan input, -2.1 ps at FF"),
+]
+
 # Repeaters halfway along long nets: run -> (driver pin, buffer cell, reason)
-REPEATERS = {}
+REPEATERS = {
+    "T23": [("input3359/Y", "BUFx12f_ASAP7_75t_L",
+             "ln_count[1] from its input buffer at the north edge to the launch allocator 130 um south (T22: 4.9 kohm and 20 fF in sign-off's extraction)")],
+}
 
 # Changes to a kept round's delay cells, which a later round cannot name (the flow names them when it
 # places them): run -> (load pin, which of the pin's hold lines, 1 first, old cell, new cell, reason).
