@@ -52,3 +52,5 @@ T20i,2026-12-25,gsr_top,GDS and whole sign-off,7.5,0.0,1.9,0,0,2773.5,n/a,"round
 S24,2026-12-25,gsr_slice,GDS and sign-off,-7.6,-0.062,5.5,0,0,3694.3,n/a,"rebudgeted functional constraints (commit a29f144), outline fixed at S23's core; synthesis unchanged; tree +3.8 ps, global route +0.9 ps, router 0 markers; sign-off FAIL on slack: -7.6 ps at SS on 23 endpoints from wb_key[3:4] into the near-owner compare (runs/excerpts/S24_slice_signoff.txt)"
 S24e,2026-12-25,gsr_slice,GDS and sign-off,8.0,0.0,5.5,0,0,3694.3,n/a,"S24's routed database with flow/gsr_slice/eco_route.tcl (85 RVT cells to LVT, scripts/eco_trial.tcl grow at SS func, hold check at FF func and shift); SIGNOFF PASS gsr_slice, 29 passed (runs/excerpts/S24e_slice_signoff.txt)"
 T22,2026-12-25,gsr_top,GDS and whole sign-off,-33.2,-0.061,-47.6,0,0,2751.7,n/a,"top on the rebudgeted slice (views of an intermediate view script, so not rebuildable): merge held in the spine's south part during global placement, trunk taps; tree stage port registers -24.0 to +20.9 ps; global route -43.7 ps; router 0 markers; sign-off with S24e's views: port skew 18.7 ps (T20i 62.1), setup -33.2 ps (ln_count to launch_room), shift hold -47.6 ps (rst_n to the synchroniser), 85 slew pins; no ECO (runs/excerpts/T22_top_signoff.txt)"
+T23,2026-12-25,gsr_top,GDS and whole sign-off,-51.2,-0.074,-48.3,0,0,2758.8,n/a,"T22 from the committed files on S24e's final views; placement, tree and global route equal a clean checkout's; router 0 markers; sign-off: setup -51.2 ps (ln_count[1] to launch_room), hold -48.3 ps (write port 0 next_producer), shift hold at the reset synchroniser, 86 slew pins; clocks pass (runs/excerpts/T23_top_signoff.txt)"
+T23e,2026-12-25,gsr_top,GDS and sign-off (partial),n/a,0.0,-0.1,0,0,n/a,n/a,"T23 with ECO round 1 (18 delay cells incl. launch_room's clock, a repeater on ln_count[1], 85 slew drivers, 18 trial edits); ECO route 0 markers; sign-off to the IR check: setup met, hold -0.1 ps at one scan input at FF, 6 slew pins (runs/excerpts/T23e_top_signoff.txt)"
