@@ -59,6 +59,8 @@ HOLD["T23"] = HOLD["T22"][:2] + [
     ("u_launch_fifo/g_entry[20].producer[2]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", "scan input, -2.1 ps at FF"),
 ]
 
+HOLD["T23f"] = []
+
 HOLD["T23e"] = [
     ("u_crossbar/g_slice[2].data_q[66]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", "scan input, -0.1 ps at FF in func and shift"),
 ]
