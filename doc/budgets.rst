@@ -126,3 +126,28 @@ Hold
 
 Every input has a minimum delay of 20 ps, the fastest launch on the top's side at the fast
 corner with no flight, and every output a minimum of 0 ps. The top's flat timing checks both.
+
+After the rebudget
+------------------
+
+The slice was rebuilt once on the new budgets (run S24, and S24e after its routed-database ECO) and
+the top on its views (run T23, and T23g after three ECO rounds). The table below is the same
+measurement as the one before: the flat run of T23g with S24e at SS (``runs/flat/T23g_S24e_ports.tsv``),
+S24e alone against the new budgets (``runs/budgets/S24e_slice_ports_slow.tsv``) and the two shares
+from T23g's split table (``runs/flat/T23g_S24e_split_func_slow.tsv``).
+
+.. include:: ../runs/budgets/after.rst
+
+Every slice port is positive in all four contexts, setup at SS and hold at FF, and so is the flat
+run as a whole in both modes (func setup +7.4 ps at SS, hold +0.9 ps at FF). The slice meets each
+new budget on its own, the smallest margin +14.4 ps at ``ro_last``. The write and allocation inputs
+into the south pair gained the most: ``wb_key`` went from +4.3 ps (T15) to +71.5 ps in its worst
+context.
+
+The release stream is the one group where the top takes more than its budget. From the north pair
+the top uses 605 to 648 ps against 600 ps, and the flat run still passes (+16.7 ps at
+``u_slice1``'s ``ro_valid``) only because the slice hands its outputs over about 50 ps before its
+budget asks. Holding the merge in the south part of the spine did not shorten these paths as we
+expected. The top's sign-off passes on the slice's views, which carry the slice's real output
+times, so this is a margin that the top borrows from the slice, not a miss. A slice rebuilt to the
+letter of its ``ro_`` budget could lose it, and integration should keep the two together.
