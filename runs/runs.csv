@@ -54,3 +54,5 @@ S24e,2026-12-25,gsr_slice,GDS and sign-off,8.0,0.0,5.5,0,0,3694.3,n/a,"S24's rou
 T22,2026-12-25,gsr_top,GDS and whole sign-off,-33.2,-0.061,-47.6,0,0,2751.7,n/a,"top on the rebudgeted slice (views of an intermediate view script, so not rebuildable): merge held in the spine's south part during global placement, trunk taps; tree stage port registers -24.0 to +20.9 ps; global route -43.7 ps; router 0 markers; sign-off with S24e's views: port skew 18.7 ps (T20i 62.1), setup -33.2 ps (ln_count to launch_room), shift hold -47.6 ps (rst_n to the synchroniser), 85 slew pins; no ECO (runs/excerpts/T22_top_signoff.txt)"
 T23,2026-12-25,gsr_top,GDS and whole sign-off,-51.2,-0.074,-48.3,0,0,2758.8,n/a,"T22 from the committed files on S24e's final views; placement, tree and global route equal a clean checkout's; router 0 markers; sign-off: setup -51.2 ps (ln_count[1] to launch_room), hold -48.3 ps (write port 0 next_producer), shift hold at the reset synchroniser, 86 slew pins; clocks pass (runs/excerpts/T23_top_signoff.txt)"
 T23e,2026-12-25,gsr_top,GDS and sign-off (partial),n/a,0.0,-0.1,0,0,n/a,n/a,"T23 with ECO round 1 (18 delay cells incl. launch_room's clock, a repeater on ln_count[1], 85 slew drivers, 18 trial edits); ECO route 0 markers; sign-off to the IR check: setup met, hold -0.1 ps at one scan input at FF, 6 slew pins (runs/excerpts/T23e_top_signoff.txt)"
+T23f,2026-12-25,gsr_top,GDS and sign-off (partial),n/a,0.0,n/a,0,0,n/a,n/a,"T23 with ECO rounds 1 and 2 (a delay cell at a crossbar scan input, six slew drivers); ECO route 0 markers; sign-off to gatesim: every slack item passes, 2 slew pins over (344.3 and 323.9 ps) (runs/excerpts/T23f_top_signoff.txt)"
+T23g,2026-12-25,gsr_top,GDS and whole sign-off,7.4,0.0,0.9,0,0,2764.1,n/a,"T23 with ECO rounds 1 to 3 (round 3: the 33 crossbar drivers above 285 ps one size up); ECO route 0 markers; SIGNOFF OPEN gsr_top: 29 passed, open: record only; port skew 40.3 ps; flat timing with S24e passes in both modes (runs/excerpts/T23g_top_signoff.txt, runs/flat/T23g_S24e_flat_timing.txt)"

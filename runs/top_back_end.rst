@@ -535,3 +535,22 @@ T23e's sign-off (``runs/excerpts/T23e_top_signoff.txt``, stopped after the IR ch
 for round 2) met setup at every corner and the port skew, and left hold -0.1 ps at FF on one
 crossbar scan input and 6 slew pins (worst 383.7 ps). Round 2 adds a delay cell there and six
 drivers one size up.
+
+Runs T23f and T23g: rounds 2 and 3
+----------------------------------
+
+Round 2 (a delay cell at ``u_crossbar/g_slice[2].data_q[66]``'s scan input, six slew drivers one
+size up) met every slack item of sign-off on T23f and left two slew pins over the limit, on other
+crossbar nets than before (344.3 and 323.9 ps), since each ECO reroutes the changed nets. Round 3
+therefore takes every crossbar driver above 285 ps at SS, read with ``report_check_types`` at a
+285 ps limit on T23f's sign-off database and parasitics: 33 inverters INVx2 to INVx4. Each round's
+route ended with no marker.
+
+T23g's whole sign-off (``runs/excerpts/T23g_top_signoff.txt``) gives ``SIGNOFF OPEN gsr_top: 29
+passed; open: record``: setup +7.4 ps at SS, hold +0.9 ps at FF, slew within 320 ps, port skew
+40.3 ps against 44.45 ps (the delay cell at ``launch_room``'s clock moved that register to the late
+side), IR drop 0.79% on VDD and 0.56% on VSS, DRC, LVS, gate-level simulation and every function
+item passing. The flat run with S24e passes in both modes and check-abstract passes (runs/flat).
+The layout picture (``runs/pictures/top_routed_T23g.png``) shows part of the merge pressed against
+the north edge of its placement box, towards the north pair's release pins; the top still uses 605
+to 648 ps of the release stream's 600 ps budget (*Slice port budgets*, section After the rebudget).
