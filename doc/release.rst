@@ -1,5 +1,5 @@
-Sotkamo-GSR release notes (draft)
-=================================
+Sotkamo-GSR release notes, 1.0
+==============================
 
 This release delivers ``gsr_top``, the geometry-shader output ring and
 vertex-reuse cache, in ASAP7 at 1.125 GHz (889 ps), with its four placed
@@ -77,44 +77,30 @@ These hold for any run of the present design:
   both netlists covers it, and its result is an entry below.
 * Power comes from a zero-delay simulation, so glitch power is left out.
 
-Figures to fill from the release run
-------------------------------------
+Release 1.0
+-----------
 
-Each entry is read from the named report of the release run. None is filled
-in yet.
+Release 1.0 is commit cca5b0e and the commits after it that add only records and documents. Its
+sign-off runs, made on 2026-12-25 from the build that the committed files give, are slice run S24e
+and top run T23g:
 
-#. Release commit and its clean or dirty state: *to fill* (``manifest.tsv``,
-   line ``# commit``).
-#. Slice run and top run names: *to fill* (``manifest.tsv``, lines ``# run``).
-#. Sign-off verdict of ``gsr_slice``: *to fill* (last line of
-   ``signoff run signoff/gsr_slice.toml``).
-#. Sign-off verdict of ``gsr_top``, with each open item: *to fill*
-   (``signoff run signoff/gsr_top.toml``, ``signoff/pending``).
-#. Setup slack at SS and hold slack at FF, slice: *to fill* (sign-off
-   figures ``setup_slack_ns``, ``hold_slack_ns``).
-#. Setup slack at SS and hold slack at FF, top: *to fill* (same figures).
-#. Port skew at SS, top, against 44.45 ps: *to fill* (sign-off ``clocks``).
-#. Flat timing across both levels, worst setup and hold in each mode: *to
-   fill* (``make check-flat-timing IMPL_FINAL=1``).
-#. Static IR drop on VDD and VSS, slice and top, against 1.5% each: *to fill*
-   (sign-off ``ir``).
-#. Power on the workload at TT, slice and whole block: *to fill* (sign-off
-   figure ``power_mw``).
-#. Idle standard-cell power as a share of the workload's, against 15%: *to
-   fill* (``make check-idle-power IMPL_FINAL=1``).
-#. Slice clock insertion at SS, FF and TT, registers' mean: *to fill*
-   (``gsr_slice_latency_CORNER.txt`` beside the views).
-#. Die area of the slice and the top: *to fill* (sign-off figure
-   ``die_area_um2``).
-#. Cells at synthesis, slice and top: *to fill* (sign-off figure
-   ``synth_cells``).
-#. Routing, DRC and LVS at each level: *to fill* (sign-off ``routing``,
-   ``drc``, ``lvs``).
-#. Mutants caught and coverage at the top: *to fill* (sign-off ``mutants``,
-   ``coverage``).
-#. Throughput on the workload, vertices and triangles per 1,000 cycles: *to
-   fill* (sign-off figures ``bench_vtx_per_kcycle``,
-   ``bench_tri_per_kcycle``).
-#. The project's own checks, each with its result: *to fill*
-   (``make own-checks IMPL_FINAL=1``).
-#. Size and SHA-256 of each handed-off file: *to fill* (``manifest.tsv``).
+#. ``gsr_slice``: ``SIGNOFF PASS`` in a whole ``signoff run --record`` (29 checks) and in
+   ``signoff run --release``. Setup +8.0 ps at SS, hold +5.5 ps at FF, port skew 23.1 ps, IR drop
+   0.95% on VDD and 0.80% on VSS, power 44.22 mW, die 17,031 um2, 23,113 cells at synthesis.
+#. ``gsr_top``: ``SIGNOFF PASS`` in a whole ``signoff run --record`` (29 checks) and in
+   ``signoff run --release`` (30 checks). Setup +7.4 ps at SS, hold +0.9 ps at FF, port skew
+   40.3 ps against 44.45 ps, IR drop 0.79% on VDD and 0.56% on VSS, power 188.36 mW, die
+   88,125 um2, 14,598 cells at synthesis without the slices. The routed database carries three
+   ECO rounds (``flow/gsr_top/eco_route.tcl``).
+#. Flat timing of both levels (``make check-flat-timing IMPL_FINAL=1``): func setup +7.4 ps at SS,
+   hold +10.4 ps at SS and +0.9 ps at FF, shift met at both corners, every slice port positive in
+   all four contexts. The slice views are at most 2.7 ps more optimistic than flat in every port
+   group (``make check-abstract IMPL_FINAL=1``).
+#. Routing, DRC and LVS pass at both levels, the top with the four slices merged.
+#. Mutants at the top 28 of 30 and 17 of 20 on the default draw, coverage 99.3% of lines and 99.0%
+   of branches; throughput 1,000 vertices and 968 triangles per 1,000 cycles.
+#. ``make handoff HANDOFF_SLICE_RUN=S24e HANDOFF_TOP_RUN=T23g`` gathers 18 files with both runs'
+   sign-off verdicts in the manifest.
+
+The one-call ``make signoff`` from a clean checkout and the project's own checks on its result are
+in the README, section Release run, with what was and was not met there.

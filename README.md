@@ -19,13 +19,13 @@ strip tracker brown; filler cells light grey.
 
 Both levels are signed off on the frozen RTL (commit a636d70; specification, section RTL freeze).
 The slice, run S24e, passes a whole `signoff run` (`SIGNOFF PASS gsr_slice`, recorded with
-`--record` in runs/signoff.csv) and `signoff run --release`. The top, run T23g, passes every check
-of a whole `signoff run` (`SIGNOFF OPEN gsr_top: 29 passed; open: record`, the record row then not
-yet written); its recorded run is described in runs/top_back_end.rst. Both were built on the one
-rebudget of the slice's port budgets (*Slice port budgets*, section Rebudget), which moved time to
-the write inputs of the south pair and to the release stream, and the flat run of both levels passes
-in both modes with every slice port positive in all four contexts. `runs/` has the records of each
-run named below.
+`--record` in runs/signoff.csv) and `signoff run --release`. The top, run T23g, passes a whole
+`signoff run --record` (`SIGNOFF PASS gsr_top: 29 passed`, recorded in runs/signoff.csv) and
+`signoff run --release` (`SIGNOFF PASS gsr_top: 30 passed`), on the slice's GDS and views of S24e.
+Both were built on the one rebudget of the slice's port budgets (*Slice port budgets*, section
+Rebudget), which moved time to the write inputs of the south pair and to the release stream, and
+the flat run of both levels passes in both modes with every slice port positive in all four
+contexts. signoff/pending is empty. `runs/` has the records of each run named below.
 
 ![Routed top](runs/pictures/top_routed_T23g.png)
 
@@ -41,7 +41,7 @@ T22); part of it is pressed against the box's north edge, towards the north pair
 | sustained output 968 triangles / 1,000 cycles | 968 | same run (`bench_tri_per_kcycle`) |
 | oldest producer's latency at most 12 cycles | 8 | bench `contention` and `workload` (`bench_oldest_latency_cycles`) |
 | setup and hold met at 889 ps, slice, routed | setup +8.0 ps at SS, hold +5.5 ps at FF; `SIGNOFF PASS gsr_slice`, `--release` passes | S24e, runs/excerpts/S24e_slice_signoff.txt, runs/signoff.csv |
-| setup and hold met, top | setup +7.4 ps at SS, hold +0.9 ps at FF, 29 checks pass | T23g, runs/excerpts/T23g_top_signoff.txt |
+| setup and hold met, top | setup +7.4 ps at SS, hold +0.9 ps at FF; `SIGNOFF PASS gsr_top`, `--release` passes | T23g, runs/excerpts/T23g_top_signoff_record.txt and T23g_top_signoff_release.txt, runs/signoff.csv |
 | setup and hold met, flat | met: func setup +7.4 ps at SS, hold +10.4 ps at SS and +0.9 ps at FF, shift met at both corners, all 25 slice ports positive in all four contexts (T20i: -1.2 ps) | T23g with S24e, `make check-flat-timing IMPL_FINAL=1`, runs/flat/T23g_S24e_flat_timing.txt |
 | slice views no more optimistic than flat | at most 2.7 ps, every port group, setup at SS and hold at FF (S23's first views: up to 107 ps) | T23g with S24e, `make check-abstract IMPL_FINAL=1`, runs/flat/T23g_S24e_abstract.txt, runs/abstract_accuracy.rst |
 | one constraint set, rebudgeted once | done: before and after tables per port and context | doc/budgets.rst, runs/budgets/ |
@@ -96,7 +96,9 @@ rumur (Debian package) and Python 3 with pytest.
 | `make model` | the rumur protocol models (outside CI) | about 5 min |
 | `make slice-place`, `make top-place` | synthesis and the placement stages of each level | about 4 and 5 min at 8 threads (2026-12-25) |
 | `make slice-gds slice-abstract` | the slice's clock tree, route, final database, GDS and views | about 36 min at 8 threads, 28 of them in the detailed route (2026-12-25) |
-| `make signoff` | every level to GDS, `signoff` on the slice and the top, and the project's own checks | about 114 min at 8 threads to both GDS and both sign-off runs (runs S23 rebuilt and T20e, in two calls: the first stopped at a Makefile fault, commit 7740c13); the own checks took about 45 min more beside other runs (T20f). It ends non-zero while the top's port skew is open |
+| `make signoff` | every level to GDS, `signoff` on the slice and the top, and the project's own checks | see *Release run* below |
+| `make handoff HANDOFF_SLICE_RUN=S24e HANDOFF_TOP_RUN=T23g` | gathers both levels' GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff with a manifest (doc/integration.rst); `make handoff-faults` plants four faults that it must refuse | under a minute once the views exist |
+| `make check-flat-timing IMPL_FINAL=1`, `make check-abstract IMPL_FINAL=1` | flat timing of both levels in both modes, and the slice views against it | about 10 min |
 | `make sizing` | slice cell counts at several `PRODUCERS` settings | about 15 min |
 
 `build/` holds every product. It may be a link to a folder elsewhere; a clean checkout rebuilds
