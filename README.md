@@ -50,19 +50,47 @@ T22); part of it is pressed against the box's north edge, towards the north pair
 | routing, DRC and LVS clean, top | clean: the router and each ECO route end with no marker, signoff routing, drc and lvs pass | T23g |
 | slice about 1:1.6 at 53% | 100.6 x 168.2 um core (fixed at RTL freeze), 1:1.67, 53.0% at the floorplan; die 17,031 um2 against the locked 17,100 um2 | S24, signoff goals |
 | channels at most 12 um | 10.8 um between the north and south pairs | floorplan, `make check-utilisation` |
-| SLVT at most 32% | 0% (RVT and LVT cells only) | see the own checks below |
+| SLVT at most 32% | 0% at both levels (slice 1,585 LVT and 24,121 RVT cells, top 1,140 and 16,877) | release run, `make check-slvt` |
 | static IR drop 1.5% a level, 3% a rail in all | slice 0.95% on VDD and 0.80% on VSS; top 0.79% and 0.56%; summed 1.74% and 1.36% | S24e and T23g, signoff ir |
 | slew, top | met, after three ECO rounds of slew drivers (T23: 86 pins over 320 ps) | T23g, signoff electrical |
-| idle standard-cell power at most 15% of the workload's | see the own checks below (S23 with T20f: 7.42%) | `make check-idle-power IMPL_FINAL=1` |
+| idle standard-cell power at most 15% of the workload's | 7.45% (2.196 of 29.458 mW at TT, standard cells of the top and its four slices); the check fails on its planted fault | release run, `make check-idle-power IMPL_FINAL=1` |
 | cells ~24,000 a slice, ~14,000 top (estimates) | `PRODUCERS` = 8: slice 23,113, top 14,598 without the slices, at synthesis | signoff figures `synth_cells` |
 | mutants 26 of 30, 14 of 20 in control | PASS at both levels on the default draw (top 28 of 30 and 17 of 20; slice 29 of 30 and 18 of 20 with the top bench alone); the slice's seed-2 draw gives 25 of 30 with the top bench alone | signoff mutants, doc/verification.rst |
 | coverage 90% lines and branches | slice 100% and 100%; top 99.3% and 99.0% | signoff coverage |
 
-Open: the own checks of the final layouts and the one-call `make signoff` are in the section on the
-release run below. The slice's second mutant draw reaches only 25 of 30 by the top bench alone;
+Open: the one-call `make signoff` was run once from a clean checkout, with a pause and a pull
+during the run (section Release run). The slice's second mutant draw reaches only 25 of 30 by the top bench alone;
 doc/verification.rst gives the reasoning why the three survivors cannot show at `gsr_top`'s ports.
 The top takes up to 48 ps more than its release-stream budget and relies on the slice handing its
 outputs over early (*Slice port budgets*, section After the rebudget).
+
+## Release run
+
+`make signoff THREADS=8` ran once on a clean checkout with an empty build/ on 2026-12-25
+(runs/excerpts/release_run_make_signoff.txt). It started at commit 122b2f4 at 09:32 UTC and ended
+with exit 0 at 13:31 UTC, 238.6 minutes of which 23.5 were a pause: the run was stopped
+(SIGSTOP) while its top was in detailed routing, until the third ECO round had been settled on run
+T23f, and the checkout was then pulled to commit 3e26903 (flow/gsr_top/eco_route.tcl,
+flow/common/route_eco.tcl, scripts/eco_list.py and signoff/pending changed) before the top's ECO
+stage began. The machine ran up to three other sign-off runs beside it. So a single call from one
+commit with the final ECO list has not been made; the next full run from the release commit is
+the way to show it.
+
+Its results equal the runs in build/: the slice's and the top's placement, tree and global-route
+reports are byte for byte the same as runs S24 and T23, and the flat timing figures are the same.
+Sign-off gave `SIGNOFF PASS gsr_slice` and `SIGNOFF OPEN gsr_top: 28 passed; open: record`
+(its checkout still listed the top's record row, which the recorded run of T23g then filled). The
+project's own checks all passed on its final layouts, each also failing on its planted fault:
+
+| own check | result |
+|---|---|
+| scan shift through every chain | slice: pattern back after 4,341 cycles; top: after 3,513 cycles through the four slices and the top's 3,509 flops |
+| four-state after reset | netlist, RTL view of the top with routed slices, and RTL view: every control output known |
+| SLVT share | 0% at both levels |
+| slice shape and top channels | slice 1:1.67 at 53.3%, 57.5% placed; channels 10.81 um |
+| idle power | 7.45% of the workload's standard-cell power |
+| flat timing | 16 of 16 items pass (func setup +7.4 ps at SS) |
+| slice views against flat | 14 of 14 port groups within 3 ps |
 
 ## Layout of the repository
 
