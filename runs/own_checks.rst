@@ -150,3 +150,24 @@ flat timing, T20i           FAIL     func SS setup -1.2 ps at the merge's output
 flat timing fault           pass     u_tag's nets left out of each slice copy (31,068 drivers
                                      without parasitics) and a missing SPEF: both reported
 =========================== ======== ================================================================
+
+Release run: S24e and T23g
+--------------------------
+
+The release run (``make signoff`` on a clean checkout, README section Release run) ran every own
+check on the final layouts of slice run S24e and top run T23g. All pass, and each fault target
+fails as it should (``runs/excerpts/release_run_make_signoff.txt``).
+
+=========================== ================================================================
+check                       result
+=========================== ================================================================
+scan shift, slice           pattern back after 4,341 cycles, 513 bits compared
+scan shift, top             pattern back after 3,513 cycles through the four slices
+four-state                  every control output known after reset (netlist, RTL top with
+                            routed slices, RTL view)
+SLVT                        0% at both levels
+slice shape, top channels   1:1.67 at 53.3%, 57.5% placed; channels 10.81 um
+idle power                  7.45% (2.196 of 29.458 mW at TT)
+flat timing                 16 of 16 items, func setup +7.4 ps at SS, hold +0.9 ps at FF
+slice views against flat    14 of 14 port groups within 3 ps
+=========================== ================================================================
