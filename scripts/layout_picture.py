@@ -1,6 +1,7 @@
 # Placement picture of one level: cells coloured by unit, macros grey
 # klayout -zz -r scripts/layout_picture.py -rd def_file=DEF -rd lef_files=A.lef,B.lef -rd png=OUT.png
 #   -rd units=u_tag,u_ring,...  (instance-name prefixes, one colour each; the rest light grey)
+#   -rd spares=spare_  (optional: cells of that prefix in black, each cluster framed 3 um out)
 import re
 
 import pya
@@ -49,6 +50,11 @@ macro_layer = layout.layer(1, 0)
 other_layer = layout.layer(2, 0)
 die_layer = layout.layer(3, 0)
 
+spare_prefix = globals().get("spares", "")
+
+spare_layer = layout.layer(4, 0)
+cluster_layer = layout.layer(5, 0)
+clusters = {}
 top.shapes(die_layer).insert(pya.DBox(die[0], die[1], die[2], die[3]))
 for name, master, x, y, orient in placed:
     if master not in sizes:
@@ -60,12 +66,20 @@ for name, master, x, y, orient in placed:
     if classes.get(master) == "BLOCK":
         top.shapes(macro_layer).insert(box)
         continue
+    if spare_prefix and name.startswith(spare_prefix):
+        top.shapes(spare_layer).insert(box)
+        cluster = "_".join(name.split("_")[:3])
+        clusters[cluster] = box if cluster not in clusters else clusters[cluster] + box
+        continue
     for index, prefix in enumerate(prefixes):
         if name.startswith(prefix):
             top.shapes(layers[index]).insert(box)
             break
     else:
         top.shapes(other_layer).insert(box)
+
+for frame in clusters.values():
+    top.shapes(cluster_layer).insert(frame.enlarged(3, 3))
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -90,6 +104,8 @@ show(2, OTHER_COLOUR, 0)
 for number in range(len(prefixes)):
     show(number + 10, COLOURS[number % len(COLOURS)], 0)
 show(1, MACRO_COLOUR, 0)
+show(4, 0x000000, 0)
+show(5, 0x000000, 1, True)
 view.max_hier()
 view.zoom_box(pya.DBox(die[0] - 2, die[1] - 2, die[2] + 2, die[3] + 2))
 height = 900

@@ -49,8 +49,9 @@ check-scan-shift:
 	  --netlist $(NETLIST_TOP) --work $(SIM_CHECKS)/scan_shift --stub $(SLICE_STUB)) || status=1; \
 	exit $$status
 
-# Two faults, each in a copy: the slice's middle chain flop with its scan input open, and the top's
-# middle chain flop skipped by the next one. Each run must fail and name the flop.
+# Three faults, each in a copy: the slice's middle chain flop with its scan input open, the same flop
+# named as a spare, and the top's middle chain flop skipped by the next one. Each run must fail and
+# name the flop.
 check-scan-shift-fault:
 	mkdir -p $(SIM_FAULTS)
 	python3 tests/cases/scan_shift_fault.py --level gsr_slice --netlist $(NETLIST_SLICE) --platform $(PLATFORM_DIR) \
@@ -60,6 +61,12 @@ check-scan-shift-fault:
 	grep -q '^FAIL scan_shift gsr_slice: scan_out stays unknown' $(SIM_FAULTS)/scan_shift_open_si.txt
 	grep -qF -- "SI of $$(cat $(SIM_FAULTS)/open_si.flop) is unconnected" $(SIM_FAULTS)/scan_shift_open_si.txt
 	@echo "PASS scan_shift_fault gsr_slice open_si: the check failed at $$(cat $(SIM_FAULTS)/open_si.flop)"
+	python3 tests/cases/scan_shift_fault.py --level gsr_slice --netlist $(NETLIST_SLICE) --platform $(PLATFORM_DIR) \
+	  --fault spare_on_chain --out $(SIM_FAULTS)/gsr_slice_spare.v > $(SIM_FAULTS)/spare.flop
+	! { $(call result,$(SIM_FAULTS)/scan_shift_spare.txt,$(scan_shift) --level gsr_slice \
+	  --netlist $(SIM_FAULTS)/gsr_slice_spare.v --work $(SIM_FAULTS)/scan_shift --models $(SRAM_MODELS)); }
+	grep -qF -- "1 spare flop on the chain, first $$(cat $(SIM_FAULTS)/spare.flop)" $(SIM_FAULTS)/scan_shift_spare.txt
+	@echo "PASS scan_shift_fault gsr_slice spare_on_chain: the check failed at $$(cat $(SIM_FAULTS)/spare.flop)"
 	python3 tests/cases/scan_shift_fault.py --level gsr_top --netlist $(NETLIST_TOP) --platform $(PLATFORM_DIR) \
 	  --models $(SLICE_STUB) --fault bypass --out $(SIM_FAULTS)/gsr_top_bypass.v > $(SIM_FAULTS)/bypass.flop
 	! { $(call result,$(SIM_FAULTS)/scan_shift_bypass.txt,$(scan_shift) --level gsr_top \

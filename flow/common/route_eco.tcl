@@ -4,7 +4,8 @@
 # and only the nets whose pins changed lose their wires and are routed again. A level without a list
 # is passed on unchanged.
 set list_file $::env(GSR_ROOT)/flow/$::env(GSR_LEVEL)/eco_route.tcl
-if {![file exists $list_file]} {
+set spare_file $::env(GSR_ROOT)/flow/$::env(GSR_LEVEL)/spares.tcl
+if {![file exists $list_file] && ![file exists $spare_file]} {
   set build $::env(GSR_ROOT)/build/$::env(GSR_LEVEL)
   file copy -force $build/9_route.odb $build/9_eco_route.odb
   exit 0
@@ -18,7 +19,12 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $layer_adjustment
 
 set eco_route {}
-source $list_file
+if {[file exists $list_file]} { source $list_file }
+set spare_units {}
+if {[file exists $spare_file]} {
+  source $spare_file
+  source $::env(GSR_ROOT)/flow/common/spares.tcl
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -69,7 +75,7 @@ foreach item $eco_route {
 }
 set eco_route $placed_edits
 
-if {[llength $eco_route]} {
+if {[llength $eco_route] || [llength $spare_units]} {
   remove_fillers
   global_route -start_incremental
   set status {}
@@ -143,6 +149,15 @@ if {[llength $eco_route]} {
     }
   }
 
+  # spare cells take free sites near their units, after the edits
+  if {[llength $spare_units]} {
+    set spares [spare_clusters $spare_units]
+    set changed [concat $changed $spares]
+    foreach net [$block getNets] {
+      if {[string match spare_*_tie [$net getName]]} { lappend touched [$net getName] }
+    }
+  }
+
   # only the changed cells may move
   foreach inst [$block getInsts] {
     if {[$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
@@ -177,5 +192,16 @@ if {[llength $eco_route]} {
   filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
   global_connect
   check_placement -verbose
+}
+if {[llength $spare_units]} {
+  spare_hold
+  set summary [open $build/9_spares.txt w]
+  puts $summary [spare_summary]
+  foreach inst [lsort -dictionary [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? [$inst getName] : [continue]}}]] {
+    lassign [[$block findInst $inst] getLocation] x y
+    puts $summary [format "%s %s %.3f %.3f" $inst [[[$block findInst $inst] getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  close $summary
+  puts "GSR: [spare_summary]"
 }
 write_db $build/9_eco_route.odb

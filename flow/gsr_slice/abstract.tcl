@@ -19,7 +19,7 @@ if {$corner eq "slow"} {
 report_clock_latency > $build/views_latency_$corner.rpt
 # The registers' mean clock arrival from the clock pin, which the top's tree matches with its own
 # registers. The Liberty view gives only the earliest and the latest register.
-set arrivals [lmap pin [all_registers -clock_pins] {get_property $pin arrival_max_rise}]
+set arrivals [lmap pin [all_registers -clock_pins -clock [get_clocks clk]] {get_property $pin arrival_max_rise}]
 set mean [open $build/gsr_slice_latency_$corner.txt w]
 puts $mean [format "%.2f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 close $mean

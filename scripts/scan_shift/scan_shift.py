@@ -201,7 +201,11 @@ def main():
     except (nl.NetlistError, OSError) as error:
         fail(level, str(error))
 
-    scan_flops = [i.name for i in module.instances if base_cell(i.cell).startswith("SDFH")]
+    # Spare flops (spare_*) have every input tied and stand outside the chain on purpose.
+    spare_flops = [i.name for i in module.instances
+                   if base_cell(i.cell).startswith("SDFH") and i.name.startswith("spare_")]
+    scan_flops = [i.name for i in module.instances
+                  if base_cell(i.cell).startswith("SDFH") and not i.name.startswith("spare_")]
     other_flops = [i.name for i in module.instances if re.match(r"(DFF|SDFL)", base_cell(i.cell))]
     blocks = [i.name for i in module.instances if "scan_in" in i.pins and "scan_out" in i.pins]
     if blocks and not args.stub:
@@ -293,6 +297,8 @@ def main():
     if fault is not None:
         problems.append(f"chain broken: {fault}; {len(order)} stages traced back from scan_out")
     for position, name in enumerate(order, start=1):
+        if name not in index_of:
+            continue
         depth = first_known[index_of[name]]
         if fault is None and depth != position:
             problems.append(f"first wrong stage: {name}, stage {position} of the chain, loads after "
@@ -309,6 +315,9 @@ def main():
     if 0 in depths:
         first = scan_flops[depths.index(0)]
         problems.append(f"{count(depths.count(0), 'scan flop')} never load in shift, e.g. {first}")
+    spare_on_chain = sorted(set(spare_flops) & set(chain_flops))
+    if spare_on_chain:
+        problems.append(f"{count(len(spare_on_chain), 'spare flop')} on the chain, first {spare_on_chain[0]}")
     if other_flops:
         problems.append(f"{count(len(other_flops), 'flop')} without scan, first {other_flops[0]}")
 
@@ -317,6 +326,7 @@ def main():
     figures = (f"chain {len(chain_flops)} flops"
                + (f" and {count(len(latches), 'lockup latch')}" if latches else "")
                + f", {len(scan_flops)} scan flops in the netlist"
+               + (f" and {count(len(spare_flops), 'spare flop')}" if spare_flops else "")
                + f", {cycles} shift cycles, {compared} bits compared, {seconds:.0f} s")
     if blocks:
         figures = f"{path}then the top's flops to scan_out; " + figures

@@ -35,7 +35,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--platform", required=True)
-    parser.add_argument("--fault", choices=["open_si", "bypass"], required=True)
+    parser.add_argument("--fault", choices=["open_si", "bypass", "spare_on_chain"], required=True)
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -55,6 +55,12 @@ def main():
         # the middle flop's scan input left unconnected
         target = flops[middle]
         text = set_pin(text, target, "SI", "")
+    elif args.fault == "spare_on_chain":
+        # the middle flop renamed as a spare, which must never be on the chain
+        start, end = statement_span(text, flops[middle])
+        token = "\\" + flops[middle] + " " if nl.escaped(flops[middle]) != flops[middle] else flops[middle]
+        target = "spare_planted_flop"
+        text = text[:start] + text[start:end].replace(token, target + " ", 1) + text[end:]
     else:
         # the middle flop skipped: the next flop takes its scan input net
         target = flops[middle]
