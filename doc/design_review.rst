@@ -184,3 +184,110 @@ M6, the port budgets against the flight times and the 1.5% and 1.5% IR-drop
 split, and found no fault in them. It corrected two figures, which the
 specification now carries: the tag compare and select take about 220 ps, and
 the spine needs about 50 um.
+
+Review of the merge change (release 1.1)
+-----------------------------------------
+
+Flat timing of T23g with S24e showed the top taking up to 648 ps of the
+north pair's 600 ps release-stream budget (*Slice port budgets*, section The
+top's share). The change after the RTL freeze has three parts: the output
+register's clock-gate enable takes the merge's own registered ``ro_ready``
+instead of ``ro_valid``, the merge is held between the two pairs' release pins
+during global placement, and the top's flow constrains each slice pin at its
+budget, with an own check of the top's share in flat timing. One reviewer read
+the requirements and the changed plan only, and hunted failures of ordinary
+operation, limits and mode changes, and budgets. The findings are C1 to C9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The budget constraints at the slice pins serve as minimum delays too,
+       so the top's hold repair sees a slice output change 289 ps after the
+       clock and inserts nothing, while ``ro_ready`` now runs about 25 um
+       from the merge to a north slice's pin. And a hold check written as
+       "share above budget" can never fail.
+     - medium
+     - Each bound comes from the slice's own ``-max`` and ``-min`` line:
+       an output may change 8 ps after the mean clock (minimum output delay
+       0 plus the hold uncertainty the slice already counts), an input must
+       arrive 20 ps after it. The hold half of the check fails where the
+       top's earliest input arrival is below 20 ps or its hold requirement at
+       an output pin is above 0.
+     - ``check-budget-share`` (hold at FF, all four contexts), the flow's hold
+       repair at global route, sign-off hold at FF
+   * - C2
+     - A box 120 um tall is centred between the pairs, but the placer pulls
+       the select and output registers to its south end, towards the two
+       south slices and the 310 output pins, so the north flight stays at
+       195 um.
+     - medium
+     - The box is 50 um tall (x 105.6 to 145.6 um, y 107.9 to 157.9 um).
+     - ``check-budget-share`` setup at SS for the north pair
+   * - C3
+     - The mirrored slices take their clock at different times. A
+       constraint or check that counts from the ideal clock, or from a
+       pin-to-register delay alone, lets one context lose what another
+       gains.
+     - medium
+     - The check counts each context from its own slice's mean register
+       clock arrival, as the flat split table gives it. The flow's
+       constraints count from the top's mean, which the trunk taps hold
+       within a few ps of each slice's mean, since a reference inside the
+       slice would need a different insertion delay at each corner. They are
+       read from the slice's functional constraints, never copied.
+     - ``check-budget-share``, which fails on T23g's split table
+       (``check-budget-share-fault``)
+   * - C4
+     - The enable as written in the plan has no reset term, so the gated
+       flags stay unknown after reset until the first take.
+     - low
+     - None needed in the RTL: the gate's enable is
+       ``out_gate_enable || !rst_n``, as for every fine gate. The plan's
+       text left it out.
+     - four-state check after reset (netlist, RTL with routed slices, RTL)
+   * - C5
+     - If ``ro_ready`` were high with no head producer, the 310-bit output
+       register would be clocked every idle cycle.
+     - low
+     - None needed: ``ro_ready`` is ``select_next`` masked by the skid, and
+       ``select_next`` needs a valid head, so it is low with no producer in
+       the merge queue.
+     - the idle window of ``workload`` and the idle power check
+   * - C6
+     - The skid register's gate opens in every stall cycle with an empty
+       skid, even when no record can be taken.
+     - low
+     - No change. That enable is as before the change and costs power only
+       in stall cycles.
+     - ``random`` (``out_ready`` high 40% of the time; function only)
+   * - C7
+     - The plan's 533 ps for the output port leaves out the setup
+       uncertainty and the output register's clock-to-output.
+     - low
+     - The figure is 506 ps less the clock-to-output
+       (``flow/gsr_top/merge_region.tcl``, specification section
+       Floorplan).
+     - sign-off timing of the ``out_`` port at SS
+   * - C8
+     - Mutants of the gate enable (stuck open, or ``any_ready`` back to
+       ``any_valid``) change only power and the payload while ``out_valid``
+       is low, so the bench cannot kill them.
+     - low
+     - No change. The enable had the same property before the change.
+       Such a survivor is a known weakness of a port-level bench, and it is
+       listed with the mutants' results.
+     - sign-off mutants at the top
+   * - C9
+     - The change after the freeze needs its record, and the interface must
+       say that the outputs mean nothing while ``out_valid`` is low.
+     - low
+     - The specification's section RTL freeze records the change and its
+       reason, and *Sotkamo-GSR interface* says so under Output port.
+     - documents

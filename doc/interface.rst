@@ -142,8 +142,9 @@ port                           dir   description
 ============================== ===== =========================================
 
 The output stage is a register with a skid buffer, so ``out_ready`` only
-enables registers. Primitive setup keeps its own copy of each vertex by
-``{slice, slot}``.
+enables registers. The other outputs mean nothing while ``out_valid`` is low
+and can change in such a cycle. Primitive setup keeps its own copy of each
+vertex by ``{slice, slot}``.
 
 Triangles follow the strip rules. Within a producer, vertex *v* of an
 emission is its own slot when the emission was stored as a new vertex, or the

@@ -638,7 +638,8 @@ and ``u_slice3`` south-east. The east slices are placed R0 and the west
 slices MY, so every slice has its pins on the edge that faces the spine. In
 the spine, the port input stage, the crossbar, the launch allocator and the
 register block are at the north end, the sequencer is in the middle, and the
-output merge and output registers are at the south end. The north pair is
+output merge and output registers stand between the two pairs' release pins
+(from release 1.1, run T24; at the south end before). The north pair is
 nearer the write ports and the south pair nearer the output, so the slice's
 port budgets are set for the worse of the two at each port. The top routes
 on M1 to M7, and M8 and M9 carry its power grid.
@@ -646,14 +647,21 @@ on M1 to M7, and M8 and M9 carry its power grid.
 The merge takes the release streams of all four slices and drives the output
 port. Placed freely, its cells spread along the whole spine (run T20i), and
 the paths from the north pair's ``ro_valid`` and the clock branch of the
-merge's ready registers ran the length of the die. Global placement therefore
-holds the merge's cells in a box in the south part of the spine (x 105.6 to
-145.6 um, y 15 to 140 um in run T22, 3,120 cells), which leaves a lane of 5 um
-beside each slice for the repeaters of the write and release requests to the
-south pair (``flow/gsr_top/merge_region.tcl``). The box is taken off again at
-the end of global placement, before the timing repair's buffers are legalised.
-Those buffers join no group, and with the box in place legalisation found no
-site for 74 of them (run T21c, DPL-0036).
+merge's ready registers ran the length of the die. From run T22 to T23g,
+global placement held the merge's cells in a box in the south part of the
+spine (y 15 to 140 um). Its select and output registers then sat 150 to
+200 um from the north pair's release pins, and flat timing of T23g with S24e
+showed the top taking up to 648 ps of the north pair's 600 ps release-stream
+budget (*Slice port budgets*, section The top's share). From run T24 the box
+straddles the midpoint between the two pairs' release pins, which stand in
+the south half of each slice's spine edge: x 105.6 to 145.6 um and y 107.9 to
+157.9 um, 3,115 cells (``flow/gsr_top/merge_region.tcl``). Both pairs then fly
+about equally far, and the longer wire moves behind the output register, where
+the output port leaves 506 ps less the register's clock-to-output. A lane of
+5 um beside each slice stays free for repeaters. The box is taken off again
+at the end of global placement, before the timing repair's buffers are
+legalised. Those buffers join no group, and with the box in place
+legalisation found no site for 74 of them (run T21c, DPL-0036).
 
 The spine width is set by the north-edge pins and by the wires that run
 along it.
@@ -919,3 +927,21 @@ its die area (section Floorplan).
 
 A later RTL change needs a reason from a report, a review or a failing test,
 and is recorded with it in ``runs/``.
+
+One change was made after the freeze, for release 1.1. Its reason is the
+flat split of T23g with S24e: on the north pair's release stream the top took
+up to 648 ps of its 600 ps budget (*Slice port budgets*, section The top's
+share). The worst path ran from ``u_slice0``'s ``ro_valid`` through
+``any_valid`` into the enable of the output register's clock gate, which is
+clocked ahead of the registers it gates. The enable now takes the merge's own
+registered ``ro_ready`` (``any_ready``) in its place. A take needs a slice's
+``ro_valid`` and ``ro_ready`` both high, so every cycle that takes a record
+has the gate open. In a cycle where a slice is offered ready and brings no
+record, the output register loads and its flags load zero, as they already did
+in a cycle where a slice was valid and not taken. The handshake, the merge's
+switch after a record marked last, the latency and the throughput are
+unchanged, which the sign-off bench of run T24 measures (8 cycles for the
+oldest producer, 1,000 vertices and 968 triangles per 1,000 cycles). The
+change went with a new position of the merge box (section Floorplan) and the
+slice budgets as constraints of the top's flow. Its review is rows C1 to C9 of
+*Sotkamo-GSR design review*.

@@ -93,7 +93,7 @@ module gsr_merge
   logic skid_valid_next;
   logic out_load;
   logic skid_load;
-  logic any_valid;
+  logic any_ready;
   logic out_gate_enable;
   logic skid_gate_enable;
   logic out_clk;
@@ -197,13 +197,14 @@ module gsr_merge
   assign skid_load = take && !out_load;
   assign skid_valid_next = skid_valid ? !out_load : skid_load;
 
-  // The gates' enables do not wait for take (ro_valid and ro_ready through the select): a gate is
-  // clocked well ahead of its registers, and a slice's ro_valid comes late in the cycle. The output
-  // register may therefore also load in a cycle that brings no record (out_valid then falls; its flags
-  // load take-qualified), and the skid register whenever it is empty and the output is stalled; a
-  // payload counts only while its valid is high, which is unchanged.
-  assign any_valid = ro_valid != '0;
-  assign out_gate_enable = out_load && (skid_valid || any_valid);
+  // The gates' enables take nothing from the release stream. A gate is clocked well ahead of its
+  // registers, and a slice's ro_valid arrives late from up to 200 um away, so the output gate opens
+  // whenever a slice is offered ready (registered) instead of when one is valid. The output register
+  // may therefore also load in a cycle that brings no record (out_valid then falls; its flags load
+  // take-qualified), and the skid register whenever it is empty and the output is stalled; a payload
+  // counts only while its valid is high, which is unchanged.
+  assign any_ready = ro_ready != '0;
+  assign out_gate_enable = out_load && (skid_valid || any_ready);
   assign skid_gate_enable = !out_load && !skid_valid;
 
   always_ff @(posedge clk) begin

@@ -68,7 +68,7 @@ for name, master, x, y, orient in placed:
         continue
     if spare_prefix and name.startswith(spare_prefix):
         top.shapes(spare_layer).insert(box)
-        cluster = "_".join(name.split("_")[:3])
+        cluster = re.match(r"(.*?_\d+)_", name).group(1)
         clusters[cluster] = box if cluster not in clusters else clusters[cluster] + box
         continue
     for index, prefix in enumerate(prefixes):

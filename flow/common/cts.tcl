@@ -43,6 +43,7 @@ if {$level eq "gsr_top"} {
 set ::clock_tree_built 1
 read_sdc $::env(GSR_ROOT)/flow/$level/func.sdc
 set_propagated_clock [all_clocks]
+if {$level eq "gsr_top"} { source $::env(GSR_ROOT)/flow/gsr_top/budgets.tcl }
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement

@@ -15,7 +15,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 read_sdc $::env(GSR_ROOT)/flow/$level/func.sdc
 source $platform/setRC.tcl
-if {$level eq "gsr_top"} { source $::env(GSR_ROOT)/flow/gsr_top/latency.tcl }
+if {$level eq "gsr_top"} {
+  source $::env(GSR_ROOT)/flow/gsr_top/latency.tcl
+  source $::env(GSR_ROOT)/flow/gsr_top/budgets.tcl
+}
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 
 detailed_placement

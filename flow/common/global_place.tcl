@@ -5,7 +5,10 @@ source $::env(GSR_ROOT)/scripts/scan.tcl
 read_db $build/4_scan.odb
 read_sdc $::env(GSR_ROOT)/flow/$level/func.sdc
 source $platform/setRC.tcl
-if {$level eq "gsr_top"} { source $::env(GSR_ROOT)/flow/gsr_top/latency.tcl }
+if {$level eq "gsr_top"} {
+  source $::env(GSR_ROOT)/flow/gsr_top/latency.tcl
+  source $::env(GSR_ROOT)/flow/gsr_top/budgets.tcl
+}
 source $::env(GSR_ROOT)/flow/$level/settings.tcl
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 

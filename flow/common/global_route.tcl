@@ -8,6 +8,7 @@ source $platform/setRC.tcl
 source $::env(GSR_ROOT)/flow/$level/settings.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+if {$level eq "gsr_top"} { source $::env(GSR_ROOT)/flow/gsr_top/budgets.tcl }
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
 
 # layers and capacity

@@ -7,6 +7,7 @@ source $platform/setRC.tcl
 source $::env(GSR_ROOT)/flow/$level/settings.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+if {$level eq "gsr_top"} { source $::env(GSR_ROOT)/flow/gsr_top/budgets.tcl }
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $layer_adjustment
 pin_access
