@@ -72,18 +72,20 @@ build/gsr_slice/5_global.odb: build/gsr_slice/4_scan.odb flow/common/global_plac
 build/gsr_slice/6_placed.odb: build/gsr_slice/5_global.odb flow/common/detail_place.tcl flow/gsr_slice/func.sdc
 	$(call stage,gsr_slice,common/detail_place.tcl,6_placed)
 
+# views LEVEL CORNER: a hardened level's LEF abstract (with the slow corner) and Liberty view of one
+# corner, read from an SDC without input drivers
+views = cd build/$(1) && GSR_LEVEL=$(1) GSR_CORNERS=$(2) GSR_VIEWS=1 $(OPENROAD) -no_init -threads $(THREADS) \
+	-exit $(GSR_ROOT)/flow/common/abstract.tcl > 12_views_$(2).log 2>&1
+
 # slice views for the top from the routed slice, one session a corner
 SLICE_VIEWS := build/gsr_slice/gsr_slice.lef build/gsr_slice/gsr_slice_slow.lib build/gsr_slice/gsr_slice_fast.lib \
   build/gsr_slice/gsr_slice_typical.lib
-build/gsr_slice/gsr_slice.lef build/gsr_slice/gsr_slice_slow.lib &: build/gsr_slice/final.odb flow/gsr_slice/abstract.tcl
-	cd build/gsr_slice && GSR_LEVEL=gsr_slice GSR_CORNERS=slow GSR_VIEWS=1 $(OPENROAD) -no_init -threads $(THREADS) \
-	  -exit $(GSR_ROOT)/flow/gsr_slice/abstract.tcl > 12_views_slow.log 2>&1
-build/gsr_slice/gsr_slice_fast.lib: build/gsr_slice/final.odb flow/gsr_slice/abstract.tcl
-	cd build/gsr_slice && GSR_LEVEL=gsr_slice GSR_CORNERS=fast GSR_VIEWS=1 $(OPENROAD) -no_init -threads $(THREADS) \
-	  -exit $(GSR_ROOT)/flow/gsr_slice/abstract.tcl > 12_views_fast.log 2>&1
-build/gsr_slice/gsr_slice_typical.lib: build/gsr_slice/final.odb flow/gsr_slice/abstract.tcl
-	cd build/gsr_slice && GSR_LEVEL=gsr_slice GSR_CORNERS=typical GSR_VIEWS=1 $(OPENROAD) -no_init -threads $(THREADS) \
-	  -exit $(GSR_ROOT)/flow/gsr_slice/abstract.tcl > 12_views_typical.log 2>&1
+build/gsr_slice/gsr_slice.lef build/gsr_slice/gsr_slice_slow.lib &: build/gsr_slice/final.odb flow/common/abstract.tcl
+	$(call views,gsr_slice,slow)
+build/gsr_slice/gsr_slice_fast.lib: build/gsr_slice/final.odb flow/common/abstract.tcl
+	$(call views,gsr_slice,fast)
+build/gsr_slice/gsr_slice_typical.lib: build/gsr_slice/final.odb flow/common/abstract.tcl
+	$(call views,gsr_slice,typical)
 
 # port_report LEVEL STAGE: the port registers' clock arrival against the mean at each corner, on the
 # stage's estimates (the top only, whose port registers sign-off holds to the mean)
@@ -95,12 +97,12 @@ port_report = $(if $(filter gsr_top,$(1)),rm -f build/$(1)/$(2)_port_registers.t
 # clock tree, routing, final database and GDS, at either level
 define back_end
 build/$(1)/7_cts.odb: build/$(1)/6_placed.odb flow/common/cts.tcl flow/common/clock.tcl flow/$(1)/settings.tcl \
-  flow/$(1)/func.sdc flow/common/port_registers.tcl flow/common/port_register_report.tcl
+  flow/$(1)/func.sdc flow/common/port_registers.tcl flow/common/port_register_report.tcl $$(wildcard flow/$(1)/budgets.tcl)
 	$$(call stage,$(1),common/cts.tcl,7_cts)
 	$$(call port_report,$(1),7_cts)
 
 build/$(1)/8_grt.odb: build/$(1)/7_cts.odb flow/common/global_route.tcl flow/common/global_route_again.tcl \
-  flow/common/global_route_end.tcl
+  flow/common/global_route_end.tcl $$(wildcard flow/$(1)/budgets.tcl)
 	$$(call stage,$(1),common/global_route.tcl,8_grt)
 	$$(call port_report,$(1),8_grt)
 
@@ -112,7 +114,8 @@ build/$(1)/9_route.odb: build/$(1)/8_eco.odb flow/common/detail_route.tcl
 	$$(call stage,$(1),common/detail_route.tcl,9_route)
 
 # A level's listed edits on the routed database (flow/LEVEL/eco_route.tcl), if any
-build/$(1)/9_eco_route.odb: build/$(1)/9_route.odb flow/common/route_eco.tcl $$(wildcard flow/$(1)/eco_route.tcl)
+build/$(1)/9_eco_route.odb: build/$(1)/9_route.odb flow/common/route_eco.tcl flow/common/spares.tcl \
+  $$(wildcard flow/$(1)/eco_route.tcl flow/$(1)/spares.tcl)
 	$$(call stage,$(1),common/route_eco.tcl,9_eco_route)
 
 build/$(1)/final.odb: build/$(1)/9_eco_route.odb flow/common/final.tcl
@@ -125,6 +128,16 @@ endef
 $(eval $(call back_end,gsr_slice))
 $(eval $(call back_end,gsr_top))
 build/gsr_top/final.gds: build/gsr_slice/final.gds
+
+# top views for the chip from the routed top, one session a corner
+TOP_VIEWS := build/gsr_top/gsr_top.lef build/gsr_top/gsr_top_slow.lib build/gsr_top/gsr_top_fast.lib \
+  build/gsr_top/gsr_top_typical.lib
+build/gsr_top/gsr_top.lef build/gsr_top/gsr_top_slow.lib &: build/gsr_top/final.odb flow/common/abstract.tcl
+	$(call views,gsr_top,slow)
+build/gsr_top/gsr_top_fast.lib: build/gsr_top/final.odb flow/common/abstract.tcl
+	$(call views,gsr_top,fast)
+build/gsr_top/gsr_top_typical.lib: build/gsr_top/final.odb flow/common/abstract.tcl
+	$(call views,gsr_top,typical)
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-global slice-place slice-abstract \
   slice-cts slice-grt slice-route slice-final slice-gds
@@ -153,14 +166,16 @@ build/gsr_top/4_scan.odb: build/gsr_top/3_pdn.odb flow/common/scan.tcl scripts/s
 	$(call stage,gsr_top,common/scan.tcl,4_scan)
 
 build/gsr_top/5_global.odb: build/gsr_top/4_scan.odb flow/common/global_place.tcl scripts/scan.tcl \
-  flow/gsr_top/func.sdc flow/gsr_top/settings.tcl flow/gsr_top/latency.tcl flow/gsr_top/merge_region.tcl
+  flow/gsr_top/func.sdc flow/gsr_top/settings.tcl flow/gsr_top/latency.tcl flow/gsr_top/merge_region.tcl \
+  flow/gsr_top/budgets.tcl
 	$(call stage,gsr_top,common/global_place.tcl,5_global)
 
 build/gsr_top/6_placed.odb: build/gsr_top/5_global.odb flow/common/detail_place.tcl flow/gsr_top/func.sdc \
-  flow/gsr_top/latency.tcl
+  flow/gsr_top/latency.tcl flow/gsr_top/budgets.tcl
 	$(call stage,gsr_top,common/detail_place.tcl,6_placed)
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-global top-place top-cts top-grt top-route top-final top-gds
+.PHONY: top-synth top-floorplan top-pdn top-scan top-global top-place top-cts top-grt top-route top-final top-gds \
+  top-abstract
 top-synth: build/gsr_top/1_synth.v
 top-floorplan: build/gsr_top/2_floorplan.odb
 top-pdn: build/gsr_top/3_pdn.odb
@@ -172,6 +187,7 @@ top-grt: build/gsr_top/8_grt.odb
 top-route: build/gsr_top/9_route.odb
 top-final: build/gsr_top/final.odb
 top-gds: build/gsr_top/final.gds
+top-abstract: $(TOP_VIEWS)
 
 # checks
 # check-floorplan holds a placed level to the floorplan and scan targets. check-floorplan-faults runs
@@ -242,7 +258,7 @@ ci-early: build/gsr_slice/5_global.odb build/gsr_top/1_synth.v
 # then the project's own checks. signoff writes to build/signoff/NAME, where the top's levels check
 # finds the slice's run.
 .PHONY: signoff signoff-slice signoff-top own-checks
-signoff: signoff-slice signoff-top
+signoff: signoff-slice signoff-top top-abstract
 	$(MAKE) --no-print-directory own-checks IMPL_FINAL=1
 
 signoff-slice: build/gsr_slice/final.gds $(SLICE_VIEWS)
@@ -253,7 +269,8 @@ signoff-top: build/gsr_top/final.gds signoff-slice
 
 own-checks: check-scan-shift check-scan-shift-fault check-four-state check-four-state-fault \
   check-slvt check-slvt-fault check-utilisation check-utilisation-fault check-idle-power check-idle-power-fault \
-  check-flat-timing check-flat-timing-fault check-abstract
+  check-flat-timing check-flat-timing-fault check-budget-share check-budget-share-fault \
+  check-abstract check-abstract-top check-abstract-top-fault
 
 # sizing
 # Slice cell counts at several PRODUCERS settings, each synthesized from a copy of the RTL with the
@@ -297,9 +314,10 @@ pictures:
 pictures-routed:
 	mkdir -p runs/pictures
 	klayout -zz -r scripts/layout_picture.py -rd def_file=build/gsr_slice/final.def -rd lef_files=$(LEFS) \
-	  -rd png=runs/pictures/slice_routed_$(SLICE_RUN).png -rd units=$(SLICE_UNITS)
+	  -rd png=runs/pictures/slice_routed_$(SLICE_RUN).png -rd units=$(SLICE_UNITS) -rd spares=spare_
 	test ! -f build/gsr_top/final.def || klayout -zz -r scripts/layout_picture.py -rd def_file=build/gsr_top/final.def \
-	  -rd lef_files=$(LEFS),build/gsr_slice/gsr_slice.lef -rd png=runs/pictures/top_routed_$(TOP_RUN).png -rd units=$(TOP_UNITS)
+	  -rd lef_files=$(LEFS),build/gsr_slice/gsr_slice.lef -rd png=runs/pictures/top_routed_$(TOP_RUN).png -rd units=$(TOP_UNITS) \
+	  -rd spares=spare_
 
 # the project's own simulation checks of the gate-level netlists
 include scripts/sim_checks.mk

@@ -30,6 +30,9 @@ file                            level         source
 ``gsr_slice_MODE.sdc``          slice         the one constraint set for all four
                                               placements
 ``gsr_top.gds``                 top           the flow's final GDS, slices merged
+``gsr_top.lef``                 top           abstract of the routed top
+``gsr_top_CORNER.lib``          top           timing model of the routed top,
+                                              one session a corner
 ``gsr_top.v``                   top           sign-off's final netlist
 ``gsr_top_CORNER.spef``         top           sign-off's extraction
 ``gsr_top_MODE.sdc``            top           constraints of each mode
@@ -41,18 +44,16 @@ CORNER is ``slow``, ``fast`` or ``typical`` (SS at 0.63 V and 100 C, FF at
 0.77 V and 0 C, TT at 0.7 V and 25 C), and MODE is ``func`` or ``shift``.
 The netlists and the SPEF come from the sign-off run of each level, which
 extracts afresh from the final database, so that the netlist and its SPEF
-name the same nets. The slice's views are written by the
+name the same nets. The views of both levels are written by the
 Makefile's own rules when missing, and never rebuild the flow.
 
 The target fails, and writes no folder, when an input is missing or empty,
-when a view is older than the slice's final database, when a sign-off run
+when a view is older than its level's final database, when a sign-off run
 read other files than those handed off or any file it read has changed
 since, when its verdict is neither PASS nor OPEN, or when the slice in the
 top's GDS is not the slice's own GDS. ``make handoff-faults`` plants each of
 these faults and passes only when each is reported. The manifest records
 ``git rev-parse HEAD`` and whether the working tree had changes.
-
-The top's own LEF abstract and Liberty views are not built yet.
 
 Clocks
 ------
@@ -138,6 +139,119 @@ The block should be placed with its north edge toward the shader arrays'
 write buses and its south edge against primitive setup, since the port
 budgets assume those flight times. Signals route on M1 to M7, and M8 and M9
 carry only the power grid.
+
+Top views
+---------
+
+The chip times each ``gsr_top`` on its own views: the LEF abstract
+``gsr_top.lef`` and the Liberty views ``gsr_top_slow.lib``,
+``gsr_top_fast.lib`` and ``gsr_top_typical.lib`` (library
+``gsr_top_CORNER``, cell ``gsr_top``). ``make top-abstract`` writes them into
+``build/gsr_top`` from the routed top (``final.odb`` and the SPEF that the
+final stage extracts from it, ``final.spef``). Inside, the four slices are
+their own Liberty views, so every arc that passes a slice rests on the slice's
+model (section Slice timing model).
+
+The view has these pins. Each group's budget is its maximum external delay
+in the functional SDC (``flow/gsr_top/func.sdc``), counted from the mean
+clock arrival at the top's own registers as in section Port timing budgets,
+and the minimum is 0 for every group.
+
+================ ======================================= ===== ===== ======== ===========
+group            pins                                    dir   bits  clock    budget (ps)
+================ ======================================= ===== ===== ======== ===========
+write inputs     ``wrN_valid``, ``wrN_kind``,            in    644   ``clk``  444
+                 ``wrN_producer``, ``wrN_key``,
+                 ``wrN_data`` (N = 0 to 3)
+write ready      ``wrN_ready``                           out   4     ``clk``  444
+launch inputs    ``ln_valid``, ``ln_count``              in    8     ``clk``  444
+launch outputs   ``ln_ready``, ``ln_producer``           out   6     ``clk``  444
+output ready     ``out_ready``                           in    1     ``clk``  356
+output port      ``out_valid``, ``out_producer``,        out   309   ``clk``  356
+                 ``out_last``, ``out_tri_*``,
+                 ``out_vtx_*``
+register inputs  ``ahb_hsel``, ``ahb_haddr``,            in    49    ``hclk`` 1250
+                 ``ahb_htrans``, ``ahb_hwrite``,
+                 ``ahb_hsize``, ``ahb_hwdata``,
+                 ``ahb_hready``, ``hresetn``
+register outputs ``ahb_hrdata``, ``ahb_hreadyout``,      out   34    ``hclk`` 1250
+                 ``ahb_hresp``
+core reset       ``rst_n``                               in    1     ``clk``  0, and at
+                                                                              most 889
+                                                                              without
+                                                                              clock
+                                                                              latency
+test inputs      ``scan_en``, ``test_mode``,             in    3     ``clk``  444
+                 ``scan_in``
+test output      ``scan_out``                            out   1     ``hclk`` 444
+clocks           ``clk``, ``hclk``                       in    2
+================ ======================================= ===== ===== ======== ===========
+
+``rst_n`` has no hold check, and neither do the paths between ``clk`` and
+``hclk``, which are bounded at one core period without clock latency.
+``scan_en`` and ``test_mode`` are held at 0 in functional operation.
+
+The views are written like the slice's, by the same script
+(``flow/common/abstract.tcl``), with one OpenROAD session for each corner,
+because with several corners loaded every view takes the slow clock to
+output. The session reads the functional SDC with ``GSR_VIEWS`` set, which
+leaves out the SDC's driving cells: OpenROAD's model writer counts a port's
+driving cell into every arc, and the chip drives the pins with cells of its
+own. The outputs are unloaded before the SPEF is read, so that the
+clock-to-output tables count only the load that the chip puts on the pin.
+The inputs are unloaded as well, because the writer adds a port's load to
+the pin's capacitance, and the SDC's 5 fF on ``out_*`` also falls on the
+input ``out_ready``.
+The model is written at every point of the grid of clock slews (10 to
+100 ps, the same slew on ``clk`` and ``hclk``) and input slews (10 to
+700 ps) and merged into one view. Each setup and hold arc is a table over
+the slew of its clock and of the input and carries the top's own derates,
+each clock-to-output arc is a table over clock slew and load, and each
+output has a second, early arc for hold (section Slice timing model gives
+the reasoning). Checks and clock-to-output arcs relate to ``clk`` or
+``hclk`` as the port's registers do. The Makefile exports ``GSR_TEST_FREE``
+to the flow, so the views are written with ``scan_en`` and ``test_mode``
+free, as the slice's are, and their arcs carry the flow's shift settings.
+In func mode the chip holds both at 0.
+
+The setup arc of ``rst_n`` needs its own treatment. Its bound of 889 ps
+leaves clock latency out, while the writer's check counts the latency of
+the capturing register's clock, so under the same bound the view would be
+too optimistic by that latency (208 ps at SS in a first trial on a
+clock-tree database of the top). The script therefore sets the setup arc of every
+input whose worst setup path ends on such a bound to the bound less the
+input's required time inside the top, and stops if the bound moves with the
+derates, which would mean that it counts latency. With ``test_mode`` free
+that required time is the one of the reset bypass of the scan modes, so
+the view asks for ``rst_n`` earlier than func mode needs (240 ps at SS in
+the trial below). That is on the safe side for a chip that bounds ``rst_n``
+like the top's SDC.
+
+Beside each view the session writes the mean late clock arrival of the
+top's own registers from each clock pin (``gsr_top_latency_CORNER.txt``
+for ``clk``, ``gsr_top_hclk_latency_CORNER.txt`` for ``hclk``), with the
+slices left out, since a slice's clock pin is no register. The Liberty
+view gives only the earliest and latest register, as min and max clock
+tree path arcs.
+
+``make check-abstract-top IMPL_FINAL=1`` compares the views with the top
+timed alone as sign-off times it (sign-off's netlist and SPEF, the slices as
+their views). Both sides run under the same functional SDC with its drivers
+and loads. The view side is a one-instance design around the view with the
+top's port names. For every port bit the check takes an input's required
+time before its driving cell and an output's arrival, counted from the
+clock's edge at its pin, so that the budgets and their reference register
+cancel. Each port group of the table above is judged by its most
+optimistic bit, for setup at SS and hold at FF, and fails where the view
+is more than 3 ps more optimistic than the top. The test ports are left
+out. The check and its planted faults are described in
+``scripts/impl_checks/README.rst``.
+
+No view has been written from a routed top yet. In a trial on a later
+clock-tree database of the top, with placement parasitics on both sides
+and the nets renamed as the final stage renames them, every group
+was within 2.0 ps (the register inputs at SS setup), and both planted
+faults were reported.
 
 Placing the slice
 -----------------
@@ -250,7 +364,7 @@ channel under the north pair. T22 has no sign-off figure yet.
 Slice timing model
 ------------------
 
-The slice's Liberty view is written by ``flow/gsr_slice/abstract.tcl`` from
+The slice's Liberty view is written by ``flow/common/abstract.tcl`` from
 the routed slice and its extracted parasitics, one session a corner.
 OpenROAD's model writer takes the port slews as they are set and leaves the
 SDC's derates out. The script therefore writes the model at every point of a
@@ -371,6 +485,84 @@ top's 3,509 flops and one lockup latch and the four slices' chains of 4,341
 flops each (own checks on S23 and T20f). The SRAM macros are not on the
 chain, and the block has no memory self-test.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes to release 1.x. They
+stand in clusters near the logic most likely to change: in the slice the
+tag store (three clusters), the release engine, the write path and the
+allocator (two each); at the top the crossbar, the sequencer and the
+output merge (two each) and the register block (one on its core side and one
+on its fabric side). The slice holds 171 spare cells in 9 clusters (20.86 um2,
+run S25) and the top 152 in 8 (18.55 um2, run T24). Neither count is part of
+the cell estimates, which are counted at synthesis. A cluster sits at the centre of one
+part of its unit's cells (the unit's cells are split by k-means on their
+placed locations) and holds 19 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - number
+   * - inverter
+     - ``INVx2``, ``INVx4``
+     - 2, 1
+   * - buffer
+     - ``BUFx2``, ``BUFx4``
+     - 1, 1
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+   * - AND2, OR2
+     - ``AND2x2``, ``OR2x2``
+     - 1, 1
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1``
+     - 1, 1
+   * - 2:1 mux (AO22 with an inverter from the cluster; the library has no
+       mux cell)
+     - ``AO22x1``
+     - 1
+   * - XOR2
+     - ``XOR2x1``
+     - 1
+   * - scan flop
+     - ``SDFHx1``
+     - 2
+   * - tie cells
+     - ``TIELOx1`` (ties the cluster's inputs), ``TIEHIx1``
+     - 1, 1
+
+All are RVT. Every input of a cluster is on the cluster's tie net
+(``spare_UNIT_N_tie``, driven by ``spare_UNIT_N_tielo``) and every output is
+open. The cells are named ``spare_UNIT_N_KIND_I`` (for example
+``spare_tag_2_nand2_1``), so ``get_cells spare_*`` finds them, and the flops
+stand outside the scan chains, which the scan-shift check confirms (it fails if
+a ``spare_*`` flop is on a chain). The combinational and tie cells carry
+dont_touch in the database so that a later repair leaves them alone. The flops
+do not, since a dont_touch flop stops the clock tree builder.
+
+The spares are placed by the routed-database stage (``flow/common/route_eco.tcl``
+with ``flow/LEVEL/spares.tcl``) after the timing edits: the fillers are
+removed, the spares are set at their cluster centres with every other cell
+locked, legalised into free sites, and only the tie nets are routed. So the
+signed-off placement and wiring of the logic stay as they were.
+
+A metal-only ECO with them follows these steps on ``final.odb``:
+
+1. Choose the spares nearest the change (``9_spares.txt`` lists each spare
+   with its master and location).
+2. Disconnect the needed inputs from the cluster's tie net and connect them
+   to the design's nets, and connect the spare's output to the net it is to
+   drive (``odb::dbITerm`` disconnect and connect). A spare flop's clock pin
+   goes to the nearest leaf net of the clock tree, and its ``SE`` and ``SI``
+   stay tied unless it joins a chain.
+3. ``global_route -start_incremental``, ``odb::dbWire_destroy`` on each net
+   that changed, ``global_route -end_incremental`` and ``detailed_route``.
+   Base layers and placement do not change.
+4. Write the GDS and rerun sign-off. Equivalence takes the changed RTL.
+
 What the views leave out
 ------------------------
 
@@ -389,6 +581,10 @@ What the views leave out
   checks do, with flat timing of both netlists and ``make check-abstract``
   against it. That comparison covers func mode at SS and FF and leaves out
   the typical corner, shift mode and the scan ports.
+* The top's Liberty is a timing model of the routed top in the same way,
+  with each slice as its view inside. ``make check-abstract-top`` compares
+  it with the top timed alone, in func mode at SS and FF, and leaves out
+  the typical corner, shift mode and the test ports.
 * The netlists have no supply pins and no physical-only cells (taps and
   fillers), which only the GDS holds.
 

@@ -21,23 +21,28 @@ handoff_gather = $(PYTHON_EXE) scripts/handoff/gather.py --out $(1) --slice-buil
 
 .PHONY: handoff handoff-views handoff-faults
 
-# The slice's views come from the Makefile's own rules, one corner a session. The sub-make takes the
-# slice's final database and the view script as they are, so that only a missing view is written and
-# nothing ahead of it is rebuilt: a fresh checkout dates every script after the databases. A view
-# older than the database, or not the one that the top's sign-off read, fails in gather.py.
+# The views of both levels come from the Makefile's own rules, one corner a session. The sub-make
+# takes the final databases and the view script as they are, so that only a missing view is written
+# and nothing ahead of it is rebuilt: a fresh checkout dates every script after the databases. A view
+# older than its database, or a slice view that is not the one that the top's sign-off read, fails in
+# gather.py.
+HANDOFF_VIEWS = $(if $(filter build/gsr_slice,$(HANDOFF_SLICE_BUILD)),$(SLICE_VIEWS)) \
+  $(if $(filter build/gsr_top,$(HANDOFF_TOP_BUILD)),$(TOP_VIEWS))
+
 handoff:
 	@$(call handoff_gather,$(HANDOFF_OUT),$(HANDOFF_SLICE_BUILD),$(HANDOFF_TOP_BUILD),$(HANDOFF_SLICE_SIGNOFF),$(HANDOFF_TOP_SIGNOFF),\
 	  --inputs-only)
-ifeq ($(HANDOFF_SLICE_BUILD),build/gsr_slice)
-	$(MAKE) --no-print-directory -o build/gsr_slice/final.odb -o flow/gsr_slice/abstract.tcl handoff-views
+ifneq ($(strip $(HANDOFF_VIEWS)),)
+	$(MAKE) --no-print-directory -o build/gsr_slice/final.odb -o build/gsr_top/final.odb -o flow/common/abstract.tcl \
+	  handoff-views
 endif
 	@$(call handoff_gather,$(HANDOFF_OUT),$(HANDOFF_SLICE_BUILD),$(HANDOFF_TOP_BUILD),$(HANDOFF_SLICE_SIGNOFF),$(HANDOFF_TOP_SIGNOFF))
 
-handoff-views: $(SLICE_VIEWS)
+handoff-views: $(HANDOFF_VIEWS)
 
-# Four planted faults, each must fail and be named: a sign-off folder with no SPEF and an empty
+# Five planted faults, each must fail and be named: a sign-off folder with no SPEF and an empty
 # netlist, a partial sign-off run of another top database, a top GDS whose slice cell is empty, and
-# slice views older than the database.
+# slice views and top views older than their database.
 handoff-faults:
 	rm -rf $(HANDOFF_FAULTS)
 	$(PYTHON_EXE) scripts/handoff/faults.py --out $(HANDOFF_FAULTS) --slice-build $(HANDOFF_SLICE_BUILD) \
@@ -56,5 +61,10 @@ handoff-faults:
 	@! $(call handoff_gather,$(HANDOFF_FAULTS)/out_stale,$(HANDOFF_FAULTS)/slice_stale,$(HANDOFF_TOP_BUILD),\
 	  $(HANDOFF_SLICE_SIGNOFF),$(HANDOFF_TOP_SIGNOFF)) > $(HANDOFF_FAULTS)/stale.txt
 	grep '^FAIL handoff/views: .*/slice_stale/gsr_slice_fast.lib is older than' $(HANDOFF_FAULTS)/stale.txt
+	@! $(call handoff_gather,$(HANDOFF_FAULTS)/out_top_stale,$(HANDOFF_SLICE_BUILD),$(HANDOFF_FAULTS)/top_stale,\
+	  $(HANDOFF_SLICE_SIGNOFF),$(HANDOFF_TOP_SIGNOFF)) > $(HANDOFF_FAULTS)/top_stale.txt
+	grep '^FAIL handoff/views: .*/top_stale/gsr_top.lef is older than' $(HANDOFF_FAULTS)/top_stale.txt
+	grep '^FAIL handoff/views: .*/top_stale/gsr_top_slow.lib is older than' $(HANDOFF_FAULTS)/top_stale.txt
 	test ! -e $(HANDOFF_FAULTS)/out_missing && test ! -e $(HANDOFF_FAULTS)/out_other && \
-	  test ! -e $(HANDOFF_FAULTS)/out_unmerged && test ! -e $(HANDOFF_FAULTS)/out_stale
+	  test ! -e $(HANDOFF_FAULTS)/out_unmerged && test ! -e $(HANDOFF_FAULTS)/out_stale && \
+	  test ! -e $(HANDOFF_FAULTS)/out_top_stale

@@ -154,7 +154,7 @@ impl_flat = env -u GSR_TEST_FREE $(IMPL_ENV) GSR_MODE=$(1) GSR_CORNER=$(2) GSR_S
 
 check-flat-timing: impl-views
 	mkdir -p $(IMPL)/flat
-	rm -f $(IMPL)/flat/*.txt $(IMPL)/flat/*.rpt
+	rm -f $(IMPL)/flat/*.txt $(IMPL)/flat/*.rpt $(IMPL)/flat/*_ports.tsv $(IMPL)/flat/*_split.tsv
 	@$(call impl_flat,func,slow,flow/gsr_top/func.sdc,$(call impl_spef,SLICE,slow),$(IMPL)/flat) & \
 	$(call impl_flat,func,fast,flow/gsr_top/func.sdc,$(call impl_spef,SLICE,fast),$(IMPL)/flat) & \
 	$(call impl_flat,shift,slow,flow/gsr_top/shift.sdc,$(call impl_spef,SLICE,slow),$(IMPL)/flat) & \
@@ -176,6 +176,30 @@ check-flat-timing-fault: impl-views
 	grep '^FAIL flat/func/slow/setup: worst slack -' $(IMPL)/faults/flat/func_slow.txt
 	grep '^FAIL flat/func/fast/parasitics: cannot read .*missing.spef' $(IMPL)/faults/flat/func_fast.txt
 
+# top's share of each slice port budget
+# Read from the split tables that the last check-flat-timing left (setup at SS, hold at FF), against
+# the budgets of the slice's constraints. The check never runs the flat sessions itself, so it runs
+# after check-flat-timing on the same settings. The fault is the committed split table of T23g with
+# S24e, whose release stream takes up to 648.2 ps of the 600 ps budget from u_slice0.
+IMPL_BUDGET_SDC ?= flow/gsr_slice/func.sdc
+impl_budget_share = python3 scripts/impl_checks/budget_share.py --sdc $(IMPL_BUDGET_SDC)
+
+.PHONY: check-budget-share check-budget-share-fault
+check-budget-share:
+	@for table in $(IMPL)/flat/func_slow_ports.tsv $(IMPL)/flat/func_slow_split.tsv $(IMPL)/flat/func_fast_split.tsv; do \
+	  test -f $$table || { echo "FAIL budget: $$table is missing, run make check-flat-timing first"; exit 1; }; \
+	done
+	@$(impl_budget_share) --ports $(IMPL)/flat/func_slow_ports.tsv --out $(IMPL)/budget_share.tsv \
+	  $(IMPL)/flat/func_slow_split.tsv $(IMPL)/flat/func_fast_split.tsv | tee $(IMPL)/budget_share.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+check-budget-share-fault:
+	mkdir -p $(IMPL)/faults
+	@! $(impl_budget_share) --checks setup --ports runs/flat/T23g_S24e_ports.tsv --out $(IMPL)/faults/budget_share.tsv \
+	  runs/flat/T23g_S24e_split_func_slow.tsv > $(IMPL)/faults/budget_share.txt
+	grep '^FAIL' $(IMPL)/faults/budget_share.txt
+	grep "^FAIL budget/setup/u_slice0/ro_valid: top's share 648.2 ps" $(IMPL)/faults/budget_share.txt
+
 # slice views against flat timing
 # The top alone, with the slices as their Liberty views, must be at most 3 ps more optimistic than
 # check-flat-timing's port table for every slice port group: setup at the slow corner, hold at the fast.
@@ -191,3 +215,51 @@ impl_abstract = env -u GSR_TEST_FREE $(IMPL_ENV) GSR_MODE=func GSR_CORNER=$(1) G
 check-abstract:
 	mkdir -p $(IMPL)/abstract
 	@status=0; { $(call impl_abstract,slow); } || status=1; { $(call impl_abstract,fast); } || status=1; exit $$status
+
+# the top's own views against the top alone
+# Each corner times gsr_top alone as sign-off does, then a one-instance design around the top's
+# Liberty view, both in OpenSTA under the top's func SDC, and compares the times at every top port:
+# setup at the slow corner and hold at the fast one, the view at most 3 ps more optimistic.
+IMPL_TOP_VIEWS ?= build/gsr_top
+# impl_top_side CORNER: the top alone, its port table in $(IMPL)/top_view/top_CORNER.tsv
+impl_top_side = env -u GSR_TEST_FREE $(IMPL_ENV) GSR_SIDE=top GSR_CORNER=$(1) GSR_SDC=flow/gsr_top/func.sdc \
+	GSR_TOP_NETLIST=$(IMPL_TOP_NETLIST) GSR_TOP_SPEF=$(call impl_spef,TOP,$(1)) GSR_CLOCKS=$(IMPL_CLOCKS) \
+	GSR_SLICE_LIB=$(IMPL_SLICE_VIEWS)/gsr_slice_$(1).lib GSR_PORT_TABLE=$(IMPL)/top_view/top_$(1).tsv \
+	sta -no_init -exit scripts/impl_checks/top_view_ports.tcl > $(IMPL)/top_view/top_$(1).log 2>&1 || \
+	{ grep -E '^FAIL' $(IMPL)/top_view/top_$(1).log; echo "FAIL top_view/func/$(1): the top's session failed ($(IMPL)/top_view/top_$(1).log)"; false; }
+# impl_top_view CORNER LIB WORK: the view against the top's table, its PASS and FAIL lines
+impl_top_view = env -u GSR_TEST_FREE $(IMPL_ENV) GSR_SIDE=view GSR_CORNER=$(1) GSR_SDC=flow/gsr_top/func.sdc \
+	GSR_TOP_LIB=$(2) GSR_CLOCKS=$(IMPL_CLOCKS) GSR_TOP_TABLE=$(IMPL)/top_view/top_$(1).tsv \
+	GSR_PORT_TABLE=$(3)/view_$(1).tsv GSR_COMPARE_TABLE=$(3)/compare_$(1).tsv \
+	sta -no_init -exit scripts/impl_checks/top_view_ports.tcl > $(3)/view_$(1).log 2>&1; \
+	grep -E '^(PASS|FAIL) top_view/' $(3)/view_$(1).log; grep -q '^0 failed$$' $(3)/view_$(1).log
+
+.PHONY: check-abstract-top check-abstract-top-fault
+check-abstract-top:
+	mkdir -p $(IMPL)/top_view
+	rm -f $(IMPL)/top_view/*.tsv $(IMPL)/top_view/*.log
+	@status=0; \
+	if $(call impl_top_side,slow); then { $(call impl_top_view,slow,$(IMPL_TOP_VIEWS)/gsr_top_slow.lib,$(IMPL)/top_view); } \
+	  || status=1; else status=1; fi; \
+	if $(call impl_top_side,fast); then { $(call impl_top_view,fast,$(IMPL_TOP_VIEWS)/gsr_top_fast.lib,$(IMPL)/top_view); } \
+	  || status=1; else status=1; fi; \
+	exit $$status
+
+# Two planted faults on the top tables of the last check-abstract-top run: the slow view with the setup
+# tables of out_ready 20 ps smaller, and the fast view with the early clock-to-output arc of ln_ready
+# 20 ps later. Each must fail and name its port.
+check-abstract-top-fault:
+	mkdir -p $(IMPL)/faults/top_view
+	tclsh tests/cases/impl_top_view_fault.tcl $(IMPL_TOP_VIEWS)/gsr_top_slow.lib $(IMPL)/faults/top_view/gsr_top_slow.lib \
+	  out_ready setup_rising -20
+	tclsh tests/cases/impl_top_view_fault.tcl $(IMPL_TOP_VIEWS)/gsr_top_fast.lib $(IMPL)/faults/top_view/gsr_top_fast.lib \
+	  ln_ready rising_edge 20 early
+	@! { $(call impl_top_view,slow,$(IMPL)/faults/top_view/gsr_top_slow.lib,$(IMPL)/faults/top_view); } \
+	  > $(IMPL)/faults/top_view/slow.txt
+	@! { $(call impl_top_view,fast,$(IMPL)/faults/top_view/gsr_top_fast.lib,$(IMPL)/faults/top_view); } \
+	  > $(IMPL)/faults/top_view/fast.txt
+	cat $(IMPL)/faults/top_view/slow.txt $(IMPL)/faults/top_view/fast.txt
+	grep '^FAIL top_view/func/slow/out_ready: setup at most [0-9.]* ps more optimistic than the top (out_ready ' \
+	  $(IMPL)/faults/top_view/slow.txt
+	grep '^FAIL top_view/func/fast/ln_outputs: hold at most [0-9.]* ps more optimistic than the top (ln_ready ' \
+	  $(IMPL)/faults/top_view/fast.txt

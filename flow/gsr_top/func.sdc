@@ -32,7 +32,12 @@ if {![info exists ::env(GSR_TEST_FREE)]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views are written with GSR_VIEWS set and no input drivers, since
+# write_timing_model counts a port's driving cell into every arc and the chip drives the block with
+# cells of its own.
+if {![info exists ::env(GSR_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 set_load 5 [get_ports out_*]
 

@@ -66,6 +66,16 @@ def main():
     os.utime(f"{folder}/final.odb", (later, later))
     print(f"{folder}: final.odb dated after the views")
 
+    # the same for the top's own views
+    folder = f"{args.out}/top_stale"
+    os.makedirs(folder)
+    for name in ("final.gds", "gsr_top.lef", "gsr_top_slow.lib", "gsr_top_fast.lib", "gsr_top_typical.lib"):
+        link(f"{args.top_build}/{name}", f"{folder}/{name}")
+    shutil.copyfile(f"{args.top_build}/final.odb", f"{folder}/final.odb")
+    later = time.time()
+    os.utime(f"{folder}/final.odb", (later, later))
+    print(f"{folder}: final.odb dated after the views")
+
 
 if __name__ == "__main__":
     main()

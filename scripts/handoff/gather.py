@@ -41,6 +41,9 @@ def shipped_files(args):
         files.append((f"gsr_slice_{mode}.sdc", f"flow/gsr_slice/{mode}.sdc", "gsr_slice", ["gsr_slice"]))
 
     files.append(("gsr_top.gds", f"{top_build}/final.gds", "gsr_top", ["gsr_top"]))
+    files.append(("gsr_top.lef", f"{top_build}/gsr_top.lef", "gsr_top", []))
+    for corner in CORNERS:
+        files.append((f"gsr_top_{corner}.lib", f"{top_build}/gsr_top_{corner}.lib", "gsr_top", []))
     files.append(("gsr_top.v", f"{args.top_signoff}/layout/final.v", "gsr_top", []))
     for corner, name in CORNERS.items():
         files.append((f"gsr_top_{corner}.spef", f"{args.top_signoff}/parasitics/{name}.spef", "gsr_top", []))
@@ -49,16 +52,21 @@ def shipped_files(args):
     return files
 
 
-def view_names(args):
-    return [f"{args.slice_build}/gsr_slice.lef"] + [f"{args.slice_build}/gsr_slice_{c}.lib" for c in CORNERS]
+def views(args):
+    """(view, the final database that it is written from) of both levels"""
+    found = []
+    for level, build in (("gsr_slice", args.slice_build), ("gsr_top", args.top_build)):
+        for name in [f"{level}.lef"] + [f"{level}_{corner}.lib" for corner in CORNERS]:
+            found.append((f"{build}/{name}", f"{build}/final.odb"))
+    return found
 
 
 # inputs
 def check_inputs(args, files, failures, with_views):
-    views = set(view_names(args))
+    names = {view for view, _ in views(args)}
     needed = [f"{args.slice_build}/final.odb", f"{args.top_build}/final.odb",
               f"{args.slice_signoff}/report.json", f"{args.top_signoff}/report.json"]
-    needed += [source for _, source, _, _ in files if with_views or source not in views]
+    needed += [source for _, source, _, _ in files if with_views or source not in names]
     for path in needed:
         if not os.path.isfile(path):
             failures.append(f"FAIL handoff/input: {path} is missing")
@@ -66,10 +74,9 @@ def check_inputs(args, files, failures, with_views):
             failures.append(f"FAIL handoff/input: {path} is empty")
 
 
-# The views are written from the slice's final database, so one older than it is of an earlier layout.
+# The views are written from their level's final database, so one older than it is of an earlier layout.
 def check_views(args, failures):
-    database = f"{args.slice_build}/final.odb"
-    for view in view_names(args):
+    for view, database in views(args):
         if os.path.getmtime(view) < os.path.getmtime(database):
             failures.append(f"FAIL handoff/views: {view} is older than {database}")
 
@@ -192,7 +199,7 @@ def main():
     parser.add_argument("--top-run", default="unnamed")
     parser.add_argument("--verdicts", nargs="+", default=["PASS", "OPEN"])
     parser.add_argument("--inputs-only", action="store_true",
-                        help="check the inputs other than the slice's views, and write nothing")
+                        help="check the inputs other than the views of both levels, and write nothing")
     args = parser.parse_args()
     for option in ("slice_build", "top_build", "slice_signoff", "top_signoff"):
         setattr(args, option, getattr(args, option).rstrip("/"))

@@ -202,19 +202,34 @@ foreach port [lsort $ports] {
 }
 close $table
 
-# Where each slice port's time is spent (setup, the worst bit of the port), counted from that slice's
-# mean register clock arrival in its context, which is what the slice's budgets count from: an input
-# reaches the pin at 'arrival' and is needed there by 'required'; an output leaves at 'arrival' and
-# is needed by 'required'. The top's share of an input is its arrival, the slice's share of an output
-# is its arrival; the other side's share is the period less the setup uncertainty less 'required'.
+# Where each slice port's time is spent, counted from that slice's mean register clock arrival in its
+# context, which is what the slice's budgets count from. The slow session writes the setup split and
+# the fast session the hold split, and the last column names the check.
+# Setup, the worst bit of the port, from the late clock arrivals: an input reaches the pin at
+# 'arrival' and is needed there by 'required'; an output leaves at 'arrival' and is needed by
+# 'required'. The top's share of an input is its arrival, the slice's share of an output is its
+# arrival; the other side's share is the period less the setup uncertainty less 'required'.
+# Hold, from the early clock arrivals, since a hold path launches on the early clock: an input's row
+# is the earliest arrival over its bits, and the top's share is that arrival, which must be at least
+# the slice's minimum input delay. An output's row is the latest hold requirement over its bits
+# ('required' = the top's late capture clock less the common-path credit, plus hold time and hold
+# uncertainty, less the earliest path from the pin; 'slack' = 'arrival' less 'required'). The top's
+# share is the hold uncertainty less 'required', the minimum output delay that the top allows in fact,
+# which must be at least the slice's. The uncertainty is counted once, in the slice's own check, which
+# adds it to the slice's minimum output delay. So a top register right at the pin, clocked with the
+# slice's registers, has a share of at most minus its hold time. The early mean also charges the
+# clock's variation below the common point to the top, which errs on the safe side.
 if {[info exists ::env(GSR_SPLIT_TABLE)]} {
+  set check [expr {$corner eq "slow" ? "setup" : "hold"}]
+  set side [expr {$check eq "setup" ? "max" : "min"}]
   set split [open $::env(GSR_SPLIT_TABLE) w]
-  puts $split "mode\tcorner\tport\tcontext\tdirection\tmean_clock_ps\tarrival_ps\trequired_ps\tslack_ps\tpin"
+  puts $split "mode\tcorner\tport\tcontext\tdirection\tmean_clock_ps\tarrival_ps\trequired_ps\tslack_ps\tpin\tcheck"
   foreach slice $slices {
     set arrivals {}
-    foreach pin [all_registers -clock_pins] {
+    # clocked registers only: the spare flops' clock pins are tied
+    foreach pin [all_registers -clock_pins -clock [all_clocks]] {
       if {[string match "$slice/*" [get_full_name $pin]]} {
-        lappend arrivals [get_property $pin arrival_max_rise]
+        lappend arrivals [get_property $pin arrival_${side}_rise]
       }
     }
     if {![llength $arrivals]} {
@@ -224,31 +239,62 @@ if {[info exists ::env(GSR_SPLIT_TABLE)]} {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     foreach port [lsort $ports] {
       set pins [get_pins -quiet [list $slice/$port $slice/$port\[*\]]]
-      set ends [find_timing_paths -through $pins -path_delay max -group_path_count 1]
-      if {![llength $ends]} continue
-      # A slice pin is hierarchical here and holds no arrival: the leaf pin next to it on the worst
-      # path stands in. A path lists its pins from the endpoint back, the launch clock included, so
-      # that is the last pin inside the slice for an input and the first one for an output.
       set direction [get_property [lindex $pins 0] direction]
-      set inside [lmap pin [[[lindex $ends 0] path] pins] {
-        expr {[string match "$slice/*" [get_full_name $pin]] ? $pin : [continue]}
-      }]
-      set leaf [expr {$direction eq "input" ? [lindex $inside end] : [lindex $inside 0]}]
-      set worst ""
-      foreach edge {rise fall} {
-        set slack [get_property $leaf slack_max_$edge]
-        set arrival [get_property $leaf arrival_max_$edge]
-        if {![string is double -strict $slack] || ![string is double -strict $arrival]} continue
-        if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack $arrival] }
+      if {$check eq "setup"} {
+        set ends [find_timing_paths -through $pins -path_delay max -group_path_count 1]
+        if {![llength $ends]} continue
+        # A slice pin is hierarchical here and holds no arrival: the leaf pin next to it on the worst
+        # path stands in. A path lists its pins from the endpoint back, the launch clock included, so
+        # that is the last pin inside the slice for an input and the first one for an output.
+        set inside [lmap pin [[[lindex $ends 0] path] pins] {
+          expr {[string match "$slice/*" [get_full_name $pin]] ? $pin : [continue]}
+        }]
+        set leaf [expr {$direction eq "input" ? [lindex $inside end] : [lindex $inside 0]}]
+        set worst ""
+        foreach edge {rise fall} {
+          set slack [get_property $leaf slack_max_$edge]
+          set arrival [get_property $leaf arrival_max_$edge]
+          if {![string is double -strict $slack] || ![string is double -strict $arrival]} continue
+          if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack $arrival] }
+        }
+        if {$worst eq ""} {
+          item $mode/$corner/split 0 "no arrival at [get_full_name $leaf] for $slice/$port"
+          continue
+        }
+        lassign $worst slack arrival
+        set required [expr {$arrival + $slack}]
+      } else {
+        # every bit's leaf pins inside the slice on its flat net: an input's loads, an output's driver
+        set worst ""
+        foreach pin $pins {
+          # A bit that the top leaves open has no net outside, and nothing for the top to hold.
+          set net [get_nets -quiet -of_objects $pin]
+          if {$net in {"" NULL}} continue
+          set connected [$net connected_pin_iterator]
+          while {[$connected has_next]} {
+            set leaf [$connected next]
+            if {[get_property $leaf is_hierarchical] || ![string match "$slice/*" [get_full_name $leaf]] ||
+                [get_property $leaf direction] ne $direction} continue
+            foreach edge {rise fall} {
+              set arrival [get_property $leaf arrival_min_$edge]
+              set slack [get_property $leaf slack_min_$edge]
+              # An edge without a hold check reads INF.
+              if {!([string is double -strict $arrival] && abs($arrival) < 1e9 &&
+                    [string is double -strict $slack] && abs($slack) < 1e9)} continue
+              set required [expr {$arrival - $slack}]
+              set rank [expr {$direction eq "input" ? -$arrival : $required}]
+              if {$worst eq "" || $rank > [lindex $worst 0]} { set worst [list $rank $arrival $required $slack $leaf] }
+            }
+          }
+          $connected finish
+        }
+        # As for setup, a port without a timed path (shift mode leaves most of them) gets no row.
+        if {$worst eq ""} continue
+        lassign $worst rank arrival required slack leaf
       }
-      if {$worst eq ""} {
-        item $mode/$corner/split 0 "no arrival at [get_full_name $leaf] for $slice/$port"
-        continue
-      }
-      lassign $worst slack arrival
       puts $split [join [list $mode $corner $port $slice $direction [format %.1f $mean] \
-        [format %.1f [expr {$arrival - $mean}]] [format %.1f [expr {$arrival + $slack - $mean}]] \
-        [format %.1f $slack] [get_full_name $leaf]] "\t"]
+        [format %.1f [expr {$arrival - $mean}]] [format %.1f [expr {$required - $mean}]] \
+        [format %.1f $slack] [get_full_name $leaf] $check] "\t"]
     }
   }
   close $split
