@@ -144,10 +144,37 @@ new budget on its own, the smallest margin +14.4 ps at ``ro_last``. The write an
 into the south pair gained the most: ``wb_key`` went from +4.3 ps (T15) to +71.5 ps in its worst
 context.
 
-The release stream is the one group where the top takes more than its budget. From the north pair
-the top uses 605 to 648 ps against 600 ps, and the flat run still passes (+16.7 ps at
+The release stream was the one group where the top took more than its budget. From the north
+pair the top used 605 to 648 ps against 600 ps, and the flat run still passed (+16.7 ps at
 ``u_slice1``'s ``ro_valid``) only because the slice hands its outputs over about 50 ps before its
-budget asks. Holding the merge in the south part of the spine did not shorten these paths as we
-expected. The top's sign-off passes on the slice's views, which carry the slice's real output
-times, so this is a margin that the top borrows from the slice, not a miss. A slice rebuilt to the
-letter of its ``ro_`` budget could lose it, and integration should keep the two together.
+budget asks. That is a broken contract, not a margin: a slice rebuilt to the letter of its ``ro_``
+budget would fail flat timing at the top. The next section shows how release 1.1 fixed it.
+
+The top's share
+---------------
+
+The top's share of a slice port is what it spends of that port's budget in one context, read from
+flat timing's split table (``scripts/impl_checks/flat_timing.tcl``) against each slice's own mean
+register clock. For setup at SS it is an input's arrival at the slice pin, or for an output the
+period less the setup uncertainty less the required time at the pin; it must not exceed the max
+input or output delay. For hold at FF it is an input's earliest arrival, which must be at least the
+20 ps minimum input delay, or for an output 8 ps (the hold uncertainty that the slice's own check
+already counts) less the hold requirement at the pin, which must be at least the 0 ps minimum
+output delay. ``make check-budget-share`` fails on any port in any context outside its budget, and
+``make check-budget-share-fault`` shows that it fails on T23g's table.
+
+Before the fix, T23g with S24e at SS (``runs/budgets/share_before_setup.rst``; no hold table was
+written then):
+
+.. include:: ../runs/budgets/share_before_setup.rst
+
+We found three causes, all on the top's side. The enable of the output register's clock gate took
+``|ro_valid``, and that gate is clocked ahead of the registers it gates. The merge box held the
+select and output registers 150 to 200 um from the north pair's release pins. And the top's flow
+repaired its paths against the slice's views, which carry the slice's real, earlier hand-over, so
+nothing held the top to the budget. Release 1.1 takes the enable from the merge's registered
+``ro_ready``, holds the merge between the two pairs' release pins, and sets every functional budget
+of the slice's constraints at the slice pins as constraints of the top's placement, tree and
+global-route stages (``flow/gsr_top/budgets.tcl``). Sign-off and flat timing still time the
+slices by their views. No budget moved.
+

@@ -1,13 +1,11 @@
-Sotkamo-GSR release notes, 1.0
-==============================
+Sotkamo-GSR release notes
+=========================
 
-This release delivers ``gsr_top``, the geometry-shader output ring and
+Sotkamo-GSR is delivered as ``gsr_top``, the geometry-shader output ring and
 vertex-reuse cache, in ASAP7 at 1.125 GHz (889 ps), with its four placed
-instances of the hardened ring slice ``gsr_slice``. It contains the layout
-and the views that chip integration needs, as listed in *Sotkamo-GSR
-integration notes* (section Hand-off views). Each figure that comes from the
-release run is left as a marked entry in the list at the end, to be filled
-from that run's reports.
+instances of the hardened ring slice ``gsr_slice``. A release contains the
+layout and the views that chip integration needs, as listed in *Sotkamo-GSR
+integration notes* (section Hand-off views). Release 1.1 is the current one.
 
 How the release is made
 -----------------------
@@ -40,23 +38,23 @@ level               files
 ``gsr_slice``       GDS, LEF abstract, Liberty at the slow, fast and
                     typical corners, final netlist, SPEF at each
                     corner, the functional and shift SDC
-``gsr_top``         GDS with the four slices merged, final netlist,
-                    SPEF at each corner, the functional and shift SDC
+``gsr_top``         GDS with the four slices merged, LEF abstract and
+                    Liberty at the slow, fast and typical corners (from
+                    1.1), final netlist, SPEF at each corner, the
+                    functional and shift SDC
 =================== ===================================================
 
 A hardened block in a release comes with its LEF, GDS and Liberty, each
 Liberty written in a session with one corner loaded and from constraints
-without input drivers. The slice's views are written that way. The top's own
-LEF abstract and Liberty views are not part of this release.
+without input drivers. Both levels' views are written that way, by
+``flow/common/abstract.tcl``.
 
 Status
 ------
 
-The sign-off verdict of each level, and every item that stays open with its
-figure and reason, are entries of the list at the end. A level is signed off
-only with ``SIGNOFF PASS``. A level whose open items stand on the pending
-list gives ``SIGNOFF OPEN``, and it is released from its best routed
-database with that state written here and in the README.
+A level is signed off only with ``SIGNOFF PASS``. Each release below names its
+sign-off runs, their verdicts and the items that stay open, with figure and
+reason.
 
 Known limitations
 -----------------

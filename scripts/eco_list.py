@@ -59,6 +59,28 @@ HOLD["T23"] = HOLD["T22"][:2] + [
     ("u_launch_fifo/g_entry[20].producer[2]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", "scan input, -2.1 ps at FF"),
 ]
 
+HOLD["T24"] = HOLD["T22"][:2] + [
+    ("u_reset/core_in_reset$_DFF_P_/D", "HB4xp67_ASAP7_75t_R", "-34.8 ps at FF in shift; setup over 200 ps at SS"),
+    ("u_reset/core_in_reset$_DFF_P_/D", "HB2xp67_ASAP7_75t_R", ""),
+] + [
+    (f"g_port[{port}].u_port_in/next_producer[{bit}]$_DFF_P_/D", cell,
+     f"wr{port}_producer, -20.0 to -41.9 ps at SS and FF in func on all four ports; setup +112 ps or more at SS "
+     "with both cells in scripts/eco_trial.tcl" if port == 0 and bit == 0 and cell.startswith("HB4") else "")
+    for port in range(4) for bit in range(5) for cell in ("HB4xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R")
+    if not (port == 3 and bit in (0, 2) and cell.startswith("HB4"))
+] + [
+    # T24e: wr3_producer[0] and [2] met hold in T24 and missed setup by 5.4 ps with both cells
+    ("u_launch/_2142_/A", "HB1xp67_ASAP7_75t_R", "ln_count[6]'s branch to launch_room, -1.3 ps at FF in T24e"),
+    ("u_launch/launch_room$_DFF_P_/CLK", "HB2xp67_ASAP7_75t_R",
+     "launch_room's clock: ln_count[1] -17.6 ps at SS; HB3xp67 there left its D -8.5 ps at FF in the trial"),
+    ("u_launch/launch_room$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", "its scan input's hold with the clock delay"),
+] + [
+    (f"u_reg_core/{kind}_events[1]$_DFF_P_/D", "HB2xp67_ASAP7_75t_R",
+     "the st_ budget's hold: a slice may change st_ 8 ps after the mean clock, and these registers are clocked "
+     "some 130 ps after it at FF (flow budgets on the routed top: -1.1 to -11.5 ps)" if kind == "drop" else "")
+    for kind in ("drop", "evict", "hit", "store")
+]
+
 HOLD["T23f"] = []
 
 HOLD["T23e"] = [
@@ -69,6 +91,14 @@ HOLD["T23e"] = [
 REPEATERS = {
     "T23": [("input3359/Y", "BUFx12f_ASAP7_75t_L",
              "ln_count[1] from its input buffer at the north edge to the launch allocator 130 um south (T22: 4.9 kohm and 20 fF in sign-off's extraction)")],
+}
+
+# Drivers whose slew misses show only at their loads' pins (max_slew.rpt lists the load): run ->
+# (driver instance, reason)
+SLEW_DRIVERS = {
+    "T24": [(name, "output-port nets from the merge, now some 130 um from the south edge: 326 to 332 ps at the "
+             "port buffers' inputs at SS" if name.endswith("_4865_") else "")
+            for name in ("u_merge/_4865_", "u_merge/_2671_", "u_merge/_2677_", "u_merge/_4487_")],
 }
 
 # Changes to a kept round's delay cells, which a later round cannot name (the flow names them when it
@@ -176,6 +206,14 @@ def main():
             if master not in UPSIZE:
                 sys.exit(f"eco_list: no stronger cell listed for {master} ({match.group(1)})")
             resizes[match.group(1)] = (master, UPSIZE[master])
+
+    for name, reason in SLEW_DRIVERS.get(args.run, []):
+        if name in resizes:
+            continue
+        master = master_of(name)
+        if master not in UPSIZE:
+            sys.exit(f"eco_list: no stronger cell listed for {master} ({name})")
+        resizes[name] = (master, UPSIZE[master])
 
     # threshold swaps; port input buffers and hold cells stay, since the input registers' hold
     # rests on them

@@ -105,7 +105,7 @@ if {[info exists ::env(GSR_TRIAL_IN)] && [file exists $::env(GSR_TRIAL_IN)]} {
       insert_buffer -buffer_cell $master -load_pins [sta::find_pin $pin] -location [list [expr {$x / double($dbu)}] \
         [expr {$y / double($dbu)}]] -buffer_name trial_$made -net_name trial_${made}_net
       incr made
-      dict set edits "hold $pin" [list hold $pin $master]
+      dict set edits "hold $pin $made" [list hold $pin $master]
     }
   }
   close $file
