@@ -5,7 +5,7 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone. Each finding was worked through as a concrete case, and the plan
 was then fixed. After the fixes the revised plan had a second review, whose
 cases are S1 to S4. The runs named below are the testbench runs listed in
-*Sotkamo-GSR test plan*, and none of them has been run yet.
+*Sotkamo-GSR test plan*. Each row's runs and results are in section Results.
 
 .. list-table::
    :header-rows: 1
@@ -291,3 +291,92 @@ operation, limits and mode changes, and budgets. The findings are C1 to C9.
      - The specification's section RTL freeze records the change and its
        reason, and *Sotkamo-GSR interface* says so under Output port.
      - documents
+
+Results
+-------
+
+Every testbench run below is a run of the sign-off bench item, which fails on any error of the
+run's own checks. The top's runs are those of sign-off run T24f (all 12 pass, ``bench`` 16 of 16
+items), and the slice's own bench runs as the extra bench of S25's mutants check, whose unmutated
+runs pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - id
+     - run
+     - result
+   * - R1
+     - ``workload``, ``short``; flat timing of T24f with S25
+     - pass: 1,000 vertices and 968 triangles per 1,000 cycles, no idle output cycle in the
+       window; flat timing 16 of 16
+   * - R2
+     - ``contention``, and the latency assertion in every run
+     - pass: ``bench_oldest_latency_cycles`` 8 (at most 12)
+   * - R3
+     - the slice bench's ``partused``
+     - pass (S25, mutants check, unmutated runs)
+   * - R4
+     - ``markers``
+     - pass
+   * - R5
+     - ``workload``
+     - pass: the window opens after the first producer's release
+   * - R6
+     - ``markers``
+     - pass
+   * - R7
+     - ``reset_core``
+     - pass
+   * - R8
+     - ``reset_core``
+     - pass
+   * - R9
+     - ``make sizing``
+     - run in release 1.0 (runs/sizing.rst); the RTL change of 1.1 touches no sized logic
+   * - S1
+     - ``markers``
+     - pass
+   * - S2
+     - ``short``
+     - pass
+   * - S3
+     - ``short``
+     - pass
+   * - S4
+     - ``reset_fabric``
+     - pass
+   * - L1
+     - ``partused``, ``short``, ``markers``
+     - pass
+   * - C1
+     - ``make check-budget-share IMPL_FINAL=1`` (hold at FF), sign-off hold
+     - hold: every share within its minimum; sign-off hold +6.7 ps at FF (T24f)
+   * - C2
+     - ``make check-budget-share IMPL_FINAL=1`` (setup at SS)
+     - the north pair's release stream within 600 ps (558 to 587 ps; T23g up to 648 ps); the
+       check still fails 9 shares, ``u_slice2``'s ``ro_valid`` (623.9 ps) and ``st_`` (section
+       The top's share of *Slice port budgets*)
+   * - C3
+     - ``make check-budget-share-fault``
+     - pass: the check fails on T23g's table and names ``u_slice0``'s ``ro_valid`` at 648.2 ps
+   * - C4
+     - four-state check after reset
+     - see the README's own-check table for T24f
+   * - C5
+     - idle power check
+     - see the README's own-check table for T24f
+   * - C6
+     - ``random``
+     - pass
+   * - C7
+     - sign-off timing of the ``out_`` port at SS
+     - pass (T24f setup +9.7 ps over all endpoints)
+   * - C8
+     - sign-off mutants at the top
+     - pass, 28 of 30 and 17 of 20 (T24f); survivor 95 is in the merge's ``out_vtx_valid``
+       logic (``take`` stuck at 1), a flag that counts only with ``out_valid``
+   * - C9
+     - documents
+     - done

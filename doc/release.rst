@@ -75,6 +75,53 @@ These hold for any run of the present design:
   both netlists covers it, and its result is an entry below.
 * Power comes from a zero-delay simulation, so glitch power is left out.
 
+Release 1.1
+-----------
+
+Release 1.1 answers the integration review of 1.0. Its runs were made on 2026-12-25 from the
+committed files on a new machine, slice run S25 and top run T24f. The one-call ``make signoff`` of
+its release commit from a clean checkout has not been run yet, so the figures below come from those
+runs in the development build.
+
+What changed from 1.0:
+
+#. The top's share of the slice's release-stream budget. The output merge's clock-gate enable takes
+   the merge's registered ``ro_ready`` in place of ``ro_valid`` (an RTL change after the freeze,
+   reviewed as rows C1 to C9 of *Sotkamo-GSR design review*), the merge is held between the two
+   pairs' release pins, and the top's flow constrains every slice pin at its budget. A new own
+   check, ``make check-budget-share``, reads flat timing and the slice's constraints. The north
+   pair's release stream went from up to 648 ps to 558 to 587 ps of its 600 ps. The check still
+   fails 9 of 200 shares (below), so this item is open.
+#. The top's own LEF abstract and Liberty views at SS, FF and TT, written one corner a session
+   from constraints without input drivers by ``flow/common/abstract.tcl``, listed by
+   ``make handoff``, and compared with the top alone by ``make check-abstract-top``.
+#. Spare cells at both levels (slice 171 in 9 clusters, top 152 in 8), placed by the routed-database
+   stage near the units most likely to change, inputs tied and outputs open, outside the scan
+   chains (*Sotkamo-GSR integration notes*, section Spare cells).
+#. The design review gives each row its run and result; the release notes cover 1.0 and 1.1.
+
+Sign-off:
+
+#. ``gsr_slice`` (S25): ``SIGNOFF PASS`` in a whole ``signoff run --record`` (28 checks, record
+   written). Setup +7.8 ps at SS, hold +5.6 ps at FF, IR drop 0.95% on VDD and 0.80% on VSS, power
+   44.22 mW, cell area 3,715.2 um2 with the spares.
+#. ``gsr_top`` (T24f): ``SIGNOFF PASS`` in a whole ``signoff run --record`` (29 checks). Setup
+   +9.7 ps at SS, hold +6.7 ps at FF, port skew 36.5 ps against 44.45 ps, IR drop 0.79% on VDD and
+   0.55% on VSS, power 188.68 mW, 14,593 cells at synthesis without the slices. Two ECO rounds
+   (``flow/gsr_top/eco_route.tcl``).
+#. Flat timing of both levels: 16 of 16 items; func setup +9.6 ps at SS, hold +5.6 ps at FF.
+#. Mutants at the top 28 of 30 and 17 of 20; coverage 99.3% of lines and 99.0% of branches;
+   throughput 1,000 vertices and 968 triangles per 1,000 cycles; oldest producer 8 cycles.
+
+Open in 1.1:
+
+* ``make check-budget-share`` fails on ``u_slice2``'s ``ro_valid`` (623.9 ps of 600) and on the
+  ``st_`` outputs (up to 314.7 ps of 260). Delay cells on those paths (for the ``st_`` budget's hold
+  at event registers clocked some 130 to 150 ps after the mean, and from the global-route hold
+  repair on the path to the merge's ``ro_ready[0]``) took the setup budget. The fix belongs in the
+  clock tree of the register block and in the hold repair, and is the next step.
+* The one-call ``make signoff`` from a clean checkout of the release commit.
+
 Release 1.0
 -----------
 
