@@ -178,3 +178,21 @@ of the slice's constraints at the slice pins as constraints of the top's placeme
 global-route stages (``flow/gsr_top/budgets.tcl``). Sign-off and flat timing still time the
 slices by their views. No budget moved.
 
+After the fix, T24f with S25 (``runs/budgets/share_T24f_S25.tsv``), setup at SS:
+
+.. include:: ../runs/budgets/share_after_setup.rst
+
+and hold at FF, where every share is within its minimum:
+
+.. include:: ../runs/budgets/share_after_hold.rst
+
+The north pair's release stream is within its budget in both contexts (558 to 587 ps). Nine shares
+are not. ``u_slice2``'s ``ro_valid`` takes 623.9 ps: its path to the merge's ``ro_ready[0]`` carries
+two HB4xp67 delay cells (190 and 134 ps at SS) from the global-route hold repair, whose cause we
+have not traced yet. The ``st_`` outputs take up to 314.7 ps of 260 (``u_slice1``'s ``st_drop``).
+The register block's event counters that capture them are clocked some 130 to 150 ps after the mean
+clock, so the ``st_`` budget's hold (a slice may change ``st_`` 8 ps after the mean) needed delay in
+front of them: an HB4xp67 from the flow's hold repair (121 ps at SS) and the ECO's HB2xp67 (83 ps)
+on ``drop_events[1]``. That delay then spent the setup budget. The cause is the late clock of those
+registers, and the fix is to clock them at the mean, which removes the need for the delay. It is
+not made in this release, and ``make check-budget-share`` fails until it is.

@@ -48,6 +48,8 @@ def main():
     folder = f"{args.out}/top_unmerged"
     os.makedirs(folder)
     link(f"{args.top_build}/final.odb", f"{folder}/final.odb")
+    for name in ("gsr_top.lef", "gsr_top_slow.lib", "gsr_top_fast.lib", "gsr_top_typical.lib"):
+        link(f"{args.top_build}/{name}", f"{folder}/{name}")
     layout = db.Layout()
     layout.read(f"{args.top_build}/final.gds")
     slice_cell = layout.cell("gsr_slice")

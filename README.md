@@ -78,7 +78,25 @@ doc/verification.rst gives the reasoning why the three survivors cannot show at 
 The top takes up to 48 ps more than its release-stream budget and relies on the slice handing its
 outputs over early (*Slice port budgets*, section After the rebudget).
 
-## Release run
+## Own checks of release 1.1
+
+The project's own checks, on the final layouts of S25 and T24f and the sign-off runs' netlists and
+SPEF (`make <check> IMPL_FINAL=1`, 2026-12-25, in the development build). Each check also failed on
+its planted fault in the same session.
+
+| own check | result |
+|---|---|
+| scan shift through every chain | slice: pattern back after 4,341 cycles, 18 spare flops off the chain; top: after 3,513 cycles through the four slices and the top's 3,509 flops |
+| four-state after reset | netlist, RTL view of the top with routed slices, and RTL view: every control output known |
+| SLVT share | 0% at both levels (slice 1,585 LVT and 24,292 RVT cells, top 1,180 and 17,409) |
+| slice shape and top channels | slice 1:1.67 at 53.3%, 57.6% placed; channels 10.81 um |
+| idle power | 7.26% of the workload's standard-cell power (2.170 of 29.904 mW at TT) |
+| flat timing | 16 of 16 items pass (func setup +9.6 ps at SS, hold +5.6 ps at FF) |
+| the top's share of the slice budgets | **fails**: 191 of 200 shares within budget (section Status) |
+| slice views against flat | 14 of 14 port groups within 3 ps (at most 2.6 ps) |
+| top views against the top alone | 17 of 17 port groups within 3 ps (setup at SS, hold at FF) |
+
+## Release run of 1.0
 
 `make signoff THREADS=8` ran once on a clean checkout with an empty build/ on 2026-12-25
 (runs/excerpts/release_run_make_signoff.txt). It started at commit 122b2f4 at 09:32 UTC and ended
@@ -139,8 +157,9 @@ rumur (Debian package) and Python 3 with pytest.
 | `make slice-place`, `make top-place` | synthesis and the placement stages of each level | about 4 and 5 min at 8 threads (2026-12-25) |
 | `make slice-gds slice-abstract` | the slice's clock tree, route, final database, GDS and views | about 36 min at 8 threads, 28 of them in the detailed route (2026-12-25) |
 | `make signoff` | every level to GDS, `signoff` on the slice and the top, and the project's own checks | see *Release run* below |
-| `make handoff HANDOFF_SLICE_RUN=S24e HANDOFF_TOP_RUN=T23g` | gathers both levels' GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff with a manifest (doc/integration.rst); `make handoff-faults` plants four faults that it must refuse | under a minute once the views exist |
+| `make handoff HANDOFF_SLICE_RUN=S25 HANDOFF_TOP_RUN=T24f` | gathers both levels' GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff with a manifest (doc/integration.rst); `make handoff-faults` plants five faults that it must refuse | a few minutes, with the top's views written by `make top-abstract` (about 20 min at 8 threads) |
 | `make check-flat-timing IMPL_FINAL=1`, `make check-abstract IMPL_FINAL=1` | flat timing of both levels in both modes, and the slice views against it | about 10 min |
+| `make check-budget-share IMPL_FINAL=1`, `make check-abstract-top IMPL_FINAL=1` | the top's share of every slice port budget from flat timing's split tables, and the top's views against the top alone; each with a `-fault` target | under a minute, and about 10 min |
 | `make sizing` | slice cell counts at several `PRODUCERS` settings | about 15 min |
 
 `build/` holds every product. It may be a link to a folder elsewhere; a clean checkout rebuilds
