@@ -247,11 +247,11 @@ is more than 3 ps more optimistic than the top. The test ports are left
 out. The check and its planted faults are described in
 ``scripts/impl_checks/README.rst``.
 
-No view has been written from a routed top yet. In a trial on a later
-clock-tree database of the top, with placement parasitics on both sides
-and the nets renamed as the final stage renames them, every group
-was within 2.0 ps (the register inputs at SS setup), and both planted
-faults were reported.
+On the routed top of run T24f with its sign-off SPEF, every one of the 17
+port groups is within 3 ps: at most 1.4 ps for setup at SS (``ahb_hready``)
+and 0.6 ps for hold at FF (``ln_count``), and ``rst_n``'s bound-based arc is
+40.5 ps pessimistic. Both planted faults are reported (``out_ready`` 21.1 ps,
+``ln_ready`` 10.9 ps).
 
 Placing the slice
 -----------------
