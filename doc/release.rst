@@ -112,7 +112,7 @@ Sign-off:
 #. Flat timing of both levels: 16 of 16 items; func setup +9.6 ps at SS, hold +5.6 ps at FF.
 #. Mutants at the top 28 of 30 and 17 of 20; coverage 99.3% of lines and 99.0% of branches;
    throughput 1,000 vertices and 968 triangles per 1,000 cycles; oldest producer 8 cycles.
-#. ``signoff run --release``: the slice passes (29 checks).
+#. ``signoff run --release``: the slice passes (29 checks) and the top passes (30 checks).
 #. The top's views against the top alone (``make check-abstract-top``): 17 of 17 port groups
    within 3 ps; the slice's views against flat timing: 14 of 14 within 2.6 ps.
 #. ``make handoff HANDOFF_SLICE_RUN=S25 HANDOFF_TOP_RUN=T24f`` gathers 22 files, the top's LEF and

@@ -21,7 +21,8 @@ Release 1.1 is in progress. Both levels are signed off on the RTL of release 1.1
 output merge's clock-gate enable after the freeze (specification, section RTL freeze). The slice,
 run S25, passes a whole `signoff run --record` (`SIGNOFF PASS gsr_slice`, recorded in
 runs/signoff.csv). The top, run T24f, passes a whole `signoff run --record` (`SIGNOFF PASS gsr_top:
-29 passed`) on S25's GDS and views. Both carry spare cells. Flat timing of both levels passes all 16
+29 passed`) on S25's GDS and views, and both levels pass `signoff run --release` (slice 29
+checks, top 30). Both carry spare cells. Flat timing of both levels passes all 16
 items. signoff/pending is empty.
 
 Open in 1.1, and written down plainly:
@@ -53,8 +54,8 @@ release pins during global placement (its block just south of the channel).
 | sustained output 1,000 vertices / 1,000 cycles | 1,000 | bench `workload` (`bench_vtx_per_kcycle`), S25 and T24f sign-off |
 | sustained output 968 triangles / 1,000 cycles | 968 | same run (`bench_tri_per_kcycle`) |
 | oldest producer's latency at most 12 cycles | 8 | bench `contention` and `workload` (`bench_oldest_latency_cycles`) |
-| setup and hold met at 889 ps, slice, routed | setup +7.8 ps at SS, hold +5.6 ps at FF; `SIGNOFF PASS gsr_slice` | S25, runs/excerpts/S25_slice_signoff.txt, runs/signoff.csv |
-| setup and hold met, top | setup +9.7 ps at SS, hold +6.7 ps at FF; `SIGNOFF PASS gsr_top` | T24f, runs/excerpts/T24f_top_signoff_record.txt, runs/signoff.csv |
+| setup and hold met at 889 ps, slice, routed | setup +7.8 ps at SS, hold +5.6 ps at FF; `SIGNOFF PASS gsr_slice`, `--release` passes | S25, runs/excerpts/S25_slice_signoff.txt and S25_slice_signoff_release.txt, runs/signoff.csv |
+| setup and hold met, top | setup +9.7 ps at SS, hold +6.7 ps at FF; `SIGNOFF PASS gsr_top`, `--release` passes | T24f, runs/excerpts/T24f_top_signoff_record.txt and T24f_top_signoff_release.txt, runs/signoff.csv |
 | setup and hold met, flat | met: func setup +9.6 ps at SS, hold +23.9 ps at SS and +5.6 ps at FF, shift met at both corners, all 25 slice ports positive in all four contexts | T24f with S25, `make check-flat-timing IMPL_FINAL=1`, runs/flat/T24f_S25_flat_timing.txt |
 | the top within each slice port's budget, every context (setup at SS, hold at FF) | **not met**: 191 of 200 shares; `ro_valid` of `u_slice2` 623.9 ps of 600, `st_` up to 314.7 ps of 260; hold within budget everywhere; the north pair's release stream 558 to 587 ps (T23g: up to 648 ps) | T24f with S25, `make check-budget-share IMPL_FINAL=1`, runs/budgets/share_after_setup.rst and share_after_hold.rst |
 | slice views no more optimistic than flat | at most 2.7 ps, every port group, setup at SS and hold at FF (S23's first views: up to 107 ps) | T23g with S24e, `make check-abstract IMPL_FINAL=1`, runs/flat/T23g_S24e_abstract.txt, runs/abstract_accuracy.rst |
