@@ -178,21 +178,33 @@ of the slice's constraints at the slice pins as constraints of the top's placeme
 global-route stages (``flow/gsr_top/budgets.tcl``). Sign-off and flat timing still time the
 slices by their views. No budget moved.
 
-After the fix, T24f with S25 (``runs/budgets/share_T24f_S25.tsv``), setup at SS:
+After the fix and two ECO rounds, run T24f with S25 (``runs/budgets/share_T24f_S25.tsv``), setup
+at SS:
+
+.. include:: ../runs/budgets/share_T24f_setup.rst
+
+The north pair's release stream was within its budget in both contexts (558 to 587 ps), and every
+hold share was within its minimum (``runs/budgets/share_T24f_hold.rst``). Nine setup shares were
+not. ``u_slice2``'s ``ro_valid`` took 623.9 ps: its path to the merge's ``ro_ready[0]`` carried two
+HB4xp67 delay cells (181 and 133 ps at SS) from the global-route hold repair. The ``st_`` outputs
+took up to 314.7 ps of 260 (``u_slice1``'s ``st_drop``): the flow's hold repair had put an HB4xp67
+(about 120 ps at SS) in front of each event register for the ``st_`` budget's hold, and the first
+ECO round had added an HB2xp67 (70 to 83 ps) at ``u_slice1``'s. The hold table showed 28 to 65 ps
+of hold share to spare on those paths at FF, so the delay was more than the hold budget needed.
+
+The third ECO round (run T24g) takes that spare time back: the round-1 cells at ``u_slice1``'s
+event registers are left out, ``u_slice0``'s three HB4xp67 and the two on ``u_slice2``'s
+``ro_valid`` path go one size smaller, and the buffer on ``u_slice3``'s ``st_evict`` is upsized
+(``scripts/eco_list.py``, run T24). With T24g and S25 (``runs/budgets/share_T24g_S25.tsv``) every
+share is within its budget, setup at SS:
 
 .. include:: ../runs/budgets/share_after_setup.rst
 
-and hold at FF, where every share is within its minimum:
+and hold at FF:
 
 .. include:: ../runs/budgets/share_after_hold.rst
 
-The north pair's release stream is within its budget in both contexts (558 to 587 ps). Nine shares
-are not. ``u_slice2``'s ``ro_valid`` takes 623.9 ps: its path to the merge's ``ro_ready[0]`` carries
-two HB4xp67 delay cells (190 and 134 ps at SS) from the global-route hold repair, whose cause we
-have not traced yet. The ``st_`` outputs take up to 314.7 ps of 260 (``u_slice1``'s ``st_drop``).
-The register block's event counters that capture them are clocked some 130 to 150 ps after the mean
-clock, so the ``st_`` budget's hold (a slice may change ``st_`` 8 ps after the mean) needed delay in
-front of them: an HB4xp67 from the flow's hold repair (121 ps at SS) and the ECO's HB2xp67 (83 ps)
-on ``drop_events[1]``. That delay then spent the setup budget. The cause is the late clock of those
-registers, and the fix is to clock them at the mean, which removes the need for the delay. It is
-not made in this release, and ``make check-budget-share`` fails until it is.
+The tightest are ``u_slice0``'s ``st_drop`` at 259.6 ps of 260 and, for hold, ``u_slice1``'s
+``st_drop`` with 14.7 ps to spare. The event registers were clocked 130 to 150 ps after the mean
+on the tree stage's estimate, which is why the flow's hold repair put delay there at all. Clocking
+them at the mean would give both budgets room. That is left for a later release.

@@ -296,7 +296,7 @@ Results
 -------
 
 Every testbench run below is a run of the sign-off bench item, which fails on any error of the
-run's own checks. The top's runs are those of sign-off run T24f (all 12 pass, ``bench`` 16 of 16
+run's own checks. The top's runs are those of sign-off run T24g (all 12 pass, ``bench`` 16 of 16
 items), and the slice's own bench runs as the extra bench of S25's mutants check, whose unmutated
 runs pass.
 
@@ -308,9 +308,9 @@ runs pass.
      - run
      - result
    * - R1
-     - ``workload``, ``short``; flat timing of T24f with S25
+     - ``workload``, ``short``; flat timing of T24g with S25
      - pass: 1,000 vertices and 968 triangles per 1,000 cycles, no idle output cycle in the
-       window; flat timing 16 of 16
+       window; flat timing 16 of 16 (T24g with S25)
    * - R2
      - ``contention``, and the latency assertion in every run
      - pass: ``bench_oldest_latency_cycles`` 8 (at most 12)
@@ -352,30 +352,29 @@ runs pass.
      - pass
    * - C1
      - ``make check-budget-share IMPL_FINAL=1`` (hold at FF), sign-off hold
-     - hold: every share within its minimum; sign-off hold +6.7 ps at FF (T24f)
+     - pass: every hold share within its minimum; sign-off hold +6.7 ps at FF (T24g)
    * - C2
      - ``make check-budget-share IMPL_FINAL=1`` (setup at SS)
-     - the north pair's release stream within 600 ps (558 to 587 ps; T23g up to 648 ps); the
-       check still fails 9 shares, ``u_slice2``'s ``ro_valid`` (623.9 ps) and ``st_`` (section
-       The top's share of *Slice port budgets*)
+     - pass on T24g: 200 of 200 shares, the north pair's release stream 558 to 587 ps (T23g up
+       to 648 ps); T24f, before the third ECO round, failed 9 shares
    * - C3
      - ``make check-budget-share-fault``
      - pass: the check fails on T23g's table and names ``u_slice0``'s ``ro_valid`` at 648.2 ps
    * - C4
      - four-state check after reset
-     - see the README's own-check table for T24f
+     - see the README's own-check table for T24g
    * - C5
      - idle power check
-     - see the README's own-check table for T24f
+     - see the README's own-check table for T24g
    * - C6
      - ``random``
      - pass
    * - C7
      - sign-off timing of the ``out_`` port at SS
-     - pass (T24f setup +9.7 ps over all endpoints)
+     - pass (T24g setup +9.7 ps over all endpoints)
    * - C8
      - sign-off mutants at the top
-     - pass, 28 of 30 and 17 of 20 (T24f); survivor 95 is in the merge's ``out_vtx_valid``
+     - pass, 28 of 30 and 17 of 20 (T24g); survivor 95 is in the merge's ``out_vtx_valid``
        logic (``take`` stuck at 1), a flag that counts only with ``out_valid``
    * - C9
      - documents

@@ -79,7 +79,7 @@ Release 1.1
 -----------
 
 Release 1.1 answers the integration review of 1.0. Its runs were made on 2026-12-25 from the
-committed files on a new machine, slice run S25 and top run T24f. The one-call ``make signoff`` of
+committed files on a new machine, slice run S25 and top run T24g. The one-call ``make signoff`` of
 its release commit from a clean checkout has not been run yet, so the figures below come from those
 runs in the development build.
 
@@ -90,8 +90,8 @@ What changed from 1.0:
    reviewed as rows C1 to C9 of *Sotkamo-GSR design review*), the merge is held between the two
    pairs' release pins, and the top's flow constrains every slice pin at its budget. A new own
    check, ``make check-budget-share``, reads flat timing and the slice's constraints. The north
-   pair's release stream went from up to 648 ps to 558 to 587 ps of its 600 ps. The check still
-   fails 9 of 200 shares (below), so this item is open.
+   pair's release stream went from up to 648 ps to 558 to 587 ps of its 600 ps, and with the third
+   ECO round every one of the 200 shares is within its budget, setup at SS and hold at FF.
 #. The top's own LEF abstract and Liberty views at SS, FF and TT, written one corner a session
    from constraints without input drivers by ``flow/common/abstract.tcl``, listed by
    ``make handoff``, and compared with the top alone by ``make check-abstract-top``.
@@ -105,11 +105,11 @@ Sign-off:
 #. ``gsr_slice`` (S25): ``SIGNOFF PASS`` in a whole ``signoff run --record`` (28 checks, record
    written). Setup +7.8 ps at SS, hold +5.6 ps at FF, IR drop 0.95% on VDD and 0.80% on VSS, power
    44.22 mW, cell area 3,715.2 um2 with the spares.
-#. ``gsr_top`` (T24f): ``SIGNOFF PASS`` in a whole ``signoff run --record`` (29 checks). Setup
-   +9.7 ps at SS, hold +6.7 ps at FF, port skew 36.5 ps against 44.45 ps, IR drop 0.79% on VDD and
-   0.55% on VSS, power 188.68 mW, 14,593 cells at synthesis without the slices. Two ECO rounds
-   (``flow/gsr_top/eco_route.tcl``).
-#. Flat timing of both levels: 16 of 16 items; func setup +9.6 ps at SS, hold +5.6 ps at FF.
+#. ``gsr_top`` (T24g): ``SIGNOFF PASS`` in a whole ``signoff run --record`` (29 checks). Setup
+   +9.7 ps at SS, hold +6.7 ps at FF, port skew 36.5 ps against 44.45 ps, IR drop 0.79% on VDD
+   and 0.55% on VSS, power 188.68 mW, 14,593 cells at synthesis without the slices. Three ECO
+   rounds (``flow/gsr_top/eco_route.tcl``).
+#. Flat timing of both levels: 16 of 16 items; func setup +9.7 ps at SS, hold +5.6 ps at FF.
 #. Mutants at the top 28 of 30 and 17 of 20; coverage 99.3% of lines and 99.0% of branches;
    throughput 1,000 vertices and 968 triangles per 1,000 cycles; oldest producer 8 cycles.
 #. ``signoff run --release``: the slice passes (29 checks) and the top passes (30 checks).
@@ -123,12 +123,10 @@ Sign-off:
 
 Open in 1.1:
 
-* ``make check-budget-share`` fails on ``u_slice2``'s ``ro_valid`` (623.9 ps of 600) and on the
-  ``st_`` outputs (up to 314.7 ps of 260). Delay cells on those paths (for the ``st_`` budget's hold
-  at event registers clocked some 130 to 150 ps after the mean, and from the global-route hold
-  repair on the path to the merge's ``ro_ready[0]``) took the setup budget. The fix belongs in the
-  clock tree of the register block and in the hold repair, and is the next step.
-* The one-call ``make signoff`` from a clean checkout of the release commit.
+* The one-call ``make signoff`` from a clean checkout of the release commit has not been run.
+* The tightest budget shares have little room: ``u_slice0``'s ``st_drop`` at 259.6 ps of 260 for
+  setup, ``u_slice1``'s ``st_drop`` 14.7 ps above its hold minimum (*Slice port budgets*, section
+  The top's share).
 
 Release 1.0
 -----------

@@ -60,3 +60,4 @@ S25,2026-12-25,gsr_slice,GDS and whole sign-off,7.8,0.0,5.6,0,0,3715.2,n/a,"S24'
 T24,2026-12-25,gsr_top,GDS and whole sign-off,-17.6,-0.071,-51.3,0,0,2831.6,n/a,"merge change (output gate enable from ro_ready, RTL after freeze), merge box between the pairs' release pins, slice budgets in the flow; global route 0 overflow, setup -5.3 ps with the budgets; router 0 markers; 152 spare cells; SIGNOFF FAIL: setup -17.6 ps (ln_count[1] to launch_room), func hold -41.9 ps (write-port producers), shift hold -51.3 ps (reset synchroniser), 7 slew pins; bench, mutants, equivalence, LVS, DRC pass"
 T24e,2026-12-25,gsr_top,GDS and sign-off (partial),-5.4,-0.011,-1.3,0,0,n/a,n/a,"T24 with ECO round 1 (scripts/eco_list.py T24: 50 delay cells incl. launch_room's clock, 20 trial downsizes of repair delay cells, 7 slew drivers); ECO route 0 markers; sign-off to routing: slew met, setup -5.4 ps at two wr3_producer bits, hold -1.3 ps at launch_room from ln_count[6]; stopped for round 2 (runs/excerpts/T24e_top_signoff_partial.txt)"
 T24f,2026-12-25,gsr_top,GDS and whole sign-off,9.7,0.0,6.7,0,0,2835.6,n/a,"T24 with ECO rounds 1 and 2 (round 2 in the generator: no HB4 on wr3_producer[0] and [2], a delay cell on ln_count[6]'s branch to launch_room); ECO route 0 markers; SIGNOFF PASS gsr_top, 29 passed, recorded with --record; port skew 36.5 ps, IR 0.79% and 0.55%, power 188.68 mW (runs/excerpts/T24f_top_signoff_record.txt)"
+T24g,2026-12-25,gsr_top,GDS and whole sign-off,9.7,0.0,6.7,0,0,2835.3,n/a,"T24 with ECO rounds 1 to 3 (round 3 from T24f's budget shares: no round-1 delay cells at u_slice1's st_ event registers, u_slice0's three and two on u_slice2's ro_valid path one size smaller, u_slice3's st_evict buffer upsized); ECO route 0 markers; SIGNOFF PASS gsr_top with --record and --release; flat 16 of 16; check-budget-share 200 of 200 (runs/excerpts/T24g_top_signoff_record.txt)"

@@ -74,12 +74,11 @@ HOLD["T24"] = HOLD["T22"][:2] + [
     ("u_launch/launch_room$_DFF_P_/CLK", "HB2xp67_ASAP7_75t_R",
      "launch_room's clock: ln_count[1] -17.6 ps at SS; HB3xp67 there left its D -8.5 ps at FF in the trial"),
     ("u_launch/launch_room$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", "its scan input's hold with the clock delay"),
-] + [
-    (f"u_reg_core/{kind}_events[1]$_DFF_P_/D", "HB2xp67_ASAP7_75t_R",
-     "the st_ budget's hold: a slice may change st_ 8 ps after the mean clock, and these registers are clocked "
-     "some 130 ps after it at FF (flow budgets on the routed top: -1.1 to -11.5 ps)" if kind == "drop" else "")
-    for kind in ("drop", "evict", "hit", "store")
 ]
+# Round 3 (from flat timing of T24f with S25): the delay cells that round 1 put at u_reg_core's
+# {drop,evict,hit,store}_events[1] for the st_ budget's hold are left out. Flat timing read 42 to
+# 55 ps of hold share to spare there at FF, and the cells took u_slice1's st_ over its 260 ps setup
+# budget (up to 314.7 ps).
 
 HOLD["T23f"] = []
 

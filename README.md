@@ -17,33 +17,26 @@ strip tracker brown; filler cells light grey; spare cells black, each cluster fr
 
 ## Status
 
-Release 1.1 is in progress. Both levels are signed off on the RTL of release 1.1, which changes the
-output merge's clock-gate enable after the freeze (specification, section RTL freeze). The slice,
-run S25, passes a whole `signoff run --record` (`SIGNOFF PASS gsr_slice`, recorded in
-runs/signoff.csv). The top, run T24f, passes a whole `signoff run --record` (`SIGNOFF PASS gsr_top:
-29 passed`) on S25's GDS and views, and both levels pass `signoff run --release` (slice 29
-checks, top 30). Both carry spare cells. Flat timing of both levels passes all 16
-items. signoff/pending is empty.
+Release 1.1 is signed off on its RTL, which changes the output merge's clock-gate enable after the
+freeze (specification, section RTL freeze). The slice, run S25, and the top, run T24g, each pass a
+whole `signoff run --record` (`SIGNOFF PASS gsr_slice`, `SIGNOFF PASS gsr_top`, recorded in
+runs/signoff.csv) and `signoff run --release`. Both carry spare cells. Flat timing of both levels
+passes all 16 items, and the top now keeps within every slice port's budget in all four contexts,
+setup at SS and hold at FF (`make check-budget-share`: 200 of 200 shares; in T23g the north pair's
+release stream took up to 648 ps of 600). signoff/pending is empty.
 
 Open in 1.1, and written down plainly:
 
-- The top's share of the slice budgets (`make check-budget-share`, new) fails 9 of 200 shares:
-  `ro_valid` of `u_slice2` takes 623.9 ps of 600, and the `st_` outputs take up to 314.7 ps of 260
-  (`u_slice1`'s `st_drop`). The north pair's release stream, 648 ps in T23g, is now within its
-  budget (558 to 587 ps). The misses sit on paths that carry delay cells: the `st_` event registers
-  of the register block are clocked some 130 to 150 ps after the mean clock, so the `st_` budget's
-  hold (a slice may change `st_` 8 ps after the mean) needed delay there (an HB4xp67 from the flow's
-  repair, 121 ps at SS, and the ECO's HB2xp67, 83 ps), which then broke the setup budget; the path
-  from `u_slice2`'s `ro_valid` to the merge's `ro_ready[0]` carries two HB4xp67 from the
-  global-route hold repair (190 and 134 ps at SS) whose cause has not been traced. The fix is in the
-  clock tree (those registers at the mean) and is not made yet (*Slice port budgets*, section The
-  top's share). So `make signoff`, which runs the own checks, ends with this check failing.
-- The one-call `make signoff` of the release commit from a clean checkout has not been run for 1.1.
+- The one-call `make signoff` of the release commit from a clean checkout has not been run for 1.1;
+  the figures here come from runs S25 and T24g in the development build, made from the committed
+  files (section Own checks of release 1.1).
 - The slice's seed-2 mutant draw reaches 25 of 30 by the top bench alone (doc/verification.rst).
+- Run T24f, the top before the third ECO round, also signed off (`--record` and `--release`) but
+  failed 9 of 200 budget shares; runs/runs.csv and *Slice port budgets* keep its figures.
 
-![Routed top](runs/pictures/top_routed_T24f.png)
+![Routed top](runs/pictures/top_routed_T24g.png)
 
-The routed top (run T24f, drawn from its final DEF by scripts/layout_picture.py): the four slices
+The routed top (run T24g, drawn from its final DEF by scripts/layout_picture.py): the four slices
 (dark grey) around the spine; cells by unit: crossbar red, write ports blue, launch allocator
 green, sequencer purple, output merge orange, register block olive, reset brown; filler light grey;
 spare cells black, each cluster framed. From run T24 the merge is held between the two pairs'
@@ -51,27 +44,27 @@ release pins during global placement (its block just south of the channel).
 
 | target (specification) | measured | run |
 |---|---|---|
-| sustained output 1,000 vertices / 1,000 cycles | 1,000 | bench `workload` (`bench_vtx_per_kcycle`), S25 and T24f sign-off |
+| sustained output 1,000 vertices / 1,000 cycles | 1,000 | bench `workload` (`bench_vtx_per_kcycle`), S25 and T24g sign-off |
 | sustained output 968 triangles / 1,000 cycles | 968 | same run (`bench_tri_per_kcycle`) |
 | oldest producer's latency at most 12 cycles | 8 | bench `contention` and `workload` (`bench_oldest_latency_cycles`) |
 | setup and hold met at 889 ps, slice, routed | setup +7.8 ps at SS, hold +5.6 ps at FF; `SIGNOFF PASS gsr_slice`, `--release` passes | S25, runs/excerpts/S25_slice_signoff.txt and S25_slice_signoff_release.txt, runs/signoff.csv |
-| setup and hold met, top | setup +9.7 ps at SS, hold +6.7 ps at FF; `SIGNOFF PASS gsr_top`, `--release` passes | T24f, runs/excerpts/T24f_top_signoff_record.txt and T24f_top_signoff_release.txt, runs/signoff.csv |
-| setup and hold met, flat | met: func setup +9.6 ps at SS, hold +23.9 ps at SS and +5.6 ps at FF, shift met at both corners, all 25 slice ports positive in all four contexts | T24f with S25, `make check-flat-timing IMPL_FINAL=1`, runs/flat/T24f_S25_flat_timing.txt |
-| the top within each slice port's budget, every context (setup at SS, hold at FF) | **not met**: 191 of 200 shares; `ro_valid` of `u_slice2` 623.9 ps of 600, `st_` up to 314.7 ps of 260; hold within budget everywhere; the north pair's release stream 558 to 587 ps (T23g: up to 648 ps) | T24f with S25, `make check-budget-share IMPL_FINAL=1`, runs/budgets/share_after_setup.rst and share_after_hold.rst |
+| setup and hold met, top | setup +9.7 ps at SS, hold +6.7 ps at FF; `SIGNOFF PASS gsr_top`, `--release` passes | T24g, runs/excerpts/T24g_top_signoff_record.txt and T24g_top_signoff_release.txt, runs/signoff.csv |
+| setup and hold met, flat | met: func setup +9.7 ps at SS, hold +23.9 ps at SS and +5.6 ps at FF, shift met at both corners, all 25 slice ports positive in all four contexts | T24g with S25, `make check-flat-timing IMPL_FINAL=1`, runs/flat/T24g_S25_flat_timing.txt |
+| the top within each slice port's budget, every context (setup at SS, hold at FF) | met: 200 of 200 shares; release stream at most 587.4 ps of 600, `st_` at most 259.6 ps of 260 (T23g: up to 648 ps of 600; T24f: 9 shares over) | T24g with S25, `make check-budget-share IMPL_FINAL=1`, runs/budgets/share_after_setup.rst and share_after_hold.rst |
 | slice views no more optimistic than flat | at most 2.7 ps, every port group, setup at SS and hold at FF (S23's first views: up to 107 ps) | T23g with S24e, `make check-abstract IMPL_FINAL=1`, runs/flat/T23g_S24e_abstract.txt, runs/abstract_accuracy.rst |
 | one constraint set, rebudgeted once | done: before and after tables per port and context | doc/budgets.rst, runs/budgets/ |
-| port skew at the port registers (5% of the period, 44.45 ps) | slice 23.1 ps (S24e); top 36.5 ps at SS (T23g: 40.3 ps) | S24e and T24f, signoff clocks |
+| port skew at the port registers (5% of the period, 44.45 ps) | slice 23.1 ps (S24e; S25 keeps its clock tree); top 36.5 ps at SS (T23g: 40.3 ps) | S24e and T24g, signoff clocks |
 | routing, DRC and LVS clean, slice | clean: no router marker, signoff routing, drc and lvs pass | S25 |
-| routing, DRC and LVS clean, top | clean: the router and each ECO route end with no marker, signoff routing, drc and lvs pass | T24f |
+| routing, DRC and LVS clean, top | clean: the router and each ECO route end with no marker, signoff routing, drc and lvs pass | T24g |
 | slice about 1:1.6 at 53% | 100.6 x 168.2 um core (fixed at RTL freeze), 1:1.67, 53.0% at the floorplan; die 17,031 um2 against the locked 17,100 um2 | S25, signoff goals |
 | channels at most 12 um | 10.8 um between the north and south pairs | floorplan, `make check-utilisation` |
 | SLVT at most 32% | 0% at both levels (slice 1,585 LVT and 24,121 RVT cells, top 1,140 and 16,877) | release run, `make check-slvt` |
-| static IR drop 1.5% a level, 3% a rail in all | slice 0.95% on VDD and 0.80% on VSS (S24e); top 0.79% and 0.55%; summed 1.74% and 1.35% | S24e and T24f, signoff ir |
-| slew, top | met, after the ECO's slew drivers (T24: 7 pins over 320 ps) | T24f, signoff electrical |
+| static IR drop 1.5% a level, 3% a rail in all | slice 0.95% on VDD and 0.80% on VSS; top 0.79% and 0.55%; summed 1.74% and 1.35% | S25 and T24g, signoff ir |
+| slew, top | met, after the ECO's slew drivers (T24: 7 pins over 320 ps) | T24g, signoff electrical |
 | idle standard-cell power at most 15% of the workload's | 7.45% (2.196 of 29.458 mW at TT, standard cells of the top and its four slices); the check fails on its planted fault | release run, `make check-idle-power IMPL_FINAL=1` |
 | cells ~24,000 a slice, ~14,000 top (estimates) | `PRODUCERS` = 8: slice 23,113, top 14,593 without the slices, at synthesis; spare cells apart: slice 171 (20.86 um2), top 152 (18.55 um2) | signoff figures `synth_cells`, build/LEVEL/9_spares.txt |
-| mutants 26 of 30, 14 of 20 in control | PASS at both levels on the default draw (top 28 of 30 and 17 of 20, T24f; slice 29 of 30 and 18 of 20 with the top bench alone, S25); the slice's seed-2 draw gives 25 of 30 with the top bench alone | signoff mutants, doc/verification.rst |
-| coverage 90% lines and branches | slice 100% and 100%; top 99.3% and 99.0% | S25 and T24f, signoff coverage |
+| mutants 26 of 30, 14 of 20 in control | PASS at both levels on the default draw (top 28 of 30 and 17 of 20, T24g; slice 29 of 30 and 18 of 20 with the top bench alone, S25); the slice's seed-2 draw gives 25 of 30 with the top bench alone | signoff mutants, doc/verification.rst |
+| coverage 90% lines and branches | slice 100% and 100%; top 99.3% and 99.0% | S25 and T24g, signoff coverage |
 
 Open: the one-call `make signoff` was run once from a clean checkout, with a pause and a pull
 during the run (section Release run). The slice's second mutant draw reaches only 25 of 30 by the top bench alone;
