@@ -115,11 +115,11 @@ Sign-off:
 #. ``signoff run --release``: the slice passes (29 checks) and the top passes (30 checks).
 #. The top's views against the top alone (``make check-abstract-top``): 17 of 17 port groups
    within 3 ps; the slice's views against flat timing: 14 of 14 within 2.6 ps.
-#. ``make handoff HANDOFF_SLICE_RUN=S25 HANDOFF_TOP_RUN=T24f`` gathers 22 files, the top's LEF and
+#. ``make handoff HANDOFF_SLICE_RUN=S25 HANDOFF_TOP_RUN=T24g`` gathers 22 files, the top's LEF and
    Liberty among them, with both runs' ``SIGNOFF PASS`` in the manifest; ``make handoff-faults``
    refuses each of its five planted faults.
-#. Own checks: scan shift, four-state, SLVT (0%), shape and channels, idle power (7.26%) pass
-   (runs/excerpts/own_checks_S25_T24f.txt); the budget share fails (below).
+#. Own checks: scan shift, four-state, SLVT (0%), shape and channels, idle power (7.26%) and the
+   budget share (200 of 200) pass (runs/excerpts/own_checks_S25_T24g.txt).
 
 Open in 1.1:
 

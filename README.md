@@ -58,10 +58,10 @@ release pins during global placement (its block just south of the channel).
 | routing, DRC and LVS clean, top | clean: the router and each ECO route end with no marker, signoff routing, drc and lvs pass | T24g |
 | slice about 1:1.6 at 53% | 100.6 x 168.2 um core (fixed at RTL freeze), 1:1.67, 53.0% at the floorplan; die 17,031 um2 against the locked 17,100 um2 | S25, signoff goals |
 | channels at most 12 um | 10.8 um between the north and south pairs | floorplan, `make check-utilisation` |
-| SLVT at most 32% | 0% at both levels (slice 1,585 LVT and 24,121 RVT cells, top 1,140 and 16,877) | release run, `make check-slvt` |
+| SLVT at most 32% | 0% at both levels (slice 1,585 LVT and 24,292 RVT cells, top 1,180 and 17,405) | S25 and T24g, `make check-slvt` |
 | static IR drop 1.5% a level, 3% a rail in all | slice 0.95% on VDD and 0.80% on VSS; top 0.79% and 0.55%; summed 1.74% and 1.35% | S25 and T24g, signoff ir |
 | slew, top | met, after the ECO's slew drivers (T24: 7 pins over 320 ps) | T24g, signoff electrical |
-| idle standard-cell power at most 15% of the workload's | 7.45% (2.196 of 29.458 mW at TT, standard cells of the top and its four slices); the check fails on its planted fault | release run, `make check-idle-power IMPL_FINAL=1` |
+| idle standard-cell power at most 15% of the workload's | 7.26% (2.170 of 29.903 mW at TT, standard cells of the top and its four slices); the check fails on its planted fault | S25 and T24g, `make check-idle-power IMPL_FINAL=1` |
 | cells ~24,000 a slice, ~14,000 top (estimates) | `PRODUCERS` = 8: slice 23,113, top 14,593 without the slices, at synthesis; spare cells apart: slice 171 (20.86 um2), top 152 (18.55 um2) | signoff figures `synth_cells`, build/LEVEL/9_spares.txt |
 | mutants 26 of 30, 14 of 20 in control | PASS at both levels on the default draw (top 28 of 30 and 17 of 20, T24g; slice 29 of 30 and 18 of 20 with the top bench alone, S25); the slice's seed-2 draw gives 25 of 30 with the top bench alone | signoff mutants, doc/verification.rst |
 | coverage 90% lines and branches | slice 100% and 100%; top 99.3% and 99.0% | S25 and T24g, signoff coverage |
@@ -74,21 +74,22 @@ outputs over early (*Slice port budgets*, section After the rebudget).
 
 ## Own checks of release 1.1
 
-The project's own checks, on the final layouts of S25 and T24f and the sign-off runs' netlists and
-SPEF (`make <check> IMPL_FINAL=1`, 2026-12-25, in the development build). Each check also failed on
-its planted fault in the same session.
+The project's own checks, on the final layouts of S25 and T24g and the sign-off runs' netlists and
+SPEF (`make <check> IMPL_FINAL=1`, 2026-12-26, in the development build;
+runs/excerpts/own_checks_S25_T24g.txt). Each check also failed on its planted fault in the same
+session.
 
 | own check | result |
 |---|---|
 | scan shift through every chain | slice: pattern back after 4,341 cycles, 18 spare flops off the chain; top: after 3,513 cycles through the four slices and the top's 3,509 flops |
 | four-state after reset | netlist, RTL view of the top with routed slices, and RTL view: every control output known |
-| SLVT share | 0% at both levels (slice 1,585 LVT and 24,292 RVT cells, top 1,180 and 17,409) |
+| SLVT share | 0% at both levels (slice 1,585 LVT and 24,292 RVT cells, top 1,180 and 17,405) |
 | slice shape and top channels | slice 1:1.67 at 53.3%, 57.6% placed; channels 10.81 um |
-| idle power | 7.26% of the workload's standard-cell power (2.170 of 29.904 mW at TT) |
-| flat timing | 16 of 16 items pass (func setup +9.6 ps at SS, hold +5.6 ps at FF) |
-| the top's share of the slice budgets | **fails**: 191 of 200 shares within budget (section Status) |
+| idle power | 7.26% of the workload's standard-cell power (2.170 of 29.903 mW at TT) |
+| flat timing | 16 of 16 items pass (func setup +9.7 ps at SS, hold +5.6 ps at FF) |
+| the top's share of the slice budgets | 200 of 200 shares within budget, setup at SS and hold at FF |
 | slice views against flat | 14 of 14 port groups within 3 ps (at most 2.6 ps) |
-| top views against the top alone | 17 of 17 port groups within 3 ps (setup at SS, hold at FF) |
+| top views against the top alone | 17 of 17 port groups within 3 ps (at most 1.4 ps) |
 
 ## Release run of 1.0
 
@@ -151,7 +152,7 @@ rumur (Debian package) and Python 3 with pytest.
 | `make slice-place`, `make top-place` | synthesis and the placement stages of each level | about 4 and 5 min at 8 threads (2026-12-25) |
 | `make slice-gds slice-abstract` | the slice's clock tree, route, final database, GDS and views | about 36 min at 8 threads, 28 of them in the detailed route (2026-12-25) |
 | `make signoff` | every level to GDS, `signoff` on the slice and the top, and the project's own checks | see *Release run* below |
-| `make handoff HANDOFF_SLICE_RUN=S25 HANDOFF_TOP_RUN=T24f` | gathers both levels' GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff with a manifest (doc/integration.rst); `make handoff-faults` plants five faults that it must refuse | a few minutes, with the top's views written by `make top-abstract` (about 20 min at 8 threads) |
+| `make handoff HANDOFF_SLICE_RUN=S25 HANDOFF_TOP_RUN=T24g` | gathers both levels' GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff with a manifest (doc/integration.rst); `make handoff-faults` plants five faults that it must refuse | a few minutes, with the top's views written by `make top-abstract` (about 20 min at 8 threads) |
 | `make check-flat-timing IMPL_FINAL=1`, `make check-abstract IMPL_FINAL=1` | flat timing of both levels in both modes, and the slice views against it | about 10 min |
 | `make check-budget-share IMPL_FINAL=1`, `make check-abstract-top IMPL_FINAL=1` | the top's share of every slice port budget from flat timing's split tables, and the top's views against the top alone; each with a `-fault` target | under a minute, and about 10 min |
 | `make sizing` | slice cell counts at several `PRODUCERS` settings | about 15 min |
