@@ -247,10 +247,10 @@ is more than 3 ps more optimistic than the top. The test ports are left
 out. The check and its planted faults are described in
 ``scripts/impl_checks/README.rst``.
 
-On the routed top of run T24f with its sign-off SPEF, every one of the 17
+On the routed top of run T24g with its sign-off SPEF, every one of the 17
 port groups is within 3 ps: at most 1.4 ps for setup at SS (``ahb_hready``)
 and 0.6 ps for hold at FF (``ln_count``), and ``rst_n``'s bound-based arc is
-40.5 ps pessimistic. Both planted faults are reported (``out_ready`` 21.1 ps,
+39.5 ps pessimistic. Both planted faults are reported (``out_ready`` 21.1 ps,
 ``ln_ready`` 10.9 ps).
 
 Placing the slice
