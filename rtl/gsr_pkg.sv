@@ -28,7 +28,12 @@ package gsr_pkg;
   localparam int COUNT_W = 7;
 
   // releases requested ahead of the output
-  localparam int RELEASE_AHEAD = 4;
+  // A request becomes a record on ro_ six cycles after the merge takes the record marked last
+  // before it, so eight requests keep one-record producers back to back. Producers go through the
+  // slices in turn, so a slice holds at most two of them and its request queue needs no more than
+  // RELEASE_QUEUE places.
+  localparam int RELEASE_AHEAD = 8;
+  localparam int RELEASE_QUEUE = 4;
 
   // launch-order FIFO holds every live producer
   localparam int LAUNCH_DEPTH = SLICES * PRODUCERS;

@@ -103,6 +103,8 @@ module gsr_reg_core
   end
 
   // read data, captured at the take so it is settled before the acknowledge rises
+  // It has no reset and is loaded only at a take, so a core reset never changes it while the fabric
+  // may load it.
   always_comb begin
     case (address)
       OFFSET_ID: register_value = IDENTITY;
@@ -120,7 +122,7 @@ module gsr_reg_core
 
   gsr_clock_gate u_read_gate (
     .clk(clk),
-    .enable((take && !write) || !rst_n),
+    .enable(take && !write),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );

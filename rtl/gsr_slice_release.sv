@@ -68,9 +68,9 @@ module gsr_slice_release
   output logic               busy
 );
 
-  localparam int QUEUE_W = $clog2(RELEASE_AHEAD);
+  localparam int QUEUE_W = $clog2(RELEASE_QUEUE);
 
-  logic [CTX_W-1:0]   queue_context [RELEASE_AHEAD];
+  logic [CTX_W-1:0]   queue_context [RELEASE_QUEUE];
   logic [QUEUE_W-1:0] queue_read;
   logic [QUEUE_W-1:0] queue_write;
   logic [QUEUE_W:0]   queue_count;
@@ -104,7 +104,7 @@ module gsr_slice_release
   );
 
   always_ff @(posedge queue_clk) begin
-    for (int entry = 0; entry < RELEASE_AHEAD; entry++) begin
+    for (int entry = 0; entry < RELEASE_QUEUE; entry++) begin
       if (queue_write == QUEUE_W'(entry)) begin
         queue_context[entry] <= rl_context;
       end
@@ -244,7 +244,7 @@ module gsr_slice_release
     end
 
     if (rst_n && reset_seen == 3'd4) begin
-      assert (!(rl_valid & (queue_count == (QUEUE_W + 1)'(RELEASE_AHEAD)) & !start));
+      assert (!(rl_valid & (queue_count == (QUEUE_W + 1)'(RELEASE_QUEUE)) & !start));
       assert (!(engine_valid & (engine_index > engine_count)));
       assert (!(in_record & in_pending));
     end
