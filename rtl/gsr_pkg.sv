@@ -29,11 +29,11 @@ package gsr_pkg;
 
   // releases requested ahead of the output
   // A request becomes a record on ro_ six cycles after the merge takes the record marked last
-  // before it, so eight requests keep one-record producers back to back. Producers go through the
-  // slices in turn, so a slice holds at most two of them and its request queue needs no more than
-  // RELEASE_QUEUE places.
+  // before it, so eight requests keep one-record producers back to back. While a slice with a free
+  // context always has room for the largest producer, producers go through the slices in turn and a
+  // slice holds at most two requests; otherwise its queue takes every request ahead.
   localparam int RELEASE_AHEAD = 8;
-  localparam int RELEASE_QUEUE = 4;
+  localparam int RELEASE_QUEUE = (PRODUCERS * MAX_EMIT <= SLOTS) ? 4 : RELEASE_AHEAD;
 
   // launch-order FIFO holds every live producer
   localparam int LAUNCH_DEPTH = SLICES * PRODUCERS;

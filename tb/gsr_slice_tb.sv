@@ -717,7 +717,7 @@ module gsr_slice_tb;
       p.request_cycle = c;
       request_q.push_back(p);
       if (queued_requests(c) > queued_max) queued_max = queued_requests(c);
-      if (request_q.size() > RELEASE_AHEAD) deep_requests++;
+      if (request_q.size() > RELEASE_QUEUE) deep_requests++;
       last_progress = c;
     end
     if (wb_valid) begin
@@ -817,7 +817,7 @@ module gsr_slice_tb;
       p = alloc_order[i];
       if (p.requested) continue;
       if (p.alloc_cycle < c && chance(request_pct) && (!request_after_end || p.ended || waits_shown(p))) begin
-        if (deep_queue ? queued_requests(c) < RELEASE_AHEAD : request_q.size() < RELEASE_AHEAD) begin
+        if (deep_queue ? queued_requests(c) < RELEASE_QUEUE : request_q.size() < RELEASE_QUEUE) begin
           rl_valid = 1'b1;
           rl_context = CTX_W'(p.ctx);
         end
@@ -965,7 +965,7 @@ module gsr_slice_tb;
       first = new_producer(4 + rnd(12));
       add_strip(first, first.declared - rnd(3), 1'b1);
       to_allocate.push_back(first);
-      behind = round < 8 ? RELEASE_AHEAD : 1 + rnd(RELEASE_AHEAD);
+      behind = round < 8 ? RELEASE_QUEUE : 1 + rnd(RELEASE_QUEUE);
       for (int i = 0; i < behind; i++) begin
         producer p;
         p = new_producer(1 + rnd(6));
@@ -1107,7 +1107,7 @@ module gsr_slice_tb;
     tick(10);
     if (event_cycle.size() > 0 || evict_cycle.size() > 0) fail($sformatf("%0d event pulses still expected at the end", event_cycle.size() + evict_cycle.size()));
     $display("run %s: %0d records (%0d empty last records, %0d marked last while offered), %0d cycles, %0d resets", test_name, records, extra_records, late_marks, cyc, reset_count);
-    $display("run %s: %0d hits, %0d stores, %0d drops, %0d evictions; at most %0d requests queued, %0d requests with more than %0d outstanding; %0d cycles held to one record a cycle", test_name, hits, stores, drops, evicts, queued_max, deep_requests, RELEASE_AHEAD, idle_checks);
+    $display("run %s: %0d hits, %0d stores, %0d drops, %0d evictions; at most %0d requests queued, %0d requests with more than %0d outstanding; %0d cycles held to one record a cycle", test_name, hits, stores, drops, evicts, queued_max, deep_requests, RELEASE_QUEUE, idle_checks);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;

@@ -299,6 +299,10 @@ module gsr_tb;
   int rate_last = 0;
   int rate_records = 0;
   int rate_gaps = 0;
+  string rate_pattern = "";
+
+  // core clock phase for the register-read race
+  realtime clk_rise_ns = 0;
 
   // knobs of the drivers
   int launch_gap_pct = 0;
@@ -1093,6 +1097,7 @@ module gsr_tb;
     logic [PID_W+3+4*GSLOT_W+REC_W-1:0] payload;
 
     cyc++;
+    clk_rise_ns = $realtime;
     if (cyc > max_cycles) begin
       fail("watchdog: run exceeded its cycle limit");
       $finish;
@@ -1186,8 +1191,10 @@ module gsr_tb;
           rate_seen = 1'b1;
           rate_last = cyc;
           rate_records++;
+          rate_pattern = {rate_pattern, "1"};
         end else if (rate_seen && order_q.size() > 0) begin
           rate_gaps++;
+          rate_pattern = {rate_pattern, "0"};
         end
       end
       if (out_valid) begin
@@ -2586,6 +2593,43 @@ module gsr_tb;
     wait_quiet(4000);
     if (!special_done) fail("short: the younger producer never landed in the oldest producer's slice");
     check_registers("short");
+    build_mode = 0;
+    run_waves_single();
+  endtask
+
+  // producers of one record each, stored with out_ready low and then taken with out_ready high
+  task automatic wave_batch(string what, int count, int declared, int emissions);
+    producer p;
+    out_mode = 2;
+    interleave = 1'b1;
+    for (int r = 0; r < count; r++) begin
+      p = new_producer(declared);
+      add_strip(p, emissions);
+      launch(p);
+    end
+    wait_launched(2000);
+    while (!ports_idle()) tick(1);
+    tick(40);
+    rate_seen = 1'b0;
+    rate_records = 0;
+    rate_gaps = 0;
+    rate_pattern = "";
+    rate_on = 1'b1;
+    out_mode = 0;
+    wait_quiet(2000);
+    rate_on = 1'b0;
+    if (rate_gaps != 0)
+      fail($sformatf("waves_single: %0d idle output cycles among the records of %0d %s (out_valid from the first record %s)", rate_gaps, count, what, rate_pattern));
+    $display("waves_single: %0d records of %0d %s in %0d cycles", rate_records, count, what, rate_last - rate_first + 1);
+    rate_seen = 1'b0;
+    rate_records = 0;
+  endtask
+
+  task automatic run_waves_single();
+    wave_batch("producers of one emission", 12, 1, 1);
+    wave_batch("empty producers declared 4", 12, 4, 0);
+    wave_batch("producers of one emission", 28, 1, 1);
+    check_registers("waves_single");
   endtask
 
   task automatic run_ahb();
@@ -2763,6 +2807,92 @@ module gsr_tb;
     random_batch(6, 30, 0);
     wait_quiet(4000);
     check_registers("reset_core end");
+    run_reset_read_race();
+  endtask
+
+  // A register read that rst_n overtakes after the core took it, with rst_n asserted a given number of
+  // core cycles after the read's address phase and the phase of hclk against clk in a given bin. The
+  // read must end with ERROR or OKAY with the value that the register held, never with another value.
+  localparam int RACE_PHASES = 6;
+
+  task automatic race_read(logic [7:0] addr, logic [31:0] held, int offset, int phase_bin, inout int errors_seen, inout int okays_seen);
+    int id;
+    int bin;
+    real phase;
+    realtime t0;
+    logic [31:0] data;
+
+    // the read is pushed at a falling hclk edge and its address phase ends 1.5 hclk cycles later
+    do begin
+      @(negedge hclk);
+      phase = ($realtime + 3.75 - clk_rise_ns) - period_ns * $floor(($realtime + 3.75 - clk_rise_ns) / period_ns);
+    end while (int'($floor(phase / period_ns * RACE_PHASES)) != phase_bin);
+    id = ahb_push(1'b0, addr, '0, 3'd2, 2'b10, 1'b0, 0);
+    while (!ahb_start_edge.exists(id)) @(negedge hclk);
+    t0 = ahb_start_ns[id];
+    phase = (t0 - clk_rise_ns) - period_ns * $floor((t0 - clk_rise_ns) / period_ns);
+    bin = int'($floor(phase / period_ns * RACE_PHASES));
+    if (bin != phase_bin) fail($sformatf("reset_read_race: address phase at %0.3f ns of the clk cycle, expected phase bin %0d", phase, phase_bin));
+
+    #(t0 + offset * period_ns - $realtime);
+    rst_n = 1'b0;
+    reset_fall_ns.push_back($realtime);
+    #(9 * period_ns);
+    rst_n = 1'b1;
+    reset_rise_ns.push_back($realtime);
+    ahb_wait(id);
+    data = ahb_rdata[id];
+    if (ahb_err[id]) begin
+      errors_seen++;
+    end else if ($isunknown(data)) begin
+      fail($sformatf("reset_read_race: read of %02x with rst_n %0d cycles after its address phase ended OKAY with unknown data %08x", addr, offset, data));
+    end else if (data !== held) begin
+      fail($sformatf("reset_read_race: read of %02x with rst_n %0d cycles after its address phase (hclk phase %0.3f ns) ended OKAY with %08x, the register held %08x",
+                     addr, offset, phase, data, held));
+    end else begin
+      okays_seen++;
+    end
+    wait_core_ready();
+    repeat (12) @(posedge hclk);
+  endtask
+
+  task automatic run_reset_read_race();
+    logic [31:0] v;
+    producer p;
+    int control_errors;
+    int control_okays;
+    int hit_errors;
+    int hit_okays;
+
+    // CONTROL written 0, which the core reset sets to 1, and HIT_COUNT after traffic with repeated
+    // keys, which the core reset clears
+    control_errors = 0;
+    control_okays = 0;
+    hit_errors = 0;
+    hit_okays = 0;
+    for (int offset = 6; offset <= 14; offset++) begin
+      for (int phase_bin = 0; phase_bin < RACE_PHASES; phase_bin++) begin
+        reg_write(REG_CONTROL, 32'h0);
+        reg_read(REG_CONTROL, v);
+        if (v !== 32'h0) fail($sformatf("reset_read_race: CONTROL read %08x after writing 0", v));
+        race_read(REG_CONTROL, 32'h0, offset, phase_bin, control_errors, control_okays);
+
+        p = new_producer(24);
+        for (int i = 0; i < 24; i++) p.add(ITEM_EMIT, make_key(p.uid, i % (8 + offset)), 0);
+        p.add(ITEM_END, 0, 0);
+        launch(p);
+        wait_quiet(2000);
+        reg_read(REG_HIT, v);
+        if (int'(v) != c_hit) fail($sformatf("reset_read_race: HIT_COUNT %0d, expected %0d", v, c_hit));
+        if (c_hit == 0) fail("reset_read_race: no hit counted before the read");
+        race_read(REG_HIT, 32'(c_hit), offset, phase_bin, hit_errors, hit_okays);
+      end
+    end
+    $display("reset_read_race: CONTROL = 0 read %0d times with rst_n 6 to 14 cycles after the address phase: %0d ERROR, %0d OKAY with 0",
+             control_errors + control_okays, control_errors, control_okays);
+    $display("reset_read_race: HIT_COUNT read %0d times in the same way: %0d ERROR, %0d OKAY with the count",
+             hit_errors + hit_okays, hit_errors, hit_okays);
+    check_registers("reset_read_race end");
   endtask
 
   task automatic run_reset_fabric();
@@ -2924,13 +3054,15 @@ module gsr_tb;
       "workload": max_cycles = 12000;
       "reuse": max_cycles = 120000;
       "markers": max_cycles = 80000;
-      "ahb", "reset_core", "reset_fabric": max_cycles = 60000;
+      "ahb", "reset_fabric", "reset_read_race": max_cycles = 60000;
+      "reset_core": max_cycles = 90000;
       default: max_cycles = 40000;
     endcase
     minimum_resets = test_name == "reset_core" || test_name == "reset_fabric";
     $display("run %s seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     // reset from the start state, at the minimum lengths in the reset runs
+    if (test_name == "waves_single") out_mode = 2;
     rst_n = 1'b0;
     hresetn = 1'b0;
     reset_fall_ns.push_back(0.0);
@@ -2954,6 +3086,8 @@ module gsr_tb;
       "reset_core": run_reset_core();
       "reset_fabric": run_reset_fabric();
       "random": run_random();
+      "waves_single": run_waves_single();
+      "reset_read_race": run_reset_read_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
