@@ -51,16 +51,14 @@ cases are S1 to S4. The runs named below are the testbench runs listed in
        slips a cycle. A write never waits longer.
      - The slice bench's ``partused``: in an instrumented copy of the RTL it
        made 7 release reads slip behind a waiting write, and every record
-       was checked. The collision cannot occur in ``gsr_top`` while its
-       inputs keep to the interface, so the top bench's ``partused`` cannot
-       reach it. With 8 contexts the four oldest
-       live producers are always in four different slices, so a slice gets
-       its next release request only after its previous context's last
-       record has left, and the release never reads one pair in two cycles
-       running (the argument is in *Sotkamo-GSR test plan*, section
-       Survivors that only the slice bench reaches). With counters bound into
-       a separate build (not committed), the top bench's 12 runs gave 2,828
-       ordinary collisions, 70 of them in ``partused``, and no slipped read.
+       was checked. In ``gsr_top`` a slice holds up to two release requests
+       (row D1), so its release engine can start the next context in the
+       cycle in which it finishes one, and the collision occurs there too.
+       With counters bound into a separate build (not committed), the top
+       bench's 12 runs gave 2,933 ordinary collisions and 13 slipped reads
+       (10 in ``markers``, one each in ``contention``, ``partused`` and
+       ``ring``). The same counters gave 2,828 collisions and no slipped
+       read with ``RELEASE_AHEAD`` at 4.
    * - R4
      - Cut and end were flags on the previous vertex. A wave that cuts or
        ends after its last vertex has left cannot flag it, so the next strip
@@ -148,9 +146,9 @@ cases are S1 to S4. The runs named below are the testbench runs listed in
        request ahead, each finishes before the next slice has filled its
        pipeline, and the output idles between them.
      - medium
-     - Release requests go up to four producers ahead and are queued in each
-       slice, and the merge follows launch order.
-     - ``short``
+     - Release requests go up to eight producers ahead and are queued in each
+       slice, and the merge follows launch order (row D1).
+     - ``short`` (with the stimulus of ``waves_single``)
    * - S4
      - ``hresetn`` asserts near the ``hclk`` edge that raises a register
        request. Some flops of the access see the reset and some do not, so
@@ -292,13 +290,73 @@ operation, limits and mode changes, and budgets. The findings are C1 to C9.
        reason, and *Sotkamo-GSR interface* says so under Output port.
      - documents
 
+Review of the release-request and read-data change
+---------------------------------------------------
+
+The report *Two RTL defects in release 1.1: one-emission waves idle the
+output, and a register read racing a core reset returns the reset value*
+gives two failing cases of the signed-off RTL. Both are mended in one RTL
+change after the freeze (*Sotkamo-GSR specification*, section RTL freeze).
+The findings are D1 and D2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - Producers of one emission, or of none, are stored with ``out_ready``
+       low and then taken. A release request becomes a record on ``ro_`` six
+       cycles after the merge takes the record marked last before it, and
+       with ``RELEASE_AHEAD`` at 4 the output carries four records and idles
+       two cycles in every six (12 records in 16 cycles). ``short`` alternates
+       producers of one and three emissions and does not show it.
+     - medium
+     - ``RELEASE_AHEAD`` is 8 and the merge queue holds eight requests. The
+       slice's request queue has ``RELEASE_QUEUE`` places, four at the
+       package's 8 contexts, so the slice's netlist at that size is
+       unchanged. There producers go through the slices in turn, so a slice
+       holds at most two of eight requests. Above 8 contexts the turn can
+       break and the queue has ``RELEASE_AHEAD`` places. A slice can start
+       its next context in the cycle in which it finishes one, so the
+       collision of R3 occurs in ``gsr_top``.
+     - ``short``, which ends with the stimulus of ``waves_single``
+       (producers of one emission and empty producers, stored, then taken,
+       also run alone by ``+test=waves_single``), ``workload``,
+       ``contention``
+   * - D2
+     - A read is answered by the core, and ``rst_n`` falls 8 to 12 ``clk``
+       cycles after the read's address phase, 2 to 5 cycles after the
+       acknowledge rises. The read-data register has no reset and reloads in
+       every cycle of the core reset, while the register port may still load
+       ``ahb_hrdata`` from it after seeing the acknowledge. The read ends
+       OKAY with the register's reset value, or with a word that changes at
+       the port's capture edge.
+     - high
+     - The read-data clock gate opens only when the core takes a read, so
+       the data changes only at a take, and the next take comes only after
+       the port has dropped its request. A read that the core answered before
+       its reset ends OKAY with the value read at the take if the port saw
+       the acknowledge, and with ERROR otherwise (*Sotkamo-GSR interface*,
+       section Resets). The read data therefore holds from before the
+       acknowledge rises until the port has loaded it, which is the reason
+       given for the top's crossing check.
+     - ``reset_core``, which ends with the stimulus of ``reset_read_race``
+       (also run alone by ``+test=reset_read_race``), the sign-off crossings
+       check
+
 Results
 -------
 
 Every testbench run below is a run of the sign-off bench item, which fails on any error of the
 run's own checks. The top's runs are those of sign-off run T24g (all 12 pass, ``bench`` 16 of 16
 items), and the slice's own bench runs as the extra bench of S25's mutants check, whose unmutated
-runs pass.
+runs pass. Rows D1 and D2, and the top bench's part of R3, need the RTL of the second change after
+the freeze, and their results are pending.
 
 .. list-table::
    :header-rows: 1
@@ -315,8 +373,10 @@ runs pass.
      - ``contention``, and the latency assertion in every run
      - pass: ``bench_oldest_latency_cycles`` 8 (at most 12)
    * - R3
-     - the slice bench's ``partused``
-     - pass (S25, mutants check, unmutated runs)
+     - the slice bench's ``partused``; the top bench's ``partused``,
+       ``markers``, ``contention`` and ``ring``
+     - slice bench: pass (S25, mutants check, unmutated runs); top bench on
+       the RTL of row D1: pending
    * - R4
      - ``markers``
      - pass
@@ -342,8 +402,8 @@ runs pass.
      - ``short``
      - pass
    * - S3
-     - ``short``
-     - pass
+     - ``short`` (with the stimulus of ``waves_single``)
+     - see D1
    * - S4
      - ``reset_fabric``
      - pass
@@ -379,3 +439,11 @@ runs pass.
    * - C9
      - documents
      - done
+   * - D1
+     - ``short`` (with the stimulus of ``waves_single``), ``workload``,
+       ``contention``
+     - pending
+   * - D2
+     - ``reset_core`` (with the stimulus of ``reset_read_race``), sign-off
+       crossings check
+     - pending

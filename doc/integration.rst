@@ -68,7 +68,11 @@ port     ``func``      ``shift``    requirement
 ======== ============= ============ ==========================================
 
 Both clocks must run while their resets are asserted, because the block
-resets its flops synchronously.
+resets its flops synchronously. The register port works at any ratio of the
+two clocks. The core needs neither ``hclk`` nor ``hresetn``; the register
+port serves accesses once ``hclk`` runs and ``hresetn`` has been applied.
+``clk`` may be stopped while no producer is live; a register access made
+meanwhile completes once ``clk`` runs again.
 
 Resets
 ------
@@ -77,7 +81,8 @@ Resets
 port        minimum length    requirement
 =========== ================= ==============================================
 ``rst_n``   8 ``clk`` cycles  active low, asserted and released at any
-            (7.1 ns)          time, synchronised inside the block
+            and 2 ``hclk``    time, synchronised inside the block
+            cycles
 ``hresetn`` 2 ``hclk`` cycles active low, asserted at any time and
             (5 ns)            released on a rising ``hclk`` edge, as
                               AHB-Lite gives it

@@ -10,8 +10,9 @@ the constants of ``gsr_pkg`` (``PRODUCERS`` = 8, so ``CTX_W`` = 3 and
 All core ports are sampled and driven on the rising edge of ``clk``. The
 register port is on ``hclk``. A transfer on a valid/ready port happens in a
 cycle in which both ``valid`` and ``ready`` are high. Once ``valid`` is high
-it stays high, with its payload unchanged, until the transfer. ``ready`` may
-rise and fall freely and never depends on ``valid`` in the same cycle.
+it stays high, with its payload unchanged, until the transfer, a core reset
+aside (section Resets). ``ready`` may rise and fall freely and never depends
+on ``valid`` in the same cycle.
 
 Producers, slots and records
 ----------------------------
@@ -117,9 +118,10 @@ a producer that is not the oldest competes for its slice only once its
 attribute beat is in the buffer too, so an emission of a younger producer
 never holds a slice with a gap between its beats. The oldest producer (the
 first producer in launch order that has not been fully released) competes
-with its position beat alone. At each slice one beat is taken per cycle; the
-grant is held for both beats of an emission; the port carrying the oldest
-producer wins, and the other ports are served round robin.
+with its position beat alone. A producer is fully released when its record
+marked last has left its slice on ``ro_``. At each slice one beat is taken
+per cycle; the grant is held for both beats of an emission; the port carrying
+the oldest producer wins, and the other ports are served round robin.
 
 Output port
 ~~~~~~~~~~~
@@ -160,9 +162,14 @@ earlier one. A reuse hit sends no new vertex.
 ``out_last`` marks the record of the producer's final emission when the end
 marker has arrived before that record leaves the slice. Otherwise, and for a
 producer that ends with no emission, the slice sends one more record with
-``out_last`` set and ``out_tri_valid`` and ``out_vtx_valid`` low. The next
-producer's records follow the record marked last with no idle cycle when they
-are ready.
+``out_last`` set and ``out_tri_valid`` and ``out_vtx_valid`` low. An end
+marker transferred in cycle *c* at an uncontended write port has arrived for
+a final record that leaves the slice in cycle *c* + 6 or later, and not for
+one that leaves earlier. A record leaves the slice one cycle before it is
+valid on ``out_`` when the output register is free. The next producer's
+records follow the record marked last with no idle cycle when they are stored
+(every emission written and the end marker taken), whatever their number of
+emissions, none included.
 
 A slot is written again only after its producer has been fully released.
 
@@ -189,9 +196,11 @@ This is an AHB-Lite slave. A transfer starts when ``ahb_hsel``,
 ``ahb_hreadyout`` low while the request crosses into the core domain and the
 core answers, which takes several ``hclk`` cycles. A transfer with
 ``ahb_hsize`` other than 2, and every transfer while the core is in reset,
-ends with the two-cycle ERROR response and has no effect. An OKAY transfer
-takes about six wait states, depending on the phase of the two clocks. Registers are read
-and written as whole 32-bit words; ``ahb_haddr[1:0]`` is ignored.
+ends with the two-cycle ERROR response and has no effect. At the rated
+clocks an OKAY transfer takes 6 wait states. Right behind another access of
+this port (back to back) it takes 6 or 7, depending on the phase of the two
+clocks. Registers are read and written as whole 32-bit words;
+``ahb_haddr[1:0]`` is ignored.
 
 Registers
 ~~~~~~~~~
@@ -211,12 +220,15 @@ offset  name                access reset      description
                                               declared count
 0x1C    ``EVICT_COUNT``     RO     0          tag inserts that replaced a
                                               valid entry
-0x20    ``VERTEX_COUNT``    RO     0          output records with a new vertex
-0x24    ``TRIANGLE_COUNT``  RO     0          output records with a triangle
+0x20    ``VERTEX_COUNT``    RO     0          records with a new vertex taken
+                                              on ``out_``
+0x24    ``TRIANGLE_COUNT``  RO     0          records with a triangle taken on
+                                              ``out_``
 ======= =================== ====== ========== =================================
 
-Other offsets read 0 and ignore writes, with an OKAY response. Writes to
-read-only registers are ignored. Counters are 32 bits and wrap.
+Other offsets read 0 and ignore writes, with an OKAY response. Bits that the
+table does not name read 0 and ignore writes. Writes to read-only registers
+are ignored. Counters are 32 bits and wrap.
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~
@@ -261,18 +273,29 @@ Resets
 reset    minimum      what it does alone
 ======== ============ ======================================================
 rst_n    8 ``clk``    clears every core register: contexts, ring pointers,
-         cycles       tag valid bits, launch-order FIFO, pipelines, counters
-         (7.1 ns)     and ``CONTROL``. The register port stays in service:
-                      accesses during a core reset, and an access that was
-                      waiting for the core when the reset came, end with
-                      ERROR. ``ln_ready`` and every ``wrN_ready`` are low
-                      while the core is in reset. Records in flight are lost.
+         cycles and   tag valid bits, launch-order FIFO, pipelines, counters
+         2 ``hclk``   and ``CONTROL``. ``ln_ready`` and every ``wrN_ready``
+         cycles       are low while the core is in reset. Records in flight
+                      and live producers are lost. The write ports' masters
+                      drop ``wrN_valid`` and forget their producers; a launch
+                      request may stay on ``ln_valid`` and is taken in the
+                      first cycle after the core leaves reset. The register
+                      port stays in service: accesses during a core reset,
+                      and an access still waiting for the core when the
+                      reset came, end with ERROR. An access that the core
+                      had answered (acknowledge raised) before the reset
+                      cleared its acknowledge ends OKAY if the register
+                      port's synchroniser saw the acknowledge, a read with
+                      the value that the core read when it took the access.
+                      Otherwise it ends with ERROR. An acknowledge that was
+                      high for more than one ``hclk`` cycle is always seen.
 hresetn  2 ``hclk``   clears the register port's state. An access in flight
          cycles       is abandoned; its request is dropped, and the core
          (5 ns)       completes or ignores it without harm. The core keeps
                       running. The first access after ``hresetn`` rises is
                       served, waiting with ``ahb_hreadyout`` low until the
-                      abandoned handshake has finished.
+                      abandoned handshake has finished. At the rated clocks
+                      it takes the 6 wait states of an access alone.
 ======== ============ ======================================================
 
 ``rst_n`` is synchronised by two ``clk`` stages and reaches the slices one
@@ -283,8 +306,8 @@ keeps a core-in-reset flag, set from the core's own reset and cleared through
 a two-stage synchroniser; ``hresetn`` does not clear it. The flag follows the
 core's reset state by up to three ``hclk`` edges in both directions, so an
 access that starts within about 3 ``clk`` plus 3 ``hclk`` cycles after
-``rst_n`` rises can still end with ERROR. The minimum length of ``rst_n``
-covers two ``hclk`` cycles, so the flag always sees a core reset.
+``rst_n`` rises can still end with ERROR. ``rst_n`` is held for at least two
+``hclk`` cycles, so the flag always sees a core reset.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -348,11 +371,16 @@ other beat of the slice between them. ``al_`` in cycle *c* makes the context
 live for ``wb_`` and ``rl_`` from cycle *c* + 1. ``al_`` gives the context the
 next ``al_count`` slots after the previous allocation (the ring head), with
 no check of free space: the top keeps the free count. ``rl_`` requests are
-queued in order, at most ``RELEASE_AHEAD`` (4) at once; the top never sends
-more. The slice releases one context at a time, in the order of its
-requests. When the context's last record leaves on ``ro_`` (``ro_valid``,
-``ro_ready`` and ``ro_last``), the context is free and its tag entries are
-cleared. The ``ro_`` outputs come from registers and hold until taken, with
-one exception: ``ro_last`` of a waiting record rises when its producer's end
-marker arrives after the record was read from the ring, so the merge must take
-``ro_last`` in the cycle of the transfer. No other field changes.
+queued in order, up to ``RELEASE_QUEUE`` behind the context under release.
+``RELEASE_QUEUE`` is 4 while ``PRODUCERS`` x ``MAX_EMIT`` is at most
+``SLOTS`` (the package's 8 contexts), and ``RELEASE_AHEAD`` (8) above that.
+At 8 contexts the top sends a slice at most two requests whose record marked
+last has not yet left, and at any size no more than ``RELEASE_AHEAD``, so the
+queue never fills. The slice releases one context at a time, in the order of
+its requests. When the context's last record
+leaves on ``ro_`` (``ro_valid``, ``ro_ready`` and ``ro_last``), the context
+is free and its tag entries are cleared. The ``ro_`` outputs come from
+registers and hold until taken, with one exception: ``ro_last`` of a waiting
+record rises when its producer's end marker arrives after the record was read
+from the ring, so the merge must take ``ro_last`` in the cycle of the
+transfer. No other field changes.

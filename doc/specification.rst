@@ -77,7 +77,7 @@ Units
    * - top
      - in-order sequencer
      - ``gsr_sequencer``
-     - release requests in launch order, up to four producers ahead
+     - release requests in launch order, up to eight producers ahead
    * - top
      - output merge
      - ``gsr_merge``
@@ -111,8 +111,8 @@ Units
    * - slice
      - release engine
      - ``gsr_slice_release``
-     - request queue, one record a cycle from the segment of the context
-       under release
+     - request queue of four at 8 contexts (eight above), one record a cycle
+       from the segment of the context under release
    * - slice
      - strip-cut tracker
      - ``gsr_slice_tracker``
@@ -207,13 +207,32 @@ Requests ahead of the output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer takes producers from the launch-order FIFO and sends each one's
-slice a release request on ``rl_`` while fewer than ``RELEASE_AHEAD`` (4)
-producers are requested and not yet fully released. Every request is also
-passed to the merge, which keeps the requests in launch order. Each slice
-queues its requests in order and releases one context at a time. Because a
-slice's first record waits on ``ro_`` with valid high until the merge takes
-it, the slices that are next in launch order have filled their pipelines
-before the current producer finishes.
+slice a release request on ``rl_`` while fewer than ``RELEASE_AHEAD`` (8)
+producers are requested and not yet fully released. It counts a request
+until the merge takes the producer's record marked last. Every request is
+also passed to the merge, which keeps the requests in launch order in a queue
+of eight. Each slice queues its requests in order, in a queue of
+``RELEASE_QUEUE`` places, and releases one context at a time. At the
+package's 8 contexts, producers go through the four slices in turn, so of
+eight requests in flight a slice holds at most two, and ``RELEASE_QUEUE`` is
+4. The turn holds only while a slice with a free context always has room for
+the largest producer (``PRODUCERS`` x ``MAX_EMIT`` at most ``SLOTS``). Above
+8 contexts a slice can run out of slots with contexts free, so
+``RELEASE_QUEUE`` is ``RELEASE_AHEAD`` (8), as many places as there are
+requests in flight. Because a slice's first record waits on ``ro_`` with valid
+high until the merge takes it, the slices that are next in launch order have
+filled their pipelines before the current producer finishes.
+
+A request becomes a record on ``ro_`` six cycles after the merge takes the
+record marked last before it. The merge registers the release, the sequencer
+issues the next request and registers ``rl_valid``, the slice registers the
+request in its queue, the release engine starts, the record enters the read
+stage, and the output queue drives ``ro_``. Eight requests ahead therefore
+keep stored producers of one emission, or of none, back to back with no idle
+cycle. With a slice holding two requests, its release engine can start the
+next context in the cycle in which it finishes one, so the release can read
+one bank pair in two cycles running after a part-used segment (section Bank
+pairs and the write wait).
 
 Reading the segment
 ~~~~~~~~~~~~~~~~~~~
@@ -335,7 +354,8 @@ synchronously and the clocks must run during a reset.
 reset       minimum length      scope
 =========== =================== ===============================================
 ``rst_n``   8 ``clk`` cycles    core domain, the slices and the core side of
-            (7.1 ns)            the register block
+            and 2 ``hclk``      the register block
+            cycles
 ``hresetn`` 2 ``hclk`` cycles   fabric side of the register block
             (5 ns)
 =========== =================== ===============================================
@@ -347,20 +367,30 @@ and the top sends them the synchroniser's output, because a reset that fans
 out to every flop of a slice cannot also cross the spine in the same cycle.
 The port ready registers read the reset one cycle ahead of the logic behind
 them, so a port is ready in the first cycle after the core leaves reset and
-never while it is in reset. The 8 cycles (7.1 ns) are
-longer than the three cycles of synchroniser and distribution plus the latch
-cycle of the clock gates, and longer than two ``hclk`` cycles (5 ns), so the
-fabric side always sees a core reset.
+never while it is in reset. The 8 cycles are longer than the three cycles
+of synchroniser and distribution plus the latch cycle of the clock gates, and
+the two ``hclk`` cycles let the fabric side always see a core reset. At the
+rated clocks 8 ``clk`` cycles (7.1 ns) cover both.
 
 ``hresetn`` is used as AHB-Lite gives it, asserted at any time and released
 on an ``hclk`` edge. The first access after it ends is served. The fabric side
 keeps a core-in-reset flag, set from the core's reset and cleared through a
 two-stage synchroniser, and ``hresetn`` does not clear it. While the flag is
-set, a new access gets the two-cycle ERROR response, and an access waiting on
-the handshake ends with ERROR and drops its request. The handshake has four
-phases and the core holds its acknowledge low while in reset. After its own
-reset the core waits to see the request low before it takes one, so a
-request left high from before the reset is never applied.
+set, a new access gets the two-cycle ERROR response, and an access still
+waiting for the acknowledge ends with ERROR and drops its request. The
+handshake has four phases and the core holds its acknowledge low while in
+reset. After its own reset the core waits to see the request low before it
+takes one, so a request left high from before the reset is never applied.
+
+The core loads its read data only when it takes a read, and that register
+has no reset, so the data holds from the take until the core takes the next
+access, which comes only after the fabric side has dropped its request. The
+fabric side tests the synchronised acknowledge before the core-in-reset flag.
+An access that the core answered before its reset therefore ends OKAY when
+the acknowledge synchroniser sampled the acknowledge before the reset cleared
+it, and a read then returns the value read at the take. Otherwise the flag
+ends it with ERROR. An acknowledge that stays high for longer than one
+``hclk`` cycle is always sampled.
 
 What each reset does alone, and how a port behaves around it, is given in
 the section Resets of *Sotkamo-GSR interface*.
@@ -734,9 +764,11 @@ margin to the 889 ps period                                      239
 Latency
 ~~~~~~~
 
-From the last beat of a triangle at a write port to its descriptor at the
-output port, the oldest producer takes at most 12 cycles while ``out_ready``
-is high. The chain has one register stage per cycle.
+From the transfer of the attribute beat of an emission at a write port to the
+first cycle in which its record is valid at the output port, the oldest
+producer takes at most 12 cycles while ``out_ready`` is high. The design takes
+at most 8, with one register stage per cycle. The attribute beat is
+transferred in cycle 0.
 
 ======= =====================================================================
 cycle   stage
@@ -745,16 +777,19 @@ cycle   stage
 2       wait for a grant, at most one cycle, since the oldest producer's port
         wins and a held grant ends with the beat after it
 3       crossbar register, driving ``wb_``
-4       slice input register, which also reads the tag ways
-5       tag lookup
-6       record write from the write register
-7       tracker, fed from the write register
-8       slice output register, driving ``ro_``
-9       merge register
-10      output register, driving ``out_``
-11      spine pipeline stage, if timing needs one
-12      spare
+4       slice input register
+5       write register, from which the release engine issues the record
+        (bypass) in the same cycle
+6       read stage, with the strip-cut tracker
+7       output queue head, driving ``ro_``
+8       output register, driving ``out_``
 ======= =====================================================================
+
+The position beat goes at least one cycle ahead of the attribute beat, so its
+tag lookup takes place in cycle 3 at the latest. The merge loads the output
+register straight from ``ro_`` and no spine stage is built, so a record
+leaves the slice one cycle before it is valid on ``out_`` when the output
+register is free.
 
 Throughput
 ~~~~~~~~~~
@@ -847,10 +882,14 @@ four cases that the plan left open. They are settled as follows.
    a slice with a gap between its beats, which would block the oldest
    producer and break the 12-cycle bound.
 
-3. **Short waves.** Release requests are sent up to four producers ahead and
-   queued in each slice, and the merge follows launch order. With one request
-   ahead, a producer of one or two emissions finishes before the next slice
-   has filled its pipeline, and the output idles between waves.
+3. **Short waves.** Release requests are sent up to eight producers ahead
+   and queued in each slice, and the merge follows launch order. A request
+   becomes a record on ``ro_`` six cycles after the merge takes the record
+   marked last before it. With fewer requests ahead, producers of one
+   emission, or of none, finish before the next slices have filled their
+   pipelines, and the output idles between waves. With four ahead, for
+   example, stored producers of one record each leave the output idle two
+   cycles in every six. Eight requests ahead cover those six cycles.
 
 4. **Asynchronous assertion of** ``hresetn``. The register port holds the
    address, control and write data of an access in flops without reset, and
@@ -879,7 +918,12 @@ The models fixed these rules, which the RTL follows:
 - A producer is complete only when its end marker arrives, even when it has
   written its whole declared count.
 - The sequencer counts a request against ``RELEASE_AHEAD`` until the merge
-  takes its last record, so a slice's request queue cannot overflow.
+  takes its last record. In the models a slice's request queue has
+  ``RELEASE_AHEAD`` places, so it cannot overflow. At 8 contexts the RTL's
+  queue has ``RELEASE_QUEUE`` = 4 places against ``RELEASE_AHEAD`` (8), which
+  rests on producers going through the slices in turn (section Requests ahead
+  of the output). The models do not cover that. Above 8 contexts
+  ``RELEASE_QUEUE`` is ``RELEASE_AHEAD``, as in the models.
 - When an insert and a release clear meet on one entry, the insert wins.
 - An emission past the declared count is looked up but never inserted, and
   both its beats are taken.
@@ -895,8 +939,8 @@ testbench run ``partused`` covers it.
 RTL freeze
 ----------
 
-The RTL is frozen at commit a636d70, the last commit that changed ``rtl/``.
-The top's whole sign-off on that RTL (runs T20f to T20i) passed every
+The RTL freeze is at commit a636d70, and two changes follow it (below). The
+top's whole sign-off on that RTL (runs T20f to T20i) passed every
 function item (bench, coverage, mutants, equivalence, RTL rules and the
 gate-level simulation), setup, hold, slew and static drop. It left open the
 port skew of six registers, 62.1 ps against 44.45 ps, which lay in the clock
@@ -928,12 +972,12 @@ its die area (section Floorplan).
 A later RTL change needs a reason from a report, a review or a failing test,
 and is recorded with it in ``runs/``.
 
-One change was made after the freeze, for release 1.1. Its reason is the
+The first change, in release 1.1 (commit 6d3da33), has as its reason the
 flat split of T23g with S24e: on the north pair's release stream the top took
 up to 648 ps of its 600 ps budget (*Slice port budgets*, section The top's
 share). The worst path ran from ``u_slice0``'s ``ro_valid`` through
 ``any_valid`` into the enable of the output register's clock gate, which is
-clocked ahead of the registers it gates. The enable now takes the merge's own
+clocked ahead of the registers it gates. The enable takes the merge's own
 registered ``ro_ready`` (``any_ready``) in its place. A take needs a slice's
 ``ro_valid`` and ``ro_ready`` both high, so every cycle that takes a record
 has the gate open. In a cycle where a slice is offered ready and brings no
@@ -945,3 +989,19 @@ oldest producer, 1,000 vertices and 968 triangles per 1,000 cycles). The
 change went with a new position of the merge box (section Floorplan) and the
 slice budgets as constraints of the top's flow. Its review is rows C1 to C9 of
 *Sotkamo-GSR design review*.
+
+The second change, at commit 0fee51b, mends the two defects of the report
+*Two RTL defects in release 1.1: one-emission waves idle the output, and a
+register read racing a core reset returns the reset value*. It has two parts.
+
+- ``RELEASE_AHEAD`` is 8, and the slice's request queue has a size of its
+  own, ``RELEASE_QUEUE``. It is 4 at the package's 8 contexts, so the slice's
+  netlist at that size is unchanged, and ``RELEASE_AHEAD`` above it. Stored
+  producers of one emission, or of none, follow each other on the output
+  with no idle cycle (section Requests ahead of the output).
+- The register block's read data loads only when the core takes a read, and
+  the core takes none while an answered access waits, so a read that races a
+  core reset ends OKAY with the value read at the take, or with ERROR
+  (section Clocks, resets and modes).
+
+Its review is rows D1 and D2 of *Sotkamo-GSR design review*.

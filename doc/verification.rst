@@ -37,7 +37,10 @@ These checks hold in every run:
 
 A run passes when its last line is ``BENCH PASS``. The bench has at most
 twelve runs, which together stay under 40 seconds because gate-level
-simulation and mutants repeat them many times.
+simulation and mutants repeat them many times. To stay within twelve,
+``short`` ends with the stimulus of ``waves_single`` and ``reset_core`` with
+that of ``reset_read_race``, so sign-off runs both. Each of the two can also
+be run alone (``+test=waves_single``, ``+test=reset_read_race``).
 
 Runs
 ~~~~
@@ -99,17 +102,31 @@ Runs
        other slices.
      - No record lost or changed where a release read and a record write
        meet on one bank pair.
-     - passes; the collision of review finding R3 cannot occur in
-       ``gsr_top`` (see Survivors that only the slice bench reaches), and
-       the slice bench's ``partused`` reaches it
+     - passes; the collision of review finding R3 occurs in ``gsr_top``
+       (see Survivors that only the slice bench reaches), and the slice
+       bench's ``partused`` reaches it more often than this run
    * - ``short``
      - Producers of one and three emissions stored ahead with ``out_ready``
        low and then taken, followed by a younger producer that spaces its
-       beats by 20 cycles in the oldest producer's slice.
+       beats by 20 cycles in the oldest producer's slice, then the stimulus
+       of ``waves_single``.
      - No idle output cycle between stored short producers, and the oldest
        producer's bound held against the younger one's gaps.
-       ``FIGURE short_wave_records_per_kcycle``.
+       ``FIGURE short_wave_records_per_kcycle``. The checks of
+       ``waves_single``.
      - passes
+   * - ``waves_single``
+     - Three batches stored with ``out_ready`` low: 12 producers launched
+       back to back with ``ln_count`` 1, each sending one emission of its own
+       key and its end marker, then 12 producers declared 4 that end with no
+       emission, then 28 of one emission. Once every beat is taken and 40
+       more cycles have passed, ``out_ready`` is held high.
+     - ``out_valid`` is high in every cycle from a batch's first record to
+       its last, and the scoreboard checks records, order and ``out_last``.
+       13, 12 and 29 records in as many cycles (one producer of each
+       one-emission batch ends with an empty last record).
+     - passes; fails on the RTL of release 1.1 with 4, 4 and 12 idle
+       cycles (review finding D1)
    * - ``ahb``
      - Every offset read and written, non-word sizes, IDLE and BUSY
        transfers, back-to-back transfers, another slave's wait states,
@@ -122,12 +139,27 @@ Runs
      - ``rst_n`` in mid-traffic with register reads in flight, at its minimum
        length from random states and from no live context, with a tag entry
        live in every set of every slice, and in each cycle of a register read
-       and of a write.
+       and of a write, then the stimulus of ``reset_read_race``.
      - Ports not ready in reset and ready in the first cycle after it, a
        launch right after reset, accesses during the reset end with ERROR,
        ``CONTROL`` back at its reset value, no hit on a tag entry from before
-       the reset, traffic correct afterwards.
+       the reset, traffic correct afterwards. The checks of
+       ``reset_read_race``.
      - passes
+   * - ``reset_read_race``
+     - No traffic during the reads, ``clk`` at 889 ps and ``hclk`` at
+       2.5 ns. ``CONTROL`` is written 0 and read back, then read again with
+       ``rst_n`` asserted 6 to 14 ``clk`` cycles after the read's address
+       phase and held for 9 cycles, with the address phase in each of six
+       phase bins of ``hclk`` against ``clk``. The same 54 cases for
+       ``HIT_COUNT`` after a producer with repeated keys.
+     - Each such read ends with ERROR, or OKAY with the value that the
+       register held when the core took the read (0, or the hits counted),
+       never with another value or unknown data. ``CONTROL``: 13 ERROR and
+       41 OKAY, ``HIT_COUNT``: 14 ERROR and 40 OKAY.
+     - passes; on the RTL of release 1.1, 28 of the 54 reads of each
+       register end OKAY with the reset value, all with ``rst_n`` 8 to 12
+       cycles after the address phase (review finding D2)
    * - ``reset_fabric``
      - ``hresetn`` in mid-traffic, in each ``hclk`` cycle of a write and of a
        read, released before ``rst_n``, and both resets together at their
@@ -158,9 +190,12 @@ does. It allocates contexts on ``al_`` and keeps the ring head and the free
 slot count itself, writes emissions and markers on ``wb_``, requests releases
 on ``rl_`` in allocation order and takes records on ``ro_``. A context and
 its slots are given again from the third cycle after its record marked last
-has left. The bench reaches two things that ``gsr_top`` never sends a slice:
-several release requests queued behind the context under release, and
-records of two contexts in the output queue when an end marker comes.
+has left. The bench reaches what ``gsr_top`` never sends a slice at the
+package's 8 contexts, two to four release requests queued behind the context
+under release. It also drives
+what ``gsr_top`` reaches because a slice can hold two requests: records of
+two contexts in the output queue when an end marker comes, and the release
+read that slips behind a waiting write.
 
 Its own reference checks follow the slice section of *Sotkamo-GSR
 interface*:
@@ -189,14 +224,13 @@ keeps lookups into a set that holds entries of the context being freed a
 cycle or two away from the free.
 
 A request counts as queued until the record marked last of the request
-before it has left the slice. The ``queue`` and ``partused`` runs and the
-``random`` run with seed 1 keep up to four requests queued behind the context
-under release, five outstanding in all. We read "at most ``RELEASE_AHEAD``
-(4) at once" in the interface as four requests waiting, as the release
-engine's four-entry queue and its overflow assertion do. If the limit were
-meant to count the context under release too, these runs would go beyond the
-interface and the entry select mutant below would again be out of reach. The
-other runs keep the top's rule of four requested and not fully released.
+before it has left the slice. At the package's 8 contexts the ``queue`` and
+``partused`` runs and the ``random`` run with seed 1 keep up to
+``RELEASE_QUEUE`` (4) requests queued behind the context under release, five
+outstanding in all, which is the
+limit that *Sotkamo-GSR interface* gives for ``rl_`` and the depth of the
+release engine's queue and of its overflow assertion. The other runs keep at
+most four requested and not fully released.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +291,93 @@ slice's existing synthesised and final netlists ran the top testbench's 12
 runs and passed all 24 items. We also ran the slice bench by hand on the
 synthesised slice netlist, built the way that run builds it, and every run
 passed from three random starts and from all ones.
+
+Larger sizes
+------------
+
+Sign-off judges the package's size of 8 contexts (*Sotkamo-GSR
+specification*, section Memories and size). We also built both benches,
+unchanged, on copies of the RTL in which only ``PRODUCERS`` was set to 16
+and to 32, and ran every run of each with Verilator (seed 1, ``clk`` at
+889 ps). At both sizes ``PRODUCERS`` x ``MAX_EMIT`` exceeds ``SLOTS``, so
+``RELEASE_QUEUE`` is ``RELEASE_AHEAD`` (8) and the slice's request queue has
+eight places. A second build of each size had counters bound into the
+release engines (in the build folder, not committed), which gave the most
+release requests that one slice held at once, queued or under release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - top testbench run
+     - 16 contexts
+     - 32 contexts
+   * - ``workload``
+     - passes, 2 held
+     - passes, 2 held
+   * - ``contention``
+     - passes, 2 held
+     - passes, 2 held
+   * - ``reuse``
+     - fails, the bench's sweep timing (see below)
+     - fails, the bench's sweep timing (see below)
+   * - ``markers``
+     - passes, 2 held
+     - passes, 4 held
+   * - ``ring``
+     - passes, 5 held
+     - passes, 5 held
+   * - ``partused``
+     - passes, 2 held
+     - passes, 4 held
+   * - ``short``
+     - passes, 6 held
+     - passes, 7 held
+   * - ``ahb``
+     - passes, 2 held
+     - passes, 2 held
+   * - ``reset_core``
+     - passes, 2 held
+     - passes, 2 held
+   * - ``reset_fabric``
+     - passes, 2 held
+     - passes, 2 held
+   * - ``random``, seeds 1 and 2
+     - both pass, 2 held
+     - both pass, 2 held
+   * - ``waves_single`` alone
+     - passes, 1 held
+     - passes, 1 held
+   * - ``reset_read_race`` alone
+     - passes, 1 held
+     - passes, 1 held
+
+No run stopped on an assertion. A slice's queue held at most six requests
+(``short`` at 32 contexts), two short of full. The figures match those at 8
+contexts:
+1,000 vertices and 968 triangles per 1,000 cycles in ``workload``, 8 cycles
+for the oldest producer in ``contention``, 13, 12 and 29 records in as many
+cycles from the stimulus of ``waves_single``, and the same 54 reads of each
+register, with the same counts of ERROR and OKAY, from that of
+``reset_read_race``. The slice testbench's five runs pass at both sizes.
+``queue`` and ``random`` with seed 1 keep up to eight requests queued behind
+the context under release, which fills the queue.
+
+``reuse`` fails because of a limit of the bench, not of the design. Its
+sweep of frees against lookups gives every slice empty producers that hold
+contexts 0 to ``PRODUCERS`` - 2 and end after 70 + 20 *i* cycles (filler
+*i*), so that the producer that looks up takes the last context. A round
+has 4 x ``PRODUCERS`` launches, with ``ln_ready`` low in the cycle after
+each. At 16 contexts a slice's first filler had ended and been released
+before the twelfth launch of that slice, and the allocator gave that launch
+the lowest free context, 0, where the sweep expects 11. The bench's
+allocator model, which predicts ``ln_producer`` in every cycle, agreed with
+the design throughout, and the run stopped at its limit of 20 errors, all of
+them the sweep's context check. In a copy of the bench with those waits at
+8 x ``PRODUCERS`` + 6 + 20 *i* cycles (the same at 8 contexts), ``reuse``
+passed at 16 contexts in 91,673 cycles. At 32 contexts it then ran past the
+bench's own limit of 120,000 cycles, and with that limit raised it passed in
+133,582 cycles. The committed bench keeps its 8-context waits and limit.
 
 Models
 ------
@@ -338,37 +459,41 @@ passes every run from all four starts, and so do the slice's synthesised
 netlist and its S21 final netlist. The top has no final netlist yet, since
 it is not routed.
 
-With ``PRODUCERS`` = 8 the default draw passes both bars at both levels, and
-at 16 contexts draws 1 to 3 passed at the top as well. The present figures
-come from ``signoff run signoff/gsr_slice.toml --only mutants`` and
-``signoff run signoff/gsr_top.toml --only mutants``, each also with
-``--seed 2``, on the working tree on top of commit 7242001, whose RTL and
-benches are those of that commit. At the slice the command counts both
-benches and notes the share that the top testbench catches alone, which is
-what binds at a release. The rows for the top testbench alone are those
-shares (96.7% and 90.0%, 83.3% and 80.0%) as counts. At the top the top
-testbench is the only bench.
+With ``PRODUCERS`` = 8 the default draw passes both bars at both levels. No
+draw was made at 16 or 32 contexts, where the top testbench's ``reuse`` does
+not pass (section Larger sizes). The present figures
+come from ``signoff run signoff/gsr_slice.toml --only
+lock,design,bench,mutants`` and ``signoff run signoff/gsr_top.toml --only
+lock,design,bench,coverage,mutants``, and from ``--only mutants --seed 2`` at
+each level, on the RTL and benches of the change of rows D1 and D2 of
+*Sotkamo-GSR design review* (on top of commit 8af3550). At the slice the
+command counts both benches and notes the share that the top testbench
+catches alone, which is what binds at a release. The rows for the top
+testbench alone are those shares (96.7% and 95.0%, 86.7% and 80.0%) as
+counts. At the top the top testbench is the only bench.
 
 ======= ====== ============== ============= ==============
 level   draw   benches        all modules   control logic
 ======= ====== ============== ============= ==============
 slice   1      both           29 of 30      19 of 20
-slice   1      top alone      29 of 30      18 of 20
+slice   1      top alone      29 of 30      19 of 20
 slice   2      both           27 of 30      16 of 20
-slice   2      top alone      25 of 30      16 of 20
+slice   2      top alone      26 of 30      16 of 20
 top     1      top            28 of 30      17 of 20
 top     2      top            27 of 30      19 of 20
 ======= ====== ============== ============= ==============
 
-At a release the slice therefore meets both bars on the default draw, which
-sign-off uses, while the second draw misses the bar of 26 of 30 by one. No
-test at the top can close that gap. Of the five survivors that the top
-testbench leaves in that draw, two need two release requests in one slice
-(see Survivors that only the slice bench reaches) and three change no
-specified output (the context entry's gate with its reset term inverted, the
-loss of a pending cut at an end marker, and a flag group clocked on the
-other edge, all in the list below). The top's default draw leaves the five
-survivors of run T20f described next.
+At a release the slice therefore meets both bars on both draws. Of the four
+survivors that the top testbench leaves in the second draw, the release
+queue's entry select needs more requests queued in one slice than
+``gsr_top`` sends (see Survivors that only the slice bench reaches), and
+three change no specified output (the context entry's gate with its reset
+term inverted, the loss of a pending cut at an end marker, and a flag group
+clocked on the other edge, all in the list below). The top's default draw
+leaves the five survivors of run T20f described next, and its second draw
+four that the list below also gives: a tag way clocked on the other edge, a
+tag entry seen as kept in the cycle of its owner's clear, the port's ready
+without its reset term and a context-entry gate without its reset term.
 
 The top's whole sign-off of run T20f (RTL of commit a636d70) drew again on
 that RTL and gave 28 of 30 and 17 of 20 (93.3% and 85%, against 85% and
@@ -433,22 +558,20 @@ context to insert. X now inserts alone on its port, Y inserts from a later
 start across Z's free, X repeats after a longer wait, and the sweep fails
 when the free misses that window. With this change the same draw gives 25 of
 30 and 16 of 20 (the same command on the changed bench), one short of the
-bar. The two further survivors that ports can show need two release requests
-queued in one slice, which ``gsr_top`` never produces (see below), so only a
-bench that drives ``gsr_slice`` directly can catch them. The slice bench
-catches both, and the draw now gives 27 of 30 and 16 of 20 (the same command
+bar. The two further survivors that ports can show are the release queue's
+entry select and the output queue's tail select (see below). The slice bench
+catches both, and the draw then gave 27 of 30 and 16 of 20 (the same command
 on commit 104fd8c), which meets the bar outside a release. Sign-off uses the
 default draw.
 
 Survivors that only the slice bench reaches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three survivors of the top testbench are caught by the slice bench alone:
-the release queue's entry select and the output queue's tail select in the
-second draw, and the ring's write grant stuck at 1 in the default draw. Each
-shows only in a slice that holds the release requests of two producers at
-once, and ``gsr_top`` never gives a slice that while its inputs keep to
-*Sotkamo-GSR interface*. The argument runs in three steps.
+One survivor of the top testbench is caught by the slice bench alone, the
+release queue's entry select in the second draw. It shows only in a slice
+that holds four release requests waiting behind the context under release,
+and ``gsr_top`` never gives a slice more than two requests while its inputs
+keep to *Sotkamo-GSR interface*. The argument runs in three steps.
 
 1. The live producers in launch order go through the slices in turn and end
    at the slice of the last launch. A launch goes to the first candidate
@@ -460,19 +583,17 @@ once, and ``gsr_top`` never gives a slice that while its inputs keep to
    since the merge completes them in launch order, and a core reset empties
    the slices and sends the next launch to slice 0. The allocator sees a
    release a few cycles late, which only holds ``ln_ready`` low for longer.
-2. Any four consecutive live producers are then in four different slices.
-   The sequencer keeps at most four producers requested and not yet
-   complete, and these are the oldest live ones. It issues a fifth only in
-   the cycle in which the merge reports the oldest one complete, one cycle
-   after that producer's record marked last left its slice. The fifth
-   belongs to the same slice, and its ``rl_`` request arrives two cycles
-   after the slice's previous context sent its last record.
-3. A slice therefore holds at most one release request, its release engine
-   is idle when the request comes, and its output queue holds records of one
-   context only. The engine never starts a context in the cycle in which it
-   finishes one. Within a context it reads slots base + *i* in order, which
-   alternate between the two bank pairs (slot 511 is followed by slot 0), so
-   the release never reads one pair in two cycles running.
+2. Any eight consecutive live producers are then in the four slices, two in
+   each. The sequencer keeps at most ``RELEASE_AHEAD`` (8) producers
+   requested and not yet complete, and these are the oldest live ones. It
+   issues a ninth only in the cycle in which the merge reports the oldest one
+   complete, one cycle after that producer's record marked last left its
+   slice. The ninth belongs to the slice of the oldest and of the fifth, and
+   the oldest's release has then ended.
+3. A slice therefore holds at most two release requests, and its queue,
+   which has ``RELEASE_QUEUE`` = 4 places at 8 contexts, never fills. Entry 1
+   of that queue can still hold a waiting request when entry 0 is written
+   only with four requests queued.
 
 The argument does not depend on the pattern of launches and end markers, on
 producers that stay live for a long time, on ``out_ready`` (back-pressure
@@ -483,17 +604,61 @@ and fewer than 64 free slots, or ``scan_en`` high in functional operation,
 which opens every clock gate. Step 1 is also checked at the ports in every
 run, since the bench predicts ``ln_producer`` in every cycle.
 
+With two requests in a slice, the release engine is often busy with one
+context when the next request comes, and it then starts the next context in
+the cycle in which it finishes the first. Its output queue can then hold
+records of two contexts, and an end marker can mark a record that waits
+behind another context's record. Where the last slot of one context and the
+first slot of the next are in the same bank pair, the release reads that pair
+in two cycles running, and the collision of review finding R3 can make the
+second read slip behind a waiting write. All of this occurs in ``gsr_top``.
+
+We counted these events with counters bound into each slice's release
+engine, output queue and ring in a separate build of the top testbench
+(kept in the build folder and not committed, because a bench may not reach
+inside the design). A request counts as coming to a busy engine when the
+engine holds another context in that cycle. Every run held at most two
+requests in a slice, with at most one of them waiting in the queue.
+
+============== ========= ========== ============ ========= ========== =========== ========
+run            requests  to a busy  two-context  late end  pair read  collisions  slipped
+                         engine     cycles       marks     twice                  reads
+============== ========= ========== ============ ========= ========== =========== ========
+workload       72        68         0            0         0          577         0
+contention     53        45         0            0         15         50          1
+reuse          3,182     2,580      446          0         0          670         0
+markers        770       719        727          1         131        1,248       10
+ring           264       153        676          3         25         135         1
+partused       100       22         2,366        2         6          67          1
+short          213       19         2,945        14        0          0           0
+ahb            22        10         0            0         3          6           0
+reset_core     149       29         283          1         0          27          0
+reset_fabric   191       60         614          1         8          44          0
+random, 1      240       140        3,403        1         28         71          0
+random, 2      240       132        6,087        2         9          38          0
+all 12 runs    5,496     3,977      17,547       25        225        2,933       13
+============== ========= ========== ============ ========= ========== =========== ========
+
+"Two-context cycles" are cycles in which an output queue held records of two
+contexts, and "late end marks" are end markers that marked a waiting record
+in such a cycle. The same counters in the slice bench's ``partused`` gave 96
+requests, 64 to a busy engine, 36 reads of one pair in two cycles running,
+139 collisions and 7 slipped reads, with up to five requests held and four
+waiting. Its ``late_end`` gave 31 late end marks with two contexts in the
+queue.
+
 - The release queue's entry select (second draw) writes a request into
   entry 1 as well when the write pointer is 0, which loses a request only
-  with four queued behind the context under release. At the top, entry 1 is
-  always written again before it is read. The slice bench's ``queue`` run
-  catches it: records of another context come where the lost request's
-  records are predicted, and their slots and reuse outcomes differ.
+  with four waiting behind the context under release. At the top no slice
+  had more than one waiting, so entry 1 is always written again before it is
+  read. The slice bench's ``queue`` run catches it: records of another
+  context come where the lost request's records are predicted, and their
+  slots and reuse outcomes differ.
 - The output queue's tail select (second draw) takes the context of the head
   record for the second place, which differs only when the queue holds
-  records of two contexts. ``late_end`` catches it: a final record that waits
-  behind another context's record when its end marker comes leaves without
-  ``ro_last``.
+  records of two contexts. The top testbench's ``ring`` catches it: a final
+  record that waits behind another context's record when its end marker
+  comes leaves without ``out_last``.
 - The ring's write grant stuck at 1 (default draw, control logic) needs the
   collision of review finding R3. With the grant always high, a record write
   that meets a release read on its pair goes to the row being read, after
@@ -502,37 +667,20 @@ run, since the bench predicts ``ln_producer`` in every cycle.
   into its own slot in the next cycle. The record is lost only if its pair is
   read again in that next cycle, or if the engine reads that slot in that
   cycle where it would have taken the record from the write register. Both
-  are two reads of one pair in two cycles running, which step 3 rules out.
-  The only other change is to ``out_vtx_data`` of a record without a new
-  vertex, which the interface leaves open. The slice bench's ``partused``
-  run catches it.
+  are two reads of one pair in two cycles running. The top testbench's
+  ``partused`` catches it, with vertex data that differs from the emission.
+  In the slice bench's ``partused``, every wrong record came 7 to 19 cycles
+  after one of the 7 cycles in which a read of a pair followed a collision on
+  that pair, and none followed the other 132 collisions.
 
-We checked these steps with counters bound into the slice's release engine
-and output queue in a separate build of each testbench (kept in the build
-folder and not committed, because a bench may not reach inside the design).
-Over the 12 runs of the top testbench no slice held more than one release
-request or got one while its engine was busy, no output queue held records
-of two contexts, no pair was read in two cycles running and no read slipped.
-Ordinary collisions of a release read and a record write on one pair did
-occur, 2,828 of them, 70 in ``partused``. In the slice bench's ``partused``
-the same counters gave 80 requests queued behind a busy engine, 36 reads of
-one pair in two cycles running, 139 collisions and 7 slipped reads. With the
-write grant stuck at 1 in a copy of the RTL, every wrong record in that run
-came 7 to 19 cycles after one of the 7 cycles in which a read of a pair
-followed a collision on that pair, and none followed the other 132
-collisions. The earlier reading of this mutant, that ordinary collisions
-alone show it, does not hold.
-
-The argument needs 8 contexts. In a copy of the package with ``PRODUCERS`` =
-16, where a slice can run out of slots with contexts free, the top
-testbench's ``ring`` and ``short`` runs queued 81 and 28 requests behind a
-busy engine and read one pair in two cycles running 22 and 8 times, with one
-slipped read. Its ``workload``, ``contention``, ``markers``, ``partused``
-and ``random`` runs queued none, and ``reuse``, whose sweeps expect 8
-contexts, stopped with an error there. Sign-off and a release judge the
-design with 8 contexts, and a bench may not change the package, so this is
-no way for the top testbench to reach these mutants. They stay listed
-survivors of the top testbench alone, and the slice bench catches all three.
+The argument needs 8 contexts. Above that a slice can run out of slots with
+contexts free and step 1 no longer holds, so the package gives the queue
+``RELEASE_AHEAD`` (8) places, as many as the sequencer has requests in
+flight. At 16 and 32 contexts ``short`` held up to six and seven requests in
+one slice (section Larger sizes). Sign-off and a release judge the design
+with 8 contexts, and a bench may not change the package, so this is no way
+for the top testbench to reach the entry select mutant. It stays a listed survivor of the top testbench
+alone, and the slice bench catches it.
 
 Other survivors
 ~~~~~~~~~~~~~~~

@@ -80,6 +80,50 @@ HOLD["T24"] = HOLD["T22"][:2] + [
 # 55 ps of hold share to spare there at FF, and the cells took u_slice1's st_ over its 260 ps setup
 # budget (up to 314.7 ps).
 
+# T25: the first route on the RTL of release 1.2 (eight requests ahead). Sign-off's timing group on
+# it (build/signoff_t25_timing) misses hold on the same classes as T24, read per pin with
+# sign-off's own database and SPEF at SS, TT and FF.
+T25_PRODUCER_BITS = {0: (0, 1, 2, 3, 4), 1: (1, 3, 4), 2: (1, 3)}
+T25_SCAN_INPUTS = [
+    ("u_launch_fifo/g_entry[14].count[1]$_DFF_P_/SI", "HB2xp67_ASAP7_75t_R", -9.5),
+    ("u_launch_fifo/g_entry[17].producer[4]$_DFF_P_/SI", "HB2xp67_ASAP7_75t_R", -8.9),
+    ("u_launch_fifo/g_entry[29].count[4]$_DFF_P_/SI", "HB2xp67_ASAP7_75t_R", -8.0),
+    ("u_reg_core/u_drop_counter/count[2]$_SDFF_PP0_/SI", "HB1xp67_ASAP7_75t_R", -6.7),
+    ("g_port[1].u_port_in/head_data[4]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", -5.3),
+    ("u_launch_fifo/g_entry[18].producer[3]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", -4.4),
+    ("u_reg_core/u_drop_counter/count[7]$_SDFF_PP0_/SI", "HB1xp67_ASAP7_75t_R", -4.2),
+    ("u_launch_fifo/g_entry[22].producer[3]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", -3.7),
+    ("u_launch_fifo/g_entry[23].producer[3]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", -3.3),
+    ("u_launch_fifo/g_entry[17].count[2]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", -3.0),
+    ("u_launch_fifo/g_entry[26].producer[4]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", -1.0),
+    ("u_launch_fifo/g_entry[28].count[4]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", -0.7),
+    ("g_port[2].u_port_in/head_data[102]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", 0.5),
+    ("u_crossbar/g_slice[2].data_q[125]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", 0.6),
+    ("u_crossbar/g_slice[1].data_q[52]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", 1.4),
+]
+HOLD["T25"] = [
+    ("u_reset/u_sync/stage$_DFF_P_/D", "HB4xp67_ASAP7_75t_R",
+     "rst_n to the synchroniser, -44.6 ps at FF and -36.8 ps at SS in shift; two cells, as T24's pair"),
+    ("u_reset/u_sync/stage$_DFF_P_/D", "HB3xp67_ASAP7_75t_R", ""),
+    ("u_reset/core_in_reset$_DFF_P_/D", "HB4xp67_ASAP7_75t_R", "-28.2 ps at FF in shift; setup over 200 ps at SS"),
+    ("u_reset/core_in_reset$_DFF_P_/D", "HB2xp67_ASAP7_75t_R", ""),
+] + [
+    (f"g_port[{port}].u_port_in/next_producer[{bit}]$_DFF_P_/D", cell,
+     "wr*_producer on ports 0 to 2, -30.1 to -51.3 ps at SS, -26.8 to -42.5 ps at TT and -25.0 to -36.9 ps at FF "
+     "in func; setup over 200 ps at SS" if (port, bit) == (0, 0) and cell.startswith("HB4") else "")
+    for port, bits in T25_PRODUCER_BITS.items() for bit in bits for cell in ("HB4xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R")
+] + [
+    (pin, cell, f"scan input, {slack:+.1f} ps at FF in func and shift; setup over 200 ps")
+    for pin, cell, slack in T25_SCAN_INPUTS
+] + [
+    # With an HB3xp67 the register would sit 45.9 ps after the mean at SS, over the port-skew limit of
+    # 44.45 ps; with an HB2xp67 it sits 31.2 ps after it, and the path needs the flop's LVT twin too
+    # (probe on sign-off's database and SPEF: setup +3.8 ps at SS, hold +14.4 ps at D and +11.6 ps
+    # at SI at FF, the swap is in picks_T25.log).
+    ("u_launch/launch_room$_DFF_P_/CLK", "HB2xp67_ASAP7_75t_R",
+     "launch_room's clock: ln_count[1] -37.1 ps at SS, as in T22 to T24"),
+]
+
 HOLD["T23f"] = []
 
 HOLD["T23e"] = [
@@ -98,6 +142,11 @@ SLEW_DRIVERS = {
     "T24": [(name, "output-port nets from the merge, now some 130 um from the south edge: 326 to 332 ps at the "
              "port buffers' inputs at SS" if name.endswith("_4865_") else "")
             for name in ("u_merge/_4865_", "u_merge/_2671_", "u_merge/_2677_", "u_merge/_4487_")],
+    # every driver above 285 ps at SS on T25's sign-off database and SPEF (report_check_types at a 285 ps
+    # limit), since each ECO reroutes the nets it touches and moves the slew of its neighbours
+    "T25": [(name, "crossbar and merge drivers of long nets, 287 to 388 ps at SS; 13 pins over 320 ps"
+             if name == "u_crossbar/_1974_" else "")
+            for name in ("u_crossbar/_1974_", "u_crossbar/_1984_", "u_crossbar/_1972_", "u_crossbar/_1978_", "u_crossbar/_1982_", "u_crossbar/_3288_", "u_crossbar/_1963_", "u_merge/_5297_", "u_crossbar/_1992_", "u_merge/_2819_", "u_crossbar/_3290_", "u_crossbar/_1998_", "u_merge/_2947_", "u_crossbar/_1987_", "u_crossbar/_1988_", "u_crossbar/_3287_", "u_merge/_2901_", "u_merge/_2906_", "u_crossbar/_3261_", "u_merge/_2909_", "u_crossbar/_1985_", "u_merge/_2948_", "u_merge/_5374_", "u_crossbar/_1969_", "u_crossbar/_1991_", "u_merge/_2930_", "u_merge/_2929_", "u_crossbar/_1994_", "u_merge/_2946_", "u_merge/_2903_", "u_crossbar/_3282_", "u_merge/_5380_", "u_merge/_2859_")],
 }
 
 # Changes to a kept round's delay cells, which a later round cannot name (the flow names them when it

@@ -80,13 +80,19 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch between the core clock's and the fabric clock's part of the scan chain"
 
-# Register-port inputs that the design does not read (Sotkamo-GSR interface, register port): registers
-# are read and written as whole words, so the byte offset is ignored; a transfer starts on htrans[1]
-# (NONSEQ or SEQ); the only writable bits are CONTROL's bits 1:0.
+# Register-port inputs that the design does not read (Sotkamo-GSR interface, Register port and
+# Registers); ahb_hwdata[1:0] is read and not listed.
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[*]"]
-reason = "ahb_haddr[1:0] is ignored (whole-word registers), htrans[0] tells only SEQ from NONSEQ and IDLE from BUSY, and only bits 1:0 of a write reach a register (CONTROL); the other write-data bits have no register"
+names = [
+  "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
+  "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]",
+  "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+  "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+  "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+  "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "registers are whole words, so ahb_haddr[1:0] is ignored; a transfer starts on htrans[1], so htrans[0] is not read; CONTROL's bits 1:0 are the only writable bits, so ahb_hwdata[31:2] reaches no register"
 
 # Clock-domain crossings between clk and hclk (Sotkamo-GSR specification, Clocks, resets and modes;
 # Sotkamo-GSR interface, register port)
@@ -111,9 +117,16 @@ reason = "rst_n is asserted asynchronously and released through the core's two-s
 scheme = "qualified"
 from = ["u_reg_core.read_data"]
 to = ["u_reg_fabric.ahb_hrdata"]
-reason = "the core holds its read data while acknowledge is high; the fabric loads it only after the acknowledge synchroniser"
+reason = "read_data has no reset and loads only at the core's take of a read (clock-gate enable take && !write); the core takes no access while its acknowledge is high, nor after a core reset until it has seen request low; the fabric loads ahb_hrdata only once the acknowledge synchroniser shows the acknowledge, and drops request at that edge, so read_data holds from before the acknowledge rises until the fabric has loaded it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_fabric.address", "u_reg_fabric.write", "u_reg_fabric.write_data"]
 reason = "the fabric holds address, direction and data while request is high; the core takes them only after the request synchroniser"
+
+# Planted fault: ahb_hwdata[1:0] left unread
+[[fault]]
+patch = "tests/faults/hwdata_unread.patch"
+build = "bash tests/faults/top_netlist_db.sh"
+fails = "structure:unread_input"
+release = true

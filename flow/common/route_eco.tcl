@@ -187,7 +187,45 @@ if {[llength $eco_route] || [llength $spare_units]} {
     if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
   }
   global_route -end_incremental
-  detailed_route -output_drc $build/9_eco_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $route_iterations -verbose 1
+
+  # The router can stop on a pin of an untouched net that has no access point beside a new cell
+  # (DRT-1231, run T25, even with that net's wires destroyed). The nets of every cell within 3 um of
+  # the pin lose their wires and the route starts again; if that fails too, every signal net loses
+  # its wires and is routed again on its global-route guides.
+  set attempt 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/9_eco_route_drc.rpt -drc_report_iter_step 1 \
+                         -droute_end_iter $route_iterations -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {[incr attempt] > 2 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]
+        || [$block findITerm $pin] eq "NULL"} {
+      error $message
+    }
+    set nets {}
+    if {$attempt == 1} {
+      lassign [[[$block findITerm $pin] getInst] getLocation] x y
+      set reach [expr {3 * $dbu}]
+      foreach inst [$block getInsts] {
+        lassign [$inst getLocation] ix iy
+        if {abs($ix - $x) > $reach || abs($iy - $y) > $reach} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+        }
+      }
+    } else {
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+      }
+    }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    utl::info GSR 1 "ECO route attempt [expr {$attempt + 1}]: $pin had no access point, [dict size $nets] nets routed again"
+  }
 
   filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
   global_connect
