@@ -990,9 +990,10 @@ change went with a new position of the merge box (section Floorplan) and the
 slice budgets as constraints of the top's flow. Its review is rows C1 to C9 of
 *Sotkamo-GSR design review*.
 
-The second change, at commit 0fee51b, mends the two defects of the report
-*Two RTL defects in release 1.1: one-emission waves idle the output, and a
-register read racing a core reset returns the reset value*. It has two parts.
+The second change, at commits 0fee51b and d2435df, mends the two defects of
+the report *Two RTL defects in release 1.1: one-emission waves idle the
+output, and a register read racing a core reset returns the reset value*. It
+has two parts.
 
 - ``RELEASE_AHEAD`` is 8, and the slice's request queue has a size of its
   own, ``RELEASE_QUEUE``. It is 4 at the package's 8 contexts, so the slice's

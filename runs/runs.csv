@@ -61,3 +61,6 @@ T24,2026-12-25,gsr_top,GDS and whole sign-off,-17.6,-0.071,-51.3,0,0,2831.6,n/a,
 T24e,2026-12-25,gsr_top,GDS and sign-off (partial),-5.4,-0.011,-1.3,0,0,n/a,n/a,"T24 with ECO round 1 (scripts/eco_list.py T24: 50 delay cells incl. launch_room's clock, 20 trial downsizes of repair delay cells, 7 slew drivers); ECO route 0 markers; sign-off to routing: slew met, setup -5.4 ps at two wr3_producer bits, hold -1.3 ps at launch_room from ln_count[6]; stopped for round 2 (runs/excerpts/T24e_top_signoff_partial.txt)"
 T24f,2026-12-25,gsr_top,GDS and whole sign-off,9.7,0.0,6.7,0,0,2835.6,n/a,"T24 with ECO rounds 1 and 2 (round 2 in the generator: no HB4 on wr3_producer[0] and [2], a delay cell on ln_count[6]'s branch to launch_room); ECO route 0 markers; SIGNOFF PASS gsr_top, 29 passed, recorded with --record; port skew 36.5 ps, IR 0.79% and 0.55%, power 188.68 mW (runs/excerpts/T24f_top_signoff_record.txt)"
 T24g,2026-12-25,gsr_top,GDS and whole sign-off,9.7,0.0,6.7,0,0,2835.3,n/a,"T24 with ECO rounds 1 to 3 (round 3 from T24f's budget shares: no round-1 delay cells at u_slice1's st_ event registers, u_slice0's three and two on u_slice2's ro_valid path one size smaller, u_slice3's st_evict buffer upsized); ECO route 0 markers; SIGNOFF PASS gsr_top with --record and --release; flat 16 of 16; check-budget-share 200 of 200 (runs/excerpts/T24g_top_signoff_record.txt)"
+S26,2026-12-26,gsr_slice,GDS and whole sign-off,7.8,0.0,5.6,0,0,3715.2,n/a,"S25's flow on the RTL of commits 0fee51b and d2435df (RELEASE_QUEUE 4 at 8 contexts: the synthesised netlist equals S25's, source attributes aside), rebuilt on a new machine; figures equal S25's; SIGNOFF PASS gsr_slice, 29 passed (runs/excerpts/S26_slice_signoff.txt)"
+T25,2026-12-26,gsr_top,GDS and whole sign-off,-37.1,-0.399,-51.3,0,0,2876.9,n/a,"RTL of release 1.2 (eight requests ahead, merge queue of eight; read data loads only at a take), S26's views, T24g's flow without its ECO list; global route 0 overflow, setup -42.8 ps on the flow's estimate; router 0 markers; the spares' ECO route stopped on DRT-1231 (u_launch_fifo scan-enable pin) until the retry in flow/common/route_eco.tcl; SIGNOFF FAIL: setup -37.1 ps (ln_count[1] to launch_room, 37 endpoints), hold -51.3 ps (write-port producers, reset synchroniser in shift), 13 slew pins, levels and record; every function check, DRC, LVS and IR pass (runs/excerpts/T25_top_signoff.txt)"
+T25a,2026-12-26,gsr_top,GDS and whole sign-off,0.8,0.0,2.1,0,0,2880.3,n/a,"T25 with ECO round 1 (scripts/eco_list.py T25: 40 delay cells incl. launch_room's clock HB2xp67 with its LVT flop, 33 slew drivers above 285 ps, 50 hold cells one size smaller, one LVT swap on the head-gate path); ECO route 0 markers after one DRT-1231 retry; SIGNOFF PASS gsr_top, 29 passed, recorded with --record; port skew 35.8 ps, IR 0.79% and 0.55%, power 188.95 mW (runs/excerpts/T25a_top_signoff_record.txt)"

@@ -124,6 +124,14 @@ HOLD["T25"] = [
      "launch_room's clock: ln_count[1] -37.1 ps at SS, as in T22 to T24"),
 ]
 
+# T25a: round 2, from the budget shares of T25a with S26 (check-budget-share: 13 of 200 over): three
+# scan inputs below 5 ps at FF in both modes; setup +200 ps or more at SS.
+HOLD["T25a"] = [
+    ("u_crossbar/g_slice[1].data_q[97]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", "scan input, +2.1 ps at FF in func and shift"),
+    ("u_launch_fifo/g_entry[31].count[0]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", "scan input, +3.7 ps at FF"),
+    ("u_launch_fifo/g_entry[18].count[5]$_DFF_P_/SI", "HB1xp67_ASAP7_75t_R", "scan input, +4.2 ps at FF"),
+]
+
 HOLD["T23f"] = []
 
 HOLD["T23e"] = [
@@ -216,7 +224,7 @@ def main():
     superseded = []
     if args.trial:
         for line in open(args.trial):
-            if not line.strip():
+            if not line.strip() or line.startswith("#"):
                 continue
             match = re.match(r"^(resize|swap|clock) \{(\S+)\} (\S+) (\S+)$", line)
             if not match:
