@@ -208,3 +208,14 @@ The tightest are ``u_slice0``'s ``st_drop`` at 259.6 ps of 260 and, for hold, ``
 ``st_drop`` with 14.7 ps to spare. The event registers were clocked 130 to 150 ps after the mean
 on the tree stage's estimate, which is why the flow's hold repair put delay there at all. Clocking
 them at the mean would give both budgets room. That is left for a later release.
+
+The top of release 1.2 was laid out anew (run T25) and brought the same two causes back. After
+its first ECO round (T25a with S26, ``runs/flat/T25a_S26_budget_share.txt``) 13 setup shares were
+over: ``ro_valid`` of all four slices and ``ro_last`` of the north pair up to 628.9 ps, through
+the merge's NAND2x1 on the release-count path and two HB4xp67 cells, and six ``st_`` shares up to
+302.4 ps through the flow's HB4xp67 cells at the event registers. The second round makes those
+cells smaller within each hold share's margin and strengthens the release-count path
+(``runs/eco/T25a_round2_edits.txt``). With T25b and S26 (``runs/flat/T25b_S26_budget_share.txt``)
+all 200 shares are within budget: the release stream takes at most 584.3 ps of 600, the ``st_``
+outputs at most 258.5 ps of 260 (``u_slice1``'s ``st_store``), and the tightest hold share has
+7.7 ps to spare.

@@ -353,10 +353,10 @@ Results
 -------
 
 Every testbench run below is a run of the sign-off bench item, which fails on any error of the
-run's own checks. The top's runs are those of sign-off run T24g (all 12 pass, ``bench`` 16 of 16
-items), and the slice's own bench runs as the extra bench of S25's mutants check, whose unmutated
-runs pass. Rows D1 and D2, and the top bench's part of R3, need the RTL of the second change after
-the freeze, and their results are pending.
+run's own checks. The top's runs are those of sign-off run T25b, on the RTL of the second change
+after the freeze (all 12 pass, ``bench`` 16 of 16 items), and the slice's own bench runs as the
+extra bench of S26's mutants check, whose unmutated runs pass. Rows C1 to C9 give their results
+on T24g with S25, the layout they were judged on; the README gives those of the present layout.
 
 .. list-table::
    :header-rows: 1
@@ -375,8 +375,8 @@ the freeze, and their results are pending.
    * - R3
      - the slice bench's ``partused``; the top bench's ``partused``,
        ``markers``, ``contention`` and ``ring``
-     - slice bench: pass (S25, mutants check, unmutated runs); top bench on
-       the RTL of row D1: pending
+     - pass: slice bench (S26, mutants check, unmutated runs) and top bench
+       (T25b), with 13 slipped reads over the top bench's runs
    * - R4
      - ``markers``
      - pass
@@ -442,8 +442,11 @@ the freeze, and their results are pending.
    * - D1
      - ``short`` (with the stimulus of ``waves_single``), ``workload``,
        ``contention``
-     - pending
+     - pass (T25b): 13, 12 and 29 records in as many cycles; on the RTL of
+       release 1.1 the same stimulus fails with 4, 4 and 12 idle cycles
    * - D2
      - ``reset_core`` (with the stimulus of ``reset_read_race``), sign-off
        crossings check
-     - pending
+     - pass (T25b): every raced read ends ERROR or OKAY with the value held
+       at the take; crossings 7 of 7. On the RTL of release 1.1, 28 of the
+       54 raced reads of each register end OKAY with the reset value

@@ -252,11 +252,11 @@ is more than 3 ps more optimistic than the top. The test ports are left
 out. The check and its planted faults are described in
 ``scripts/impl_checks/README.rst``.
 
-On the routed top of run T24g with its sign-off SPEF, every one of the 17
-port groups is within 3 ps: at most 1.4 ps for setup at SS (``ahb_hready``)
+On the routed top of run T25b with its sign-off SPEF, every one of the 17
+port groups is within 3 ps: at most 2.0 ps for setup at SS (``wr3_ready``)
 and 0.6 ps for hold at FF (``ln_count``), and ``rst_n``'s bound-based arc is
-39.5 ps pessimistic. Both planted faults are reported (``out_ready`` 21.1 ps,
-``ln_ready`` 10.9 ps).
+29.7 ps pessimistic. Both planted faults are reported (``out_ready`` 21.2 ps,
+``ln_ready`` 10.3 ps).
 
 Placing the slice
 -----------------

@@ -5,7 +5,7 @@ Sotkamo-GSR is delivered as ``gsr_top``, the geometry-shader output ring and
 vertex-reuse cache, in ASAP7 at 1.125 GHz (889 ps), with its four placed
 instances of the hardened ring slice ``gsr_slice``. A release contains the
 layout and the views that chip integration needs, as listed in *Sotkamo-GSR
-integration notes* (section Hand-off views). Release 1.1 is the current one.
+integration notes* (section Hand-off views). Release 1.2 is the current one.
 
 How the release is made
 -----------------------
@@ -75,6 +75,60 @@ These hold for any run of the present design:
   both netlists covers it, and its result is an entry below.
 * Power comes from a zero-delay simulation, so glitch power is left out.
 
+Release 1.2
+-----------
+
+Release 1.2 mends two defects of release 1.1 that the report *Two RTL defects in release 1.1:
+one-emission waves idle the output, and a register read racing a core reset returns the reset
+value* gives, narrows the top's unread-input waiver, and corrects the documents. Its runs were made
+on 2026-12-26 from the committed files on a new machine, slice run S26 and top run T25b. The
+one-call ``make signoff`` of its release commit from a clean checkout has not been run, so the
+figures below come from those runs in the development build.
+
+What changed from 1.1:
+
+#. Eight release requests go ahead of the output (``RELEASE_AHEAD``), and the merge queues eight.
+   Stored producers of one emission, or of none, follow each other with no idle output cycle; with
+   four ahead they idled two cycles in every six. The slice's request queue keeps four places at
+   the package's 8 contexts (``RELEASE_QUEUE``), so the slice's netlist and layout are unchanged,
+   and takes all eight above that size (row D1 of *Sotkamo-GSR design review*).
+#. The register block's read data loads only when the core takes a read. A read that races a core
+   reset ends with ERROR, or OKAY with the value read (row D2).
+#. The top's sign-off configuration waives as unread only ``ahb_hwdata[31:2]``,
+   ``ahb_haddr[1:0]`` and ``ahb_htrans[0]``; a planted fault run at a release leaves
+   ``ahb_hwdata[1:0]`` unread and must fail the structure check.
+#. The specification, interface and integration notes state the latency stages as built, the
+   register port's wait states and reset lengths, and the points of counting.
+#. The top is laid out anew (T25) and closed by two ECO rounds. The routed-database stage retries
+   the router when a pin beside a new spare cell loses its access point (DRT-1231).
+
+Sign-off:
+
+#. ``gsr_slice`` (S26): ``SIGNOFF PASS`` in a whole ``signoff run`` (29 checks) and in
+   ``signoff run --release``. Its figures equal S25's: setup +7.8 ps at SS, hold +5.6 ps at FF, IR
+   drop 0.95% on VDD and 0.80% on VSS, power 44.22 mW.
+#. ``gsr_top`` (T25b): ``SIGNOFF PASS`` in a whole ``signoff run --record`` (29 checks) and in
+   ``signoff run --release`` (31 checks, the planted unread-input fault among them).
+   Setup +7.9 ps at SS, hold +6.7 ps at FF, port skew 35.8 ps against 44.45 ps, IR drop 0.79% on
+   VDD and 0.55% on VSS, power 188.95 mW, 14,942 cells at synthesis without the slices.
+#. Flat timing of both levels: 16 of 16 items; func setup +7.9 ps at SS, hold +5.6 ps at FF.
+#. The top's share of the slice budgets: 200 of 200 (tightest ``u_slice1``'s ``st_store``, 258.5 ps
+   of 260).
+#. Mutants at the top 28 of 30 and 17 of 20; coverage 99.3% of lines and 99.0% of branches;
+   throughput 1,000 vertices and 968 triangles per 1,000 cycles; oldest producer 8 cycles.
+#. Own checks: scan shift, four-state, SLVT (0%), shape and channels, idle power (7.70%), slice
+   views (14 of 14 within 2.1 ps) and top views (17 of 17 within 2.0 ps) pass, each failing on its
+   planted fault (runs/excerpts/own_checks_S26_T25b.txt).
+#. ``make handoff HANDOFF_SLICE_RUN=S26 HANDOFF_TOP_RUN=T25b`` gathers 22 files with both runs'
+   ``SIGNOFF PASS`` in the manifest; ``make handoff-faults`` refuses each of its five planted faults.
+
+Open in 1.2:
+
+* The one-call ``make signoff`` from a clean checkout of the release commit has not been run.
+* The tightest budget share has 1.5 ps to spare.
+* The top testbench's ``reuse`` run fails at 16 and 32 contexts because of its own sweep timing
+  (*Sotkamo-GSR test plan*, section Larger sizes).
+
 Release 1.1
 -----------
 
@@ -108,7 +162,7 @@ Sign-off:
 #. ``gsr_top`` (T24g): ``SIGNOFF PASS`` in a whole ``signoff run --record`` (29 checks). Setup
    +9.7 ps at SS, hold +6.7 ps at FF, port skew 36.5 ps against 44.45 ps, IR drop 0.79% on VDD
    and 0.55% on VSS, power 188.68 mW, 14,593 cells at synthesis without the slices. Three ECO
-   rounds (``flow/gsr_top/eco_route.tcl``).
+   rounds (the list in ``runs/eco/gsr_top_T24g_eco_route.tcl``, which runs at commit 8af3550).
 #. Flat timing of both levels: 16 of 16 items; func setup +9.7 ps at SS, hold +5.6 ps at FF.
 #. Mutants at the top 28 of 30 and 17 of 20; coverage 99.3% of lines and 99.0% of branches;
    throughput 1,000 vertices and 968 triangles per 1,000 cycles; oldest producer 8 cycles.
@@ -142,7 +196,7 @@ and top run T23g:
    ``signoff run --release`` (30 checks). Setup +7.4 ps at SS, hold +0.9 ps at FF, port skew
    40.3 ps against 44.45 ps, IR drop 0.79% on VDD and 0.56% on VSS, power 188.36 mW, die
    88,125 um2, 14,598 cells at synthesis without the slices. The routed database carries three
-   ECO rounds (``flow/gsr_top/eco_route.tcl``).
+   ECO rounds (``flow/gsr_top/eco_route.tcl`` at commit cca5b0e).
 #. Flat timing of both levels (``make check-flat-timing IMPL_FINAL=1``): func setup +7.4 ps at SS,
    hold +10.4 ps at SS and +0.9 ps at FF, shift met at both corners, every slice port positive in
    all four contexts. The slice views are at most 2.7 ps more optimistic than flat in every port

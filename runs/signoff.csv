@@ -27,16 +27,16 @@ gsr_top,bench_tri_per_kcycle,968
 gsr_top,bench_vtx_per_kcycle,1000
 gsr_top,bench_workload_end_ns,3810
 gsr_top,bench_workload_start_ns,168
-gsr_top,cell_area_um2,2880.32
+gsr_top,cell_area_um2,2880.66
 gsr_top,core_area_um2,87853.8
 gsr_top,die_area_um2,88125.1
 gsr_top,excepted_endpoints,773
 gsr_top,exceptions,9
-gsr_top,hold_slack_ns,0.002084
+gsr_top,hold_slack_ns,0.006719
 gsr_top,max_delays_ns,0.889
 gsr_top,period_ns,0.889
-gsr_top,power_mw,188.946
-gsr_top,setup_slack_ns,0.000765
+gsr_top,power_mw,188.947
+gsr_top,setup_slack_ns,0.00791
 gsr_top,synth_cells,14942
 gsr_top,timed_endpoints,16477
-gsr_top,wire_length_um,343318
+gsr_top,wire_length_um,343326

@@ -606,3 +606,24 @@ sign-off (``runs/excerpts/T25a_top_signoff_record.txt``) gives ``SIGNOFF PASS gs
 passed`` and was recorded with ``--record``. Its margins are thin: setup +0.8 ps at the head-gate
 enable of write port 3 (from ``g_port[1]``'s ``head_kind`` through the crossbar arbiter) and hold
 +2.1 ps at FF on a crossbar scan input.
+
+Run T25b: round 2 from the budget shares
+----------------------------------------
+
+Flat timing of T25a with S26 passes, but ``make check-budget-share`` finds 13 of the 200 shares
+over their budgets (``runs/flat/T25a_S26_budget_share.txt``): ``ro_valid`` of all four slices (up
+to 628.9 ps of 600), ``ro_last`` of the north pair (610.6 ps), ``u_slice1``'s ``ro_vtx_data``
+(600.3 ps), and six ``st_`` shares (up to 302.4 ps of 260). Each ``st_`` path holds one HB4xp67
+that the flow's hold repair put between the slice pin and ``u_reg_core``'s event register (124 to
+149 ps at SS), and every ``ro_valid`` and ``ro_last`` path ends through the merge's NAND2x1
+``_4631_`` (154 ps of slew) and a BUFx2 into ``release_count``. Round 2
+(``runs/eco/T25a_round2_edits.txt``, probed in memory on T25a's sign-off database and SPEF through
+each slice pin at SS and FF) makes those delay cells one to three sizes smaller within each hold
+share's margin, strengthens the release-count path (NAND2x2, BUFx4f, AND3x2, two OA33x2 to LVT and
+the HB4xp67 on ``u_slice2`` and ``u_slice3``'s ``ro_valid`` to HB2xp67), and takes write port 3's
+head-gate enable from +0.8 to +8.5 ps in the probe (``g_port[1]``'s two ``head_kind`` flops to
+LVT, the arbiter's AND5x1 to AND5x2). Three scan inputs below 5 ps of hold at FF get an HB1xp67.
+
+T25b's whole sign-off (``runs/excerpts/T25b_top_signoff_record.txt``): ``SIGNOFF PASS gsr_top: 29
+passed``, recorded with ``--record``; setup +7.9 ps at SS (T25a +0.8 ps), hold +6.7 ps at FF
+(T25a +2.1 ps), port skew 35.8 ps, IR drop and power unchanged.

@@ -8,35 +8,45 @@ vertex a cycle. It is built in ASAP7 at 1.125 GHz (889 ps) as the top `gsr_top` 
 ring slice `gsr_slice`, which is placed four times, the west pair mirrored. Each slice holds four
 256x128 ring banks and four 64x28 tag ways.
 
-![Routed ring slice](runs/pictures/slice_routed_S25.png)
+![Routed ring slice](runs/pictures/slice_routed_S26.png)
 
-The routed slice (run S25, drawn from its final DEF by `make pictures-routed`, scripts/layout_picture.py): ring banks (dark grey) in two columns against the outer edge, tag ways
+The routed slice (run S26, drawn from its final DEF by `make pictures-routed`, scripts/layout_picture.py): ring banks (dark grey) in two columns against the outer edge, tag ways
 stacked beside the write pins at the top of the spine edge; cells by unit: tag store red, ring
 flags blue, release engine green, output queue purple, write path orange, context table olive,
 strip tracker brown; filler cells light grey; spare cells black, each cluster framed.
 
 ## Status
 
-Release 1.1 is signed off on its RTL, which changes the output merge's clock-gate enable after the
-freeze (specification, section RTL freeze). The slice, run S25, and the top, run T24g, each pass a
-whole `signoff run --record` (`SIGNOFF PASS gsr_slice`, `SIGNOFF PASS gsr_top`, recorded in
-runs/signoff.csv) and `signoff run --release`. Both carry spare cells. Flat timing of both levels
-passes all 16 items, and the top now keeps within every slice port's budget in all four contexts,
-setup at SS and hold at FF (`make check-budget-share`: 200 of 200 shares; in T23g the north pair's
-release stream took up to 648 ps of 600). signoff/pending is empty.
+Release 1.2 is signed off on its RTL, which mends two defects found in release 1.1 (specification,
+section RTL freeze; design review rows D1 and D2): eight release requests go ahead of the output,
+so stored producers of one emission, or of none, leave no idle output cycle, and the register
+block's read data loads only when the core takes a read, so a read that races a core reset ends
+with ERROR or with the value read. The slice, run S26, passes a whole `signoff run` whose figures
+match those recorded for S25 (`SIGNOFF PASS gsr_slice`), the top, run T25b, a whole
+`signoff run --record` (`SIGNOFF PASS gsr_top`, recorded in runs/signoff.csv), and both pass
+`signoff run --release`. S26 is S25's layout: at the package's 8 contexts the
+slice's netlist is unchanged. The top was laid out anew (T25) and closed by two routed-database ECO
+rounds, the second from the budget shares of the first (runs/top_back_end.rst). Flat timing of
+both levels passes all 16 items, and the top keeps within every slice port's budget in all four
+contexts (`make check-budget-share`: 200 of 200 shares; T25a, after round 1, had 13 over).
+signoff/pending is empty.
 
-Open in 1.1, and written down plainly:
+Open in 1.2, and written down plainly:
 
-- The one-call `make signoff` of the release commit from a clean checkout has not been run for 1.1;
-  the figures here come from runs S25 and T24g in the development build, made from the committed
-  files (section Own checks of release 1.1).
-- The slice's seed-2 mutant draw reaches 25 of 30 by the top bench alone (doc/verification.rst).
-- Run T24f, the top before the third ECO round, also signed off (`--record` and `--release`) but
-  failed 9 of 200 budget shares; runs/runs.csv and *Slice port budgets* keep its figures.
+- The one-call `make signoff` of the release commit from a clean checkout has not been run for 1.2;
+  the figures here come from runs S26 and T25b in the development build, made from the committed
+  files (section Own checks of release 1.2).
+- The tightest budget share has 1.5 ps to spare (`u_slice1`'s `st_store`, 258.5 ps of 260).
+- Run T25a, the top after the first ECO round, also signed off (`--record` and `--release`) but
+  failed 13 of 200 budget shares; runs/runs.csv and runs/flat keep its figures.
+- The top bench's `reuse` run fails at 16 and 32 contexts because of the bench's own sweep timing
+  (doc/verification.rst, section Larger sizes); sign-off judges the package's 8 contexts.
+- The top's earlier ECO list, for T24's netlist, stays in runs/eco/gsr_top_T24g_eco_route.tcl
+  outside the build; it runs at commit 8af3550 (release 1.1).
 
-![Routed top](runs/pictures/top_routed_T24g.png)
+![Routed top](runs/pictures/top_routed_T25b.png)
 
-The routed top (run T24g, drawn from its final DEF by scripts/layout_picture.py): the four slices
+The routed top (run T25b, drawn from its final DEF by scripts/layout_picture.py): the four slices
 (dark grey) around the spine; cells by unit: crossbar red, write ports blue, launch allocator
 green, sequencer purple, output merge orange, register block olive, reset brown; filler light grey;
 spare cells black, each cluster framed. From run T24 the merge is held between the two pairs'
@@ -44,52 +54,53 @@ release pins during global placement (its block just south of the channel).
 
 | target (specification) | measured | run |
 |---|---|---|
-| sustained output 1,000 vertices / 1,000 cycles | 1,000 | bench `workload` (`bench_vtx_per_kcycle`), S25 and T24g sign-off |
+| sustained output 1,000 vertices / 1,000 cycles | 1,000 | bench `workload` (`bench_vtx_per_kcycle`), S26 and T25b sign-off |
 | sustained output 968 triangles / 1,000 cycles | 968 | same run (`bench_tri_per_kcycle`) |
+| one new vertex a cycle for stored producers of any number of emissions | no idle output cycle for 12 and 28 stored producers of one emission and 12 empty ones (on release 1.1's RTL: 4, 4 and 12 idle cycles) | bench `short` (stimulus of `waves_single`), T25b sign-off |
 | oldest producer's latency at most 12 cycles | 8 | bench `contention` and `workload` (`bench_oldest_latency_cycles`) |
-| setup and hold met at 889 ps, slice, routed | setup +7.8 ps at SS, hold +5.6 ps at FF; `SIGNOFF PASS gsr_slice`, `--release` passes | S25, runs/excerpts/S25_slice_signoff.txt and S25_slice_signoff_release.txt, runs/signoff.csv |
-| setup and hold met, top | setup +9.7 ps at SS, hold +6.7 ps at FF; `SIGNOFF PASS gsr_top`, `--release` passes | T24g, runs/excerpts/T24g_top_signoff_record.txt and T24g_top_signoff_release.txt, runs/signoff.csv |
-| setup and hold met, flat | met: func setup +9.7 ps at SS, hold +23.9 ps at SS and +5.6 ps at FF, shift met at both corners, all 25 slice ports positive in all four contexts | T24g with S25, `make check-flat-timing IMPL_FINAL=1`, runs/flat/T24g_S25_flat_timing.txt |
-| the top within each slice port's budget, every context (setup at SS, hold at FF) | met: 200 of 200 shares; release stream at most 587.4 ps of 600, `st_` at most 259.6 ps of 260 (T23g: up to 648 ps of 600; T24f: 9 shares over) | T24g with S25, `make check-budget-share IMPL_FINAL=1`, runs/budgets/share_after_setup.rst and share_after_hold.rst |
-| slice views no more optimistic than flat | at most 2.7 ps, every port group, setup at SS and hold at FF (S23's first views: up to 107 ps) | T23g with S24e, `make check-abstract IMPL_FINAL=1`, runs/flat/T23g_S24e_abstract.txt, runs/abstract_accuracy.rst |
+| setup and hold met at 889 ps, slice, routed | setup +7.8 ps at SS, hold +5.6 ps at FF; `SIGNOFF PASS gsr_slice`, `--release` passes | S26, runs/excerpts/S26_slice_signoff.txt and S26_slice_signoff_release.txt, runs/signoff.csv |
+| setup and hold met, top | setup +7.9 ps at SS, hold +6.7 ps at FF; `SIGNOFF PASS gsr_top`, `--release` passes | T25b, runs/excerpts/T25b_top_signoff_record.txt and T25b_top_signoff_release.txt, runs/signoff.csv |
+| setup and hold met, flat | met: func setup +7.9 ps at SS, hold +15.8 ps at SS and +5.6 ps at FF, shift met at both corners, all 25 slice ports positive in all four contexts | T25b with S26, `make check-flat-timing IMPL_FINAL=1`, runs/flat/T25b_S26_flat_timing.txt |
+| the top within each slice port's budget, every context (setup at SS, hold at FF) | met: 200 of 200 shares; release stream at most 584.3 ps of 600, `st_` at most 258.5 ps of 260 (T25a: 13 shares over, up to 628.9 ps of 600) | T25b with S26, `make check-budget-share IMPL_FINAL=1`, runs/flat/T25b_S26_budget_share.txt |
+| slice views no more optimistic than flat | at most 2.1 ps, every port group, setup at SS and hold at FF (S23's first views: up to 107 ps) | T25b with S26, `make check-abstract IMPL_FINAL=1`, runs/excerpts/own_checks_S26_T25b.txt |
 | one constraint set, rebudgeted once | done: before and after tables per port and context | doc/budgets.rst, runs/budgets/ |
-| port skew at the port registers (5% of the period, 44.45 ps) | slice 23.1 ps (S24e; S25 keeps its clock tree); top 36.5 ps at SS (T23g: 40.3 ps) | S24e and T24g, signoff clocks |
-| routing, DRC and LVS clean, slice | clean: no router marker, signoff routing, drc and lvs pass | S25 |
-| routing, DRC and LVS clean, top | clean: the router and each ECO route end with no marker, signoff routing, drc and lvs pass | T24g |
-| slice about 1:1.6 at 53% | 100.6 x 168.2 um core (fixed at RTL freeze), 1:1.67, 53.0% at the floorplan; die 17,031 um2 against the locked 17,100 um2 | S25, signoff goals |
+| port skew at the port registers (5% of the period, 44.45 ps) | slice 23.1 ps (S24e; S25 and S26 keep its clock tree); top 35.8 ps at SS (`launch_room`, behind its ECO delay cell) | S24e and T25b, signoff clocks |
+| routing, DRC and LVS clean, slice | clean: no router marker, signoff routing, drc and lvs pass | S26 |
+| routing, DRC and LVS clean, top | clean: the router and each ECO route end with no marker, signoff routing, drc and lvs pass | T25b |
+| slice about 1:1.6 at 53% | 100.6 x 168.2 um core (fixed at RTL freeze), 1:1.67, 53.0% at the floorplan; die 17,031 um2 against the locked 17,100 um2 | S26, signoff goals |
 | channels at most 12 um | 10.8 um between the north and south pairs | floorplan, `make check-utilisation` |
-| SLVT at most 32% | 0% at both levels (slice 1,585 LVT and 24,292 RVT cells, top 1,180 and 17,405) | S25 and T24g, `make check-slvt` |
-| static IR drop 1.5% a level, 3% a rail in all | slice 0.95% on VDD and 0.80% on VSS; top 0.79% and 0.55%; summed 1.74% and 1.35% | S25 and T24g, signoff ir |
-| slew, top | met, after the ECO's slew drivers (T24: 7 pins over 320 ps) | T24g, signoff electrical |
-| idle standard-cell power at most 15% of the workload's | 7.26% (2.170 of 29.903 mW at TT, standard cells of the top and its four slices); the check fails on its planted fault | S25 and T24g, `make check-idle-power IMPL_FINAL=1` |
-| cells ~24,000 a slice, ~14,000 top (estimates) | `PRODUCERS` = 8: slice 23,113, top 14,593 without the slices, at synthesis; spare cells apart: slice 171 (20.86 um2), top 152 (18.55 um2) | signoff figures `synth_cells`, build/LEVEL/9_spares.txt |
-| mutants 26 of 30, 14 of 20 in control | PASS at both levels on the default draw (top 28 of 30 and 17 of 20, T24g; slice 29 of 30 and 18 of 20 with the top bench alone, S25); the slice's seed-2 draw gives 25 of 30 with the top bench alone | signoff mutants, doc/verification.rst |
-| coverage 90% lines and branches | slice 100% and 100%; top 99.3% and 99.0% | S25 and T24g, signoff coverage |
+| SLVT at most 32% | 0% at both levels (slice 1,585 LVT and 24,292 RVT cells, top 1,183 and 18,059) | S26 and T25b, `make check-slvt` |
+| static IR drop 1.5% a level, 3% a rail in all | slice 0.95% on VDD and 0.80% on VSS; top 0.79% and 0.55%; summed 1.74% and 1.35% | S26 and T25b, signoff ir |
+| slew, top | met, after the ECO's slew drivers (T25: 13 pins over 320 ps) | T25b, signoff electrical |
+| idle standard-cell power at most 15% of the workload's | 7.70% (2.324 of 30.177 mW at TT, standard cells of the top and its four slices); the check fails on its planted fault | S26 and T25b, `make check-idle-power IMPL_FINAL=1` |
+| cells ~24,000 a slice, ~14,000 top (estimates) | `PRODUCERS` = 8: slice 23,113, top 14,942 without the slices, at synthesis; spare cells apart: slice 171 (20.86 um2), top 152 (18.55 um2) | signoff figures `synth_cells`, build/LEVEL/9_spares.txt |
+| mutants 26 of 30, 14 of 20 in control | PASS at both levels on the default draw (top 28 of 30 and 17 of 20, T25b; slice 29 of 30 and 19 of 20 with the top bench alone, S26); second draw (`--seed 2`): top 27 of 30 and 19 of 20, slice 26 of 30 and 16 of 20 with the top bench alone | signoff mutants, build/signoff_seed2 (not committed), doc/verification.rst |
+| coverage 90% lines and branches | slice 100% and 100%; top 99.3% and 99.0% | S26 and T25b, signoff coverage |
 
-Open: the one-call `make signoff` was run once from a clean checkout, with a pause and a pull
-during the run (section Release run). The slice's second mutant draw reaches only 25 of 30 by the top bench alone;
-doc/verification.rst gives the reasoning why the three survivors cannot show at `gsr_top`'s ports.
-The top takes up to 48 ps more than its release-stream budget and relies on the slice handing its
-outputs over early (*Slice port budgets*, section After the rebudget).
+## Own checks of release 1.2
 
-## Own checks of release 1.1
-
-The project's own checks, on the final layouts of S25 and T24g and the sign-off runs' netlists and
+The project's own checks, on the final layouts of S26 and T25b and the sign-off runs' netlists and
 SPEF (`make <check> IMPL_FINAL=1`, 2026-12-26, in the development build;
-runs/excerpts/own_checks_S25_T24g.txt). Each check also failed on its planted fault in the same
+runs/excerpts/own_checks_S26_T25b.txt). Each check also failed on its planted fault in the same
 session.
 
 | own check | result |
 |---|---|
-| scan shift through every chain | slice: pattern back after 4,341 cycles, 18 spare flops off the chain; top: after 3,513 cycles through the four slices and the top's 3,509 flops |
+| scan shift through every chain | slice: pattern back after 4,341 cycles, 18 spare flops off the chain; top: after 3,565 cycles through the four slices and the top's 3,561 flops |
 | four-state after reset | netlist, RTL view of the top with routed slices, and RTL view: every control output known |
-| SLVT share | 0% at both levels (slice 1,585 LVT and 24,292 RVT cells, top 1,180 and 17,405) |
+| SLVT share | 0% at both levels (slice 1,585 LVT and 24,292 RVT cells, top 1,183 and 18,059) |
 | slice shape and top channels | slice 1:1.67 at 53.3%, 57.6% placed; channels 10.81 um |
-| idle power | 7.26% of the workload's standard-cell power (2.170 of 29.903 mW at TT) |
-| flat timing | 16 of 16 items pass (func setup +9.7 ps at SS, hold +5.6 ps at FF) |
-| the top's share of the slice budgets | 200 of 200 shares within budget, setup at SS and hold at FF |
-| slice views against flat | 14 of 14 port groups within 3 ps (at most 2.6 ps) |
-| top views against the top alone | 17 of 17 port groups within 3 ps (at most 1.4 ps) |
+| idle power | 7.70% of the workload's standard-cell power (2.324 of 30.177 mW at TT) |
+| flat timing | 16 of 16 items pass (func setup +7.9 ps at SS, hold +5.6 ps at FF) |
+| the top's share of the slice budgets | 200 of 200 shares within budget, setup at SS and hold at FF (tightest setup `u_slice1` `st_store` +1.5 ps, hold +7.7 ps) |
+| slice views against flat | 14 of 14 port groups within 3 ps (at most 2.1 ps) |
+| top views against the top alone | 17 of 17 port groups within 3 ps (at most 2.0 ps) |
+| hand-off | `make handoff HANDOFF_SLICE_RUN=S26 HANDOFF_TOP_RUN=T25b` gathers 22 files with both runs' `SIGNOFF PASS`; `make handoff-faults` refuses its five planted faults |
+
+The routed-database ECO lists are generated by scripts/eco_list.py from a sign-off run and its
+inputs in runs/eco/. flow/gsr_top/eco_route.tcl holds T25's two rounds. The list of release 1.1,
+which names cells of T24's netlist, is kept as runs/eco/gsr_top_T24g_eco_route.tcl, outside the
+build and CI; it runs at commit 8af3550.
 
 ## Release run of 1.0
 
@@ -152,7 +163,7 @@ rumur (Debian package) and Python 3 with pytest.
 | `make slice-place`, `make top-place` | synthesis and the placement stages of each level | about 4 and 5 min at 8 threads (2026-12-25) |
 | `make slice-gds slice-abstract` | the slice's clock tree, route, final database, GDS and views | about 36 min at 8 threads, 28 of them in the detailed route (2026-12-25) |
 | `make signoff` | every level to GDS, `signoff` on the slice and the top, and the project's own checks | see *Release run* below |
-| `make handoff HANDOFF_SLICE_RUN=S25 HANDOFF_TOP_RUN=T24g` | gathers both levels' GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff with a manifest (doc/integration.rst); `make handoff-faults` plants five faults that it must refuse | a few minutes, with the top's views written by `make top-abstract` (about 20 min at 8 threads) |
+| `make handoff HANDOFF_SLICE_RUN=S26 HANDOFF_TOP_RUN=T25b` | gathers both levels' GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff with a manifest (doc/integration.rst); `make handoff-faults` plants five faults that it must refuse | a few minutes, with the top's views written by `make top-abstract` (about 20 min at 8 threads) |
 | `make check-flat-timing IMPL_FINAL=1`, `make check-abstract IMPL_FINAL=1` | flat timing of both levels in both modes, and the slice views against it | about 10 min |
 | `make check-budget-share IMPL_FINAL=1`, `make check-abstract-top IMPL_FINAL=1` | the top's share of every slice port budget from flat timing's split tables, and the top's views against the top alone; each with a `-fault` target | under a minute, and about 10 min |
 | `make sizing` | slice cell counts at several `PRODUCERS` settings | about 15 min |
