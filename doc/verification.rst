@@ -466,7 +466,7 @@ come from ``signoff run signoff/gsr_slice.toml --only
 lock,design,bench,mutants`` and ``signoff run signoff/gsr_top.toml --only
 lock,design,bench,coverage,mutants``, and from ``--only mutants --seed 2`` at
 each level, on the RTL and benches of the change of rows D1 and D2 of
-*Sotkamo-GSR design review* (on top of commit 8af3550). At the slice the
+*Sotkamo-GSR design review* (commits 0fee51b and d2435df). At the slice the
 command counts both benches and notes the share that the top testbench
 catches alone, which is what binds at a release. The rows for the top
 testbench alone are those shares (96.7% and 95.0%, 86.7% and 80.0%) as
