@@ -119,7 +119,10 @@ attribute beat is in the buffer too, so an emission of a younger producer
 never holds a slice with a gap between its beats. The oldest producer (the
 first producer in launch order that has not been fully released) competes
 with its position beat alone. A producer is fully released when its record
-marked last has left its slice on ``ro_``. At each slice one beat is taken
+marked last has left its slice on ``ro_``. The ports give the next producer
+the oldest producer's priority one cycle later: its position beat transferred
+in the first cycle after that still competes as a younger producer's. At each
+slice one beat is taken
 per cycle; the grant is held for both beats of an emission; the port carrying
 the oldest producer wins, and the other ports are served round robin.
 
@@ -263,7 +266,11 @@ launch against a release that frees a context    the freed context can be
 two beats of the oldest producer's port and      the oldest producer's port
 another port for one slice                       wins unless the slice's grant
                                                  is held for the second beat
-                                                 of another emission
+                                                 of another emission, or its
+                                                 beat is a position beat
+                                                 transferred in the first
+                                                 cycle after the producer
+                                                 before it was fully released
 ================================================ ==============================
 
 Resets
