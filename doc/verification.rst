@@ -296,10 +296,12 @@ Larger sizes
 ------------
 
 Sign-off judges the package's size of 8 contexts (*Sotkamo-GSR
-specification*, section Memories and size). We also built both benches,
+specification*, section Memories and size). Both benches were also built,
 unchanged, on copies of the RTL in which only ``PRODUCERS`` was set to 16
-and to 32, and ran every run of each with Verilator (seed 1, ``clk`` at
-889 ps). At both sizes ``PRODUCERS`` x ``MAX_EMIT`` exceeds ``SLOTS``, so
+and to 32, and every run of each was run with Verilator (seed 1, ``clk`` at
+889 ps). The ``reuse`` row comes from the present top testbench; the other
+rows come from that of release 1.2, whose other runs the later change of
+``reuse``'s sweep leaves as they were. At both sizes ``PRODUCERS`` x ``MAX_EMIT`` exceeds ``SLOTS``, so
 ``RELEASE_QUEUE`` is ``RELEASE_AHEAD`` (8) and the slice's request queue has
 eight places. A second build of each size had counters bound into the
 release engines (in the build folder, not committed), which gave the most
@@ -319,8 +321,8 @@ release requests that one slice held at once, queued or under release.
      - passes, 2 held
      - passes, 2 held
    * - ``reuse``
-     - fails, the bench's sweep timing (see below)
-     - fails, the bench's sweep timing (see below)
+     - passes, 2 held
+     - passes, 2 held
    * - ``markers``
      - passes, 2 held
      - passes, 4 held
@@ -363,21 +365,20 @@ register, with the same counts of ERROR and OKAY, from that of
 ``queue`` and ``random`` with seed 1 keep up to eight requests queued behind
 the context under release, which fills the queue.
 
-``reuse`` fails because of a limit of the bench, not of the design. Its
-sweep of frees against lookups gives every slice empty producers that hold
-contexts 0 to ``PRODUCERS`` - 2 and end after 70 + 20 *i* cycles (filler
-*i*), so that the producer that looks up takes the last context. A round
-has 4 x ``PRODUCERS`` launches, with ``ln_ready`` low in the cycle after
-each. At 16 contexts a slice's first filler had ended and been released
-before the twelfth launch of that slice, and the allocator gave that launch
-the lowest free context, 0, where the sweep expects 11. The bench's
-allocator model, which predicts ``ln_producer`` in every cycle, agreed with
-the design throughout, and the run stopped at its limit of 20 errors, all of
-them the sweep's context check. In a copy of the bench with those waits at
-8 x ``PRODUCERS`` + 6 + 20 *i* cycles (the same at 8 contexts), ``reuse``
-passed at 16 contexts in 91,673 cycles. At 32 contexts it then ran past the
-bench's own limit of 120,000 cycles, and with that limit raised it passed in
-133,582 cycles. The committed bench keeps its 8-context waits and limit.
+``reuse`` passes at both sizes in 91,673 and 133,582 cycles. Its sweep of
+frees against lookups gives every slice empty producers that hold contexts 0
+to ``PRODUCERS`` - 2 and end after 8 x ``PRODUCERS`` + 6 + 20 *i* cycles
+(filler *i*), so that the producer that looks up takes the last context. A
+round has 4 x ``PRODUCERS`` launches, with ``ln_ready`` low in the cycle after
+each, and the wait keeps every filler of a slice live until that slice's last
+launch of the round. Its cycle limit is 15,000 x ``PRODUCERS``. At 8 contexts
+both are what they were (70 + 20 *i* cycles, a limit of 120,000), and the run
+gives the same stimulus and result, 71,172 cycles. With the waits fixed at
+70 + 20 *i*, the bench of release 1.2 failed ``reuse`` at 16 and 32
+contexts: a slice's first filler ended and was released before the twelfth
+launch of that slice, and the allocator gave that launch the lowest free
+context, 0, where the sweep expects 11; the bench's allocator model agreed
+with the design throughout.
 
 Models
 ------
@@ -460,8 +461,7 @@ netlist and its S21 final netlist. The top has no final netlist yet, since
 it is not routed.
 
 With ``PRODUCERS`` = 8 the default draw passes both bars at both levels. No
-draw was made at 16 or 32 contexts, where the top testbench's ``reuse`` does
-not pass (section Larger sizes). The present figures
+draw was made at 16 or 32 contexts. The present figures
 come from ``signoff run signoff/gsr_slice.toml --only
 lock,design,bench,mutants`` and ``signoff run signoff/gsr_top.toml --only
 lock,design,bench,coverage,mutants``, and from ``--only mutants --seed 2`` at

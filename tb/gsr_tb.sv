@@ -2114,9 +2114,12 @@ module gsr_tb;
     end
   endtask
 
-  // frees of seven empty producers against lookups into a full set, every set of every slice
+  // frees of PRODUCERS - 1 empty producers against lookups into a full set, every set of every slice
   // The end markers share the port of the producer that looks up, so without its random one-cycle
-  // pauses every free would reach the slice in a fixed phase with its lookups.
+  // pauses every free would reach the slice in a fixed phase with its lookups. A round launches
+  // 4 x PRODUCERS producers with ln_ready low in the cycle after each, so each filler waits at least
+  // 8 x PRODUCERS + 6 cycles: no filler of a slice ends before the slice's last launch of the round,
+  // which must then take the last context (70 + 20 i cycles at 8 contexts).
   task automatic sweep_free_lookups(int rounds);
     producer plan;
     int tags [$];
@@ -2127,7 +2130,7 @@ module gsr_tb;
         set = (r + 16 * s) % 64;
         for (int i = 0; i < PRODUCERS - 1; i++) begin
           plan = sweep_plan(0, i);
-          plan.add(ITEM_WAIT, 0, 70 + 20 * i + rnd(10));
+          plan.add(ITEM_WAIT, 0, 8 * PRODUCERS + 6 + 20 * i + rnd(10));
           plan.add(ITEM_END, 0, 0);
           sweep_queue[s].push_back(plan);
         end
@@ -3052,7 +3055,7 @@ module gsr_tb;
     end
     case (test_name)
       "workload": max_cycles = 12000;
-      "reuse": max_cycles = 120000;
+      "reuse": max_cycles = 15000 * PRODUCERS;  // 120,000 at 8 contexts; the sweep grows with the contexts
       "markers": max_cycles = 80000;
       "ahb", "reset_fabric", "reset_read_race": max_cycles = 60000;
       "reset_core": max_cycles = 90000;

@@ -39,8 +39,6 @@ Open in 1.2, and written down plainly:
 - The tightest budget share has 1.5 ps to spare (`u_slice1`'s `st_store`, 258.5 ps of 260).
 - Run T25a, the top after the first ECO round, also signed off (`--record` and `--release`) but
   failed 13 of 200 budget shares; runs/runs.csv and runs/flat keep its figures.
-- The top bench's `reuse` run fails at 16 and 32 contexts because of the bench's own sweep timing
-  (doc/verification.rst, section Larger sizes); sign-off judges the package's 8 contexts.
 - The top's earlier ECO list, for T24's netlist, stays in runs/eco/gsr_top_T24g_eco_route.tcl
   outside the build; it runs at commit 8af3550 (release 1.1).
 
