@@ -5,7 +5,7 @@ Sotkamo-GSR is delivered as ``gsr_top``, the geometry-shader output ring and
 vertex-reuse cache, in ASAP7 at 1.125 GHz (889 ps), with its four placed
 instances of the hardened ring slice ``gsr_slice``. A release contains the
 layout and the views that chip integration needs, as listed in *Sotkamo-GSR
-integration notes* (section Hand-off views). Release 1.2 is the current one.
+integration notes* (section Hand-off views). Release 1.3 is the current one.
 
 How the release is made
 -----------------------
@@ -74,6 +74,52 @@ These hold for any run of the present design:
   compare that Liberty with the slice's layout. The project's flat timing of
   both netlists covers it, and its result is an entry below.
 * Power comes from a zero-delay simulation, so glitch power is left out.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's RTL, constraints, flow and layouts. Its release commit's build was
+made by one call of ``make signoff THREADS=8`` on a clean checkout of commit 48c01d2, slice run S27
+and top run T26, on 2026-12-26; the later commits change documents and records of runs and add the
+hand-off compare (``scripts/handoff/compare.py``, two targets in ``scripts/handoff.mk`` and a
+planted-fault case); no input of the flow, the benches or the sign-off configurations changed.
+
+What changed from 1.2:
+
+#. *Sotkamo-GSR interface*, Write ports, and *Sotkamo-GSR specification*, Latency: the ports give
+   the next producer the oldest producer's priority one cycle after its predecessor is fully
+   released, so an emission whose position beat comes in that first cycle takes 9 cycles to the
+   output instead of 8 (12 required). The design did the same in 1.1 and 1.2.
+#. The top testbench's ``reuse`` sweep waits 8 x ``PRODUCERS`` + 6 + 20 *i* cycles per filler and
+   runs up to 15,000 x ``PRODUCERS`` cycles: the same stimulus and result at 8 contexts (71,172
+   cycles), and it now passes at 16 and 32 contexts (*Sotkamo-GSR test plan*, section Larger
+   sizes).
+#. ``make handoff-compare`` compares two hand-offs file by file; ``make handoff-compare-faults``
+   shows that it reports each of four planted differences.
+
+Sign-off of the clean-checkout build (runs/excerpts/release_run_1_3_make_signoff.txt and
+release_run_1_3_signoff_release.txt):
+
+#. ``gsr_slice`` (S27): ``SIGNOFF PASS`` in ``make signoff`` (28 passed) and in ``signoff run
+   --release`` (28 passed). Setup +7.8 ps at SS, hold +5.6 ps at FF, power 44.22 mW.
+#. ``gsr_top`` (T26): ``SIGNOFF PASS`` in ``make signoff`` (29 passed) and in ``signoff run
+   --release`` (30 passed, the planted unread-input fault caught). Setup +7.9 ps at SS, hold
+   +6.7 ps at FF, power 188.95 mW, 14,942 cells at synthesis without the slices.
+#. In the clean checkout the ``lock`` item reads N/A, since the locked limits are not beside it;
+   ``signoff run --only lock`` on a clone of 48c01d2 beside them passes at both levels.
+#. Mutants: slice 29 of 30 and 19 of 20, top 28 of 30 and 17 of 20.
+#. Own checks, in the same ``make signoff``: every PASS and FAIL line equals those of S26 and T25b
+   apart from run times (flat timing 16 of 16, budget share 200 of 200, slice views 14 of 14, top
+   views 17 of 17, scan shift, four-state, SLVT 0%, shape and channels, idle power 7.70%), each
+   failing on its planted fault.
+#. ``make handoff HANDOFF_SLICE_RUN=S27 HANDOFF_TOP_RUN=T26``: 22 files, commit 48c01d2 clean, both
+   runs ``SIGNOFF PASS``; ``make handoff-faults`` refuses its five planted faults. The 22 files equal
+   those of S26 and T25b, GDS and SPEF dates and the order of ``scan_en``'s three timing groups in
+   the top's Liberty views apart (runs/excerpts/release_run_1_3_handoff.txt).
+
+Open in 1.3:
+
+* The tightest budget share has 1.5 ps to spare (``u_slice1``'s ``st_store``, 258.5 ps of 260).
 
 Release 1.2
 -----------

@@ -65,3 +65,5 @@ S26,2026-12-26,gsr_slice,GDS and whole sign-off,7.8,0.0,5.6,0,0,3715.2,n/a,"S25'
 T25,2026-12-26,gsr_top,GDS and whole sign-off,-37.1,-0.399,-51.3,0,0,2876.9,n/a,"RTL of release 1.2 (eight requests ahead, merge queue of eight; read data loads only at a take), S26's views, T24g's flow without its ECO list; global route 0 overflow, setup -42.8 ps on the flow's estimate; router 0 markers; the spares' ECO route stopped on DRT-1231 (u_launch_fifo scan-enable pin) until the retry in flow/common/route_eco.tcl; SIGNOFF FAIL: setup -37.1 ps (ln_count[1] to launch_room, 37 endpoints), hold -51.3 ps (write-port producers, reset synchroniser in shift), 13 slew pins, levels and record; every function check, DRC, LVS and IR pass (runs/excerpts/T25_top_signoff.txt)"
 T25a,2026-12-26,gsr_top,GDS and whole sign-off,0.8,0.0,2.1,0,0,2880.3,n/a,"T25 with ECO round 1 (scripts/eco_list.py T25: 40 delay cells incl. launch_room's clock HB2xp67 with its LVT flop, 33 slew drivers above 285 ps, 50 hold cells one size smaller, one LVT swap on the head-gate path); ECO route 0 markers after one DRT-1231 retry; SIGNOFF PASS gsr_top, 29 passed, recorded with --record; port skew 35.8 ps, IR 0.79% and 0.55%, power 188.95 mW (runs/excerpts/T25a_top_signoff_record.txt)"
 T25b,2026-12-26,gsr_top,GDS and whole sign-off,7.9,0.0,6.7,0,0,2880.7,n/a,"T25 with ECO rounds 1 and 2 (round 2 from T25a's budget shares, runs/eco/T25a_round2_edits.txt: five st_ delay cells smaller, the merge's release-count path stronger, two head-gate flops LVT, three scan-input delay cells); ECO route 0 markers after one DRT-1231 retry; SIGNOFF PASS gsr_top, 29 passed, recorded with --record; port skew 35.8 ps, IR 0.79% and 0.55%, power 188.95 mW (runs/excerpts/T25b_top_signoff_record.txt)"
+S27,2026-12-26,gsr_slice,GDS and whole sign-off,7.8,0.0,5.6,0,0,3715.2,n/a,"one-call make signoff THREADS=8 on a clean checkout of commit 48c01d2 (release 1.3): S26's layout rebuilt, every flow report byte for byte S26's; SIGNOFF PASS gsr_slice, 28 passed (lock N/A outside the workspace), and with --release (runs/excerpts/release_run_1_3_make_signoff.txt)"
+T26,2026-12-26,gsr_top,GDS and whole sign-off,7.9,0.0,6.7,0,0,2880.7,n/a,"the same make signoff: T25b's layout rebuilt with its ECO list (DRT-1231 retry at the same pin), every flow report byte for byte T25b's; SIGNOFF PASS gsr_top, 29 passed, and 30 with --release; own checks pass; hand-off equal to S26 and T25b's (runs/excerpts/release_run_1_3_handoff.txt)"

@@ -68,3 +68,16 @@ handoff-faults:
 	test ! -e $(HANDOFF_FAULTS)/out_missing && test ! -e $(HANDOFF_FAULTS)/out_other && \
 	  test ! -e $(HANDOFF_FAULTS)/out_unmerged && test ! -e $(HANDOFF_FAULTS)/out_stale && \
 	  test ! -e $(HANDOFF_FAULTS)/out_top_stale
+
+# Two hand-offs compared file by file (dates in GDS and SPEF and the order of a pin's Liberty timing
+# groups left out): make handoff-compare HANDOFF_COMPARE=<other hand-off folder>
+# handoff-compare-faults plants four differences in a copy of build/handoff and passes only if each
+# is reported, and nothing else.
+HANDOFF_COMPARE ?=
+.PHONY: handoff-compare handoff-compare-faults
+handoff-compare:
+	test -n "$(HANDOFF_COMPARE)"
+	$(PYTHON_EXE) scripts/handoff/compare.py $(HANDOFF_OUT) $(HANDOFF_COMPARE)
+
+handoff-compare-faults:
+	tests/cases/handoff_compare_faults.sh $(HANDOFF_OUT) build/handoff_compare_faults

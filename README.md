@@ -17,26 +17,35 @@ strip tracker brown; filler cells light grey; spare cells black, each cluster fr
 
 ## Status
 
-Release 1.2 is signed off on its RTL, which mends two defects found in release 1.1 (specification,
-section RTL freeze; design review rows D1 and D2): eight release requests go ahead of the output,
-so stored producers of one emission, or of none, leave no idle output cycle, and the register
-block's read data loads only when the core takes a read, so a read that races a core reset ends
-with ERROR or with the value read. The slice, run S26, passes a whole `signoff run` whose figures
-match those recorded for S25 (`SIGNOFF PASS gsr_slice`), the top, run T25b, a whole
-`signoff run --record` (`SIGNOFF PASS gsr_top`, recorded in runs/signoff.csv), and both pass
-`signoff run --release`. S26 is S25's layout: at the package's 8 contexts the
-slice's netlist is unchanged. The top was laid out anew (T25) and closed by two routed-database ECO
+Release 1.3 is release 1.2's RTL and layouts with two changes that touch neither: the interface
+and specification now give the one cycle by which the ports pass the oldest producer's priority to
+the next producer (at most 9 cycles for such an emission, 12 required), and the top bench's `reuse`
+sweep waits in proportion to the contexts, so it passes at 16 and 32 contexts too and gives the same
+stimulus and result at the package's 8. Release 1.2 mended two defects found in release 1.1
+(specification, section RTL freeze; design review rows D1 and D2): eight release requests go ahead
+of the output, so stored producers of one emission, or of none, leave no idle output cycle, and the
+register block's read data loads only when the core takes a read, so a read that races a core reset
+ends with ERROR or with the value read.
+
+The release commit's build was made by one call, `make signoff THREADS=8`, on a clean checkout of
+commit 48c01d2 with no build/ folder (section Release run of 1.3): `SIGNOFF PASS gsr_slice` (run
+S27) and `SIGNOFF PASS gsr_top` (run T26), both again with `signoff run --release`, every own check
+passing and failing on its planted fault, exit 0 after 3 h 41 min. Its hand-off is the development
+build's (slice run S26, top run T25b) file for file: GDS apart from their dates, SPEF apart from the
+date line, the top's Liberty views apart from the order of `scan_en`'s three timing groups, and
+every other file byte for byte. T25b was also recorded with `signoff run --record`
+(runs/signoff.csv). The top was laid out anew for 1.2 (T25) and closed by two routed-database ECO
 rounds, the second from the budget shares of the first (runs/top_back_end.rst). Flat timing of
 both levels passes all 16 items, and the top keeps within every slice port's budget in all four
 contexts (`make check-budget-share`: 200 of 200 shares; T25a, after round 1, had 13 over).
 signoff/pending is empty.
 
-Open in 1.2, and written down plainly:
+Open in 1.3, and written down plainly:
 
-- The one-call `make signoff` of the release commit from a clean checkout has not been run for 1.2;
-  the figures here come from runs S26 and T25b in the development build, made from the committed
-  files (section Own checks of release 1.2).
 - The tightest budget share has 1.5 ps to spare (`u_slice1`'s `st_store`, 258.5 ps of 260).
+- In the clean checkout, signoff's `lock` item reads N/A, since the locked limits are not beside
+  it; `signoff run --only lock` on a clone of the same commit beside them passes at both levels
+  (runs/excerpts/release_run_1_3_handoff.txt).
 - Run T25a, the top after the first ECO round, also signed off (`--record` and `--release`) but
   failed 13 of 200 budget shares; runs/runs.csv and runs/flat keep its figures.
 - The top's earlier ECO list, for T24's netlist, stays in runs/eco/gsr_top_T24g_eco_route.tcl
@@ -58,6 +67,7 @@ release pins during global placement (its block just south of the channel).
 | oldest producer's latency at most 12 cycles | 8 | bench `contention` and `workload` (`bench_oldest_latency_cycles`) |
 | setup and hold met at 889 ps, slice, routed | setup +7.8 ps at SS, hold +5.6 ps at FF; `SIGNOFF PASS gsr_slice`, `--release` passes | S26, runs/excerpts/S26_slice_signoff.txt and S26_slice_signoff_release.txt, runs/signoff.csv |
 | setup and hold met, top | setup +7.9 ps at SS, hold +6.7 ps at FF; `SIGNOFF PASS gsr_top`, `--release` passes | T25b, runs/excerpts/T25b_top_signoff_record.txt and T25b_top_signoff_release.txt, runs/signoff.csv |
+| one call rebuilds and signs off the release from committed files | `make signoff THREADS=8` on a clean checkout of 48c01d2: exit 0, `SIGNOFF PASS` at both levels (and with `--release`), own checks pass; hand-off equal to S26 and T25b's | S27 and T26, runs/excerpts/release_run_1_3_make_signoff.txt, release_run_1_3_signoff_release.txt and release_run_1_3_handoff.txt |
 | setup and hold met, flat | met: func setup +7.9 ps at SS, hold +15.8 ps at SS and +5.6 ps at FF, shift met at both corners, all 25 slice ports positive in all four contexts | T25b with S26, `make check-flat-timing IMPL_FINAL=1`, runs/flat/T25b_S26_flat_timing.txt |
 | the top within each slice port's budget, every context (setup at SS, hold at FF) | met: 200 of 200 shares; release stream at most 584.3 ps of 600, `st_` at most 258.5 ps of 260 (T25a: 13 shares over, up to 628.9 ps of 600) | T25b with S26, `make check-budget-share IMPL_FINAL=1`, runs/flat/T25b_S26_budget_share.txt |
 | slice views no more optimistic than flat | at most 2.1 ps, every port group, setup at SS and hold at FF (S23's first views: up to 107 ps) | T25b with S26, `make check-abstract IMPL_FINAL=1`, runs/excerpts/own_checks_S26_T25b.txt |
@@ -99,6 +109,36 @@ The routed-database ECO lists are generated by scripts/eco_list.py from a sign-o
 inputs in runs/eco/. flow/gsr_top/eco_route.tcl holds T25's two rounds. The list of release 1.1,
 which names cells of T24's netlist, is kept as runs/eco/gsr_top_T24g_eco_route.tcl, outside the
 build and CI; it runs at commit 8af3550.
+
+## Release run of 1.3
+
+`make signoff THREADS=8` ran once on a fresh `git clone` of commit 48c01d2 in an empty folder
+(no build/), from 14:15 to 17:56 UTC on 2026-12-26, and ended with exit 0 (3 h 41 min wall, peak
+resident 16.2 GB; runs/excerpts/release_run_1_3_make_signoff.txt). Beside it on the same machine
+ran CI (12 minutes) and the two `signoff run --release` calls below. It built both levels to GDS,
+wrote the views one corner a session, ran `signoff run` on the slice (S27) and the top (T26), and
+ran the project's own checks:
+
+| step | result |
+|---|---|
+| `signoff run signoff/gsr_slice.toml` | `SIGNOFF PASS gsr_slice`, 28 passed; setup +7.8 ps at SS, hold +5.6 ps at FF, 44.217 mW, 23,113 cells at synthesis |
+| `signoff run signoff/gsr_top.toml` | `SIGNOFF PASS gsr_top`, 29 passed; setup +7.9 ps at SS, hold +6.7 ps at FF, 188.95 mW, 14,942 cells at synthesis |
+| mutants (inside those runs) | slice 29 of 30 and 19 of 20; top 28 of 30 and 17 of 20 |
+| `signoff run --release`, each with its own `--out` | `SIGNOFF PASS gsr_slice`, 28 passed; `SIGNOFF PASS gsr_top`, 30 passed, the planted unread-input fault caught (runs/excerpts/release_run_1_3_signoff_release.txt) |
+| own checks | every line equal to those of S26 and T25b apart from run times: scan shift, four-state, SLVT 0%, shape and channels, idle power 7.70%, flat timing 16 of 16, budget share 200 of 200, slice views 14 of 14, top views 17 of 17; each failed on its planted fault |
+| `make handoff HANDOFF_SLICE_RUN=S27 HANDOFF_TOP_RUN=T26`, `make handoff-faults` | 22 files, commit 48c01d2 clean, both runs `SIGNOFF PASS`; five planted faults refused |
+| `make handoff-compare HANDOFF_COMPARE=<the release build's hand-off>` in the development build | 22 of 22 files equal (scripts/handoff/compare.py leaves out GDS and SPEF dates and the order of a pin's Liberty timing groups; `make handoff-compare-faults` plants four differences and each is reported) |
+
+In the clean checkout signoff's `lock` item reads N/A, since the locked limits are not beside it;
+`signoff run --only lock` on a clone of 48c01d2 beside them passed at both levels. Every report that
+the flow writes in build/gsr_slice and build/gsr_top (45 files: synthesis statistics, scan chain,
+placement, tree and global-route timing, antennas, route and ECO-route DRC, spare list, final
+timing, view latencies) was byte for byte the development build's; the top's ECO route met
+DRT-1231 at the same pin and routed on its second attempt in both. The commits
+after 48c01d2 change documents and runs/ records and add the hand-off compare
+(scripts/handoff/compare.py, two targets in scripts/handoff.mk, tests/cases/handoff_compare_faults.sh);
+no input of the flow, the benches or the sign-off configurations changed (`git diff --stat 48c01d2`
+names every file).
 
 ## Release run of 1.0
 
@@ -160,10 +200,11 @@ rumur (Debian package) and Python 3 with pytest.
 | `make model` | the rumur protocol models (outside CI) | about 5 min |
 | `make slice-place`, `make top-place` | synthesis and the placement stages of each level | about 4 and 5 min at 8 threads (2026-12-25) |
 | `make slice-gds slice-abstract` | the slice's clock tree, route, final database, GDS and views | about 36 min at 8 threads, 28 of them in the detailed route (2026-12-25) |
-| `make signoff` | every level to GDS, `signoff` on the slice and the top, and the project's own checks | see *Release run* below |
+| `make signoff` | every level to GDS, `signoff` on the slice and the top, and the project's own checks | 3 h 41 min at 8 threads from a clean checkout (section Release run of 1.3) |
 | `make handoff HANDOFF_SLICE_RUN=S26 HANDOFF_TOP_RUN=T25b` | gathers both levels' GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff with a manifest (doc/integration.rst); `make handoff-faults` plants five faults that it must refuse | a few minutes, with the top's views written by `make top-abstract` (about 20 min at 8 threads) |
 | `make check-flat-timing IMPL_FINAL=1`, `make check-abstract IMPL_FINAL=1` | flat timing of both levels in both modes, and the slice views against it | about 10 min |
 | `make check-budget-share IMPL_FINAL=1`, `make check-abstract-top IMPL_FINAL=1` | the top's share of every slice port budget from flat timing's split tables, and the top's views against the top alone; each with a `-fault` target | under a minute, and about 10 min |
+| `make handoff-compare HANDOFF_COMPARE=DIR` | build/handoff against another hand-off, file by file (GDS and SPEF dates and the order of a pin's Liberty timing groups left out); `make handoff-compare-faults` plants four differences that it must report | under a minute |
 | `make sizing` | slice cell counts at several `PRODUCERS` settings | about 15 min |
 
 `build/` holds every product. It may be a link to a folder elsewhere; a clean checkout rebuilds
