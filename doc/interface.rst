@@ -120,11 +120,10 @@ never holds a slice with a gap between its beats. The oldest producer (the
 first producer in launch order that has not been fully released) competes
 with its position beat alone. A producer is fully released when its record
 marked last has left its slice on ``ro_``. The ports give the next producer
-the oldest producer's priority one cycle later: its position beat transferred
-in the first cycle after that still competes as a younger producer's. At each
-slice one beat is taken
-per cycle; the grant is held for both beats of an emission; the port carrying
-the oldest producer wins, and the other ports are served round robin.
+the oldest producer's priority from the third cycle after that, and until then
+its beats compete as a younger producer's. At each slice one beat is taken per
+cycle; the grant is held for both beats of an emission; the port carrying the
+oldest producer wins, and the other ports are served round robin.
 
 Output port
 ~~~~~~~~~~~
@@ -266,11 +265,10 @@ launch against a release that frees a context    the freed context can be
 two beats of the oldest producer's port and      the oldest producer's port
 another port for one slice                       wins unless the slice's grant
                                                  is held for the second beat
-                                                 of another emission, or its
-                                                 beat is a position beat
-                                                 transferred in the first
-                                                 cycle after the producer
-                                                 before it was fully released
+                                                 of another emission, or in
+                                                 the first two cycles after
+                                                 the producer before it was
+                                                 fully released
 ================================================ ==============================
 
 Resets

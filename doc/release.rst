@@ -80,16 +80,18 @@ Release 1.3
 
 Release 1.3 keeps release 1.2's RTL, constraints, flow and layouts. Its release commit's build was
 made by one call of ``make signoff THREADS=8`` on a clean checkout of commit 48c01d2, slice run S27
-and top run T26, on 2026-12-26; the later commits change documents and records of runs and add the
-hand-off compare (``scripts/handoff/compare.py``, two targets in ``scripts/handoff.mk`` and a
-planted-fault case); no input of the flow, the benches or the sign-off configurations changed.
+and top run T26, on 2026-12-26; the later commits change documents, records of runs and one
+comment in ``rtl/gsr_port_in.sv``, and add the hand-off compare (``scripts/handoff/compare.py``,
+two targets in ``scripts/handoff.mk`` and a planted-fault case); no RTL logic, no other input of the
+flow and none of the benches or sign-off configurations changed.
 
 What changed from 1.2:
 
 #. *Sotkamo-GSR interface*, Write ports, and *Sotkamo-GSR specification*, Latency: the ports give
-   the next producer the oldest producer's priority one cycle after its predecessor is fully
-   released, so an emission whose position beat comes in that first cycle takes 9 cycles to the
-   output instead of 8 (12 required). The design did the same in 1.1 and 1.2.
+   the next producer the oldest producer's priority from the third cycle after its predecessor is
+   fully released, and until then its beats compete as a younger producer's, so an emission whose
+   attribute beat comes in the first or the second cycle after that takes up to 10 or 9 cycles to
+   the output instead of 8 (12 required). The design did the same in 1.1 and 1.2.
 #. The top testbench's ``reuse`` sweep waits 8 x ``PRODUCERS`` + 6 + 20 *i* cycles per filler and
    runs up to 15,000 x ``PRODUCERS`` cycles: the same stimulus and result at 8 contexts (71,172
    cycles), and it now passes at 16 and 32 contexts (*Sotkamo-GSR test plan*, section Larger

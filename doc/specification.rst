@@ -767,20 +767,20 @@ Latency
 From the transfer of the attribute beat of an emission at a write port to the
 first cycle in which its record is valid at the output port, the oldest
 producer takes at most 12 cycles while ``out_ready`` is high. The design takes
-at most 8, or 9 for an emission whose position beat is transferred in the
-first cycle after the producer before it is fully released (*Sotkamo-GSR
-interface*, Write ports), with one register stage per cycle. The attribute
-beat is transferred in cycle 0.
+at most 8, with one register stage per cycle, or at most 10 and 9 for an
+emission whose attribute beat is transferred in the first and the second cycle
+after the producer before it is fully released (*Sotkamo-GSR interface*, Write
+ports). The attribute beat is transferred in cycle 0.
 
 ======= =====================================================================
 cycle   stage
 ======= =====================================================================
 1       port input buffer
 2       wait for a grant, at most one cycle, since the oldest producer's port
-        wins and a held grant ends with the beat after it; two cycles for an
-        emission whose position beat came in the first cycle after the
-        producer before it was fully released, since that beat still
-        competes as a younger producer's and waits for its attribute beat
+        wins and a held grant ends with the beat after it; up to three and
+        two cycles for an emission whose attribute beat came in the first and
+        the second cycle after the producer before it was fully released,
+        since its beats still compete as a younger producer's
 3       crossbar register, driving ``wb_``
 4       slice input register
 5       write register, from which the release engine issues the record

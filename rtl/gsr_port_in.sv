@@ -125,9 +125,10 @@ module gsr_port_in
 
   // oldest producer's beat at the head
   // Registered, with the compare made for each beat that can become the head,
-  // so the arbiter starts from a register. After the merge moves on it
-  // still names the producer just released for a cycle, which has no beat
-  // left, so the new oldest producer loses at most one cycle of priority.
+  // so the arbiter starts from a register. After the merge moves on, the
+  // sequencer's oldest_producer names the new oldest producer one cycle later
+  // and this register flags its beats one cycle after that, so the new oldest
+  // producer loses two cycles of priority.
   logic oldest_head;
   logic oldest_next;
   logic oldest_input;

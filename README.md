@@ -17,11 +17,12 @@ strip tracker brown; filler cells light grey; spare cells black, each cluster fr
 
 ## Status
 
-Release 1.3 is release 1.2's RTL and layouts with two changes that touch neither: the interface
-and specification now give the one cycle by which the ports pass the oldest producer's priority to
-the next producer (at most 9 cycles for such an emission, 12 required), and the top bench's `reuse`
-sweep waits in proportion to the contexts, so it passes at 16 and 32 contexts too and gives the same
-stimulus and result at the package's 8. Release 1.2 mended two defects found in release 1.1
+Release 1.3 is release 1.2's RTL logic and layouts with two changes that touch neither: the
+interface and specification now say that the ports give the next producer the oldest producer's
+priority from the third cycle after its predecessor is fully released (at most 10 cycles for an
+emission whose attribute beat comes in the first cycle after it, 12 required), and the top bench's
+`reuse` sweep waits in proportion to the contexts, so it passes at 16 and 32 contexts too and gives
+the same stimulus and result at the package's 8. Release 1.2 mended two defects found in release 1.1
 (specification, section RTL freeze; design review rows D1 and D2): eight release requests go ahead
 of the output, so stored producers of one emission, or of none, leave no idle output cycle, and the
 register block's read data loads only when the core takes a read, so a read that races a core reset
@@ -135,10 +136,10 @@ the flow writes in build/gsr_slice and build/gsr_top (45 files: synthesis statis
 placement, tree and global-route timing, antennas, route and ECO-route DRC, spare list, final
 timing, view latencies) was byte for byte the development build's; the top's ECO route met
 DRT-1231 at the same pin and routed on its second attempt in both. The commits
-after 48c01d2 change documents and runs/ records and add the hand-off compare
-(scripts/handoff/compare.py, two targets in scripts/handoff.mk, tests/cases/handoff_compare_faults.sh);
-no input of the flow, the benches or the sign-off configurations changed (`git diff --stat 48c01d2`
-names every file).
+after 48c01d2 change documents, runs/ records and one comment in rtl/gsr_port_in.sv, and add the
+hand-off compare (scripts/handoff/compare.py, two targets in scripts/handoff.mk,
+tests/cases/handoff_compare_faults.sh); no RTL logic, no other input of the flow and none of the
+benches or sign-off configurations changed (`git diff --stat 48c01d2` names every file).
 
 ## Release run of 1.0
 
